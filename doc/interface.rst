@@ -1,0 +1,226 @@
+Sibuyan-SCB interface specification
+===================================
+
+This is what the controller and the core groups see of the bridge: its
+ports, the packets on the link, the registers, the replies, and what happens
+when two requests meet on one resource. A testbench written from this
+document and the row, ring, phase shifter, mask and compactor rules of the
+specification can check every output of the bridge.
+
+Ports
+-----
+
+.. table:: Ports (``CHANNELS`` = C, 10 to 14; N = 0 to C-1)
+
+   =========================== ===== ============ ====== ===============================================
+   port                        dir   clock        edge   function
+   =========================== ===== ============ ====== ===============================================
+   ``clk_core``                in                 west   core clock, 80 MHz
+   ``clk_link``                in                 west   link clock, 50 MHz
+   ``rst_core_n``              in    async        west   core reset, active low
+   ``rst_link_n``              in    async        west   link reset, active low
+   ``link_in_valid``           in    clk_link     west   a word is offered on ``link_in_data``
+   ``link_in_data[63:0]``      in    clk_link     west   link word, controller to bridge
+   ``link_in_ready``           out   clk_link     west   the bridge takes the word at this edge
+   ``link_out_valid``          out   clk_link     west   a word is offered on ``link_out_data``
+   ``link_out_data[63:0]``     out   clk_link     west   link word, bridge to controller
+   ``link_out_ready``          in    clk_link     west   the controller takes the word at this edge
+   ``dft_mode``                in    static       west   test mode: reset bypass, SRAMs deselected
+   ``dft_se``                  in    both         west   scan enable of the bridge's own chains
+   ``dft_si[15:0]``            in    both         west   scan inputs of the bridge's own chains
+   ``dft_so[15:0]``            out   both         west   scan outputs of the bridge's own chains
+   ``chN_si[63:0]``            out   clk_core     N/E/S  scan-in bits of core group N
+   ``chN_so[63:0]``            in    clk_core     N/E/S  scan-out bits of core group N
+   ``chN_se``                  out   clk_core     N/E/S  scan enable of core group N
+   ``chN_ce``                  out   clk_core     N/E/S  clock enable of core group N
+   =========================== ===== ============ ====== ===============================================
+
+Every output is driven from a register. ``chN_se`` and ``chN_ce`` together
+are a shift, ``chN_ce`` alone is a capture, and both are low otherwise.
+``chN_si`` holds its value between shifts.
+
+Link handshake
+~~~~~~~~~~~~~~
+
+A word moves at a rising edge of ``clk_link`` where valid and ready are both
+high. ``link_in_ready`` may be high without ``link_in_valid``, and the
+controller may raise ``link_in_valid`` without waiting for ready. Once
+``link_out_valid`` is high, the bridge holds it and ``link_out_data`` until
+the word is taken, except that a reset closes the port at once.
+
+Packets
+-------
+
+A packet is a header word, followed by row words for ROWS. The opcode is in
+bits 63:60 of the header. Unused header bits must be zero and are ignored.
+
+.. table:: Packets from the controller
+
+   ====== ======== ========================================================== ============
+   opcode name     header fields                                              words
+   ====== ======== ========================================================== ============
+   0x1    WRITE    [47:40] register address, [31:0] data                      1
+   0x2    READ     [47:40] register address                                   1
+   0x3    START    [41:32] pattern length L in rows, [15:0] pattern count P   1
+   0x4    ROWS     [9:0] row count R                                          1 + 4R
+   other  (error)  none                                                       1
+   ====== ======== ========================================================== ============
+
+A ROWS packet carries R rows of four words each, word 0 of a row first
+(bits 63:0 of the row). R = 0 is an error and the packet is then one word
+long. An unknown opcode is a one-word packet that gets an error reply.
+
+.. table:: Words from the bridge
+
+   ======= ======== ==================================================================================
+   [63:60] name     fields
+   ======= ======== ==================================================================================
+   0x8     REPLY    [47:40] register address, [31:0] register value
+   0x9     ERROR    [59:56] error code, [55:52] opcode of the refused packet, [47:40] address (WRITE, READ)
+   0xA     FAIL     [59:44] pattern index, [43:35] shift (row index in the pattern), [34:31] channel,
+                    [30:23] failing compactor outputs (mismatch bits 7 to 0)
+   0xB     DONE     [47:32] patterns completed, [31:0] fail records of the test
+   0xC     NOTICE   [1] link reset seen, [0] core reset seen
+   ======= ======== ==================================================================================
+
+Unnamed bits of every reply are zero.
+
+Tests
+~~~~~
+
+A START whose length is 17 to 512 and whose count is 1 or more, arriving
+while no test is active, starts a test of P patterns of L rows, in the mode
+that CONTROL holds at that moment. It is refused with an error reply
+otherwise. A test is active from its START until its DONE word has been
+queued for the link. The test expects exactly P x L rows. Pattern p (from 0)
+consists of rows p x L to p x L + L - 1 in link order.
+
+DONE is sent when the last pattern has finished (with its capture cycle
+unless end_of_test was set in its last row) and every fail record of the test
+has been queued for the link ahead of it.
+
+Error codes
+~~~~~~~~~~~
+
+.. table:: Error codes
+
+   ===== ================ ===========================================================================
+   code  name             cause
+   ===== ================ ===========================================================================
+   1     bad_opcode       unknown opcode
+   2     bad_address      WRITE or READ of an address that is not in the register table
+   3     bad_length       START with L < 17 or L > 512, or P = 0
+   4     test_active      START while a test is active
+   5     no_test          ROWS while no test is active, or with R = 0, or with R greater than the rows
+                          that the active test still expects; the whole packet is discarded
+   6     mid_pattern      WRITE while a test is active and the rows received so far do not end a pattern
+   ===== ================ ===========================================================================
+
+Every refused packet gives exactly one ERROR word and changes nothing else.
+The words of a discarded ROWS packet are taken from the link at full rate and
+dropped, and are never counted in the buffer's occupancy.
+
+Registers
+---------
+
+Registers are 32 bits wide. Reset values are zero unless given.
+
+.. table:: Registers
+
+   ======= ============= ====== ===========================================================================
+   address name          access fields
+   ======= ============= ====== ===========================================================================
+   0x00    ID            R      0x5CB001nn, nn = CHANNELS
+   0x01    CONTROL       RW     [0] stream mode (0 buffer, 1 stream)
+   0x02    STATUS        R/W1C [0] test active (R), [1] link_abort, [2] core_reset (reset value 1),
+                                [3] error_seen; bits 1 to 3 are sticky and cleared by writing 1
+   0x03    FAIL_COUNT    R      fail records of the active or last test
+   0x04    PATTERNS_DONE R      patterns completed in the active or last test
+   0x05    OCCUPANCY     R      [9:0] rows in the pattern buffer
+   0x10+N  MASK_LO N     RW     static mask of channel N, chains 31 to 0 (1 masks the chain)
+   0x20+N  MASK_HI N     RW     static mask of channel N, chains 63 to 32
+   ======= ============= ====== ===========================================================================
+
+FAIL_COUNT, PATTERNS_DONE and OCCUPANCY are cleared by an accepted START and
+by either reset. STATUS.error_seen is set by every ERROR word.
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+Every WRITE is a configuration write. When no test is active it is applied as
+soon as the engine's pipeline is empty. When a test is active and the rows
+received so far end a pattern, the decoder stops taking link words
+(``link_in_ready`` falls once the receive FIFO is full) until the engine has
+used every earlier row and its pipeline is empty, and then applies it. Rows
+therefore always use the configuration that was in force when they were sent.
+A WRITE in the middle of a pattern is refused (mid_pattern). A WRITE gives no
+reply.
+
+Reads
+~~~~~
+
+A READ is answered with a REPLY in link order with the other packets: it
+sees every earlier WRITE and START applied, and no later one. A READ of
+OCCUPANCY or FAIL_COUNT during a test returns the value at the moment the
+decoder takes it.
+
+Where requests meet
+-------------------
+
+.. table:: Outcome where requests meet on one resource
+
+   ============================================== ==========================================================
+   case                                           outcome
+   ============================================== ==========================================================
+   row write and read of the same buffer row      the engine reads a row only from the cycle after its
+                                                  write, so it always gets the new row
+   configuration write against queued rows        waits until every earlier row is used (see above)
+   configuration write in the middle of a pattern refused, mid_pattern
+   START while a test is active                   refused, test_active
+   ROWS with no active test or beyond its rows    discarded whole, one no_test error
+   pattern buffer full                            decoder waits, ``link_in_ready`` falls when the receive
+                                                  FIFO fills; no word is lost
+   pattern buffer empty                           engine waits; in stream mode the next shift starts when
+                                                  a row arrives, in buffer mode when a whole pattern has
+   fail buffer full                               logger waits, staging queue fills, engine stops issuing
+                                                  shifts; no record is lost
+   ``link_out_ready`` low                         transmit FIFO fills, then fail buffer, then as above;
+                                                  replies wait in the decoder, which stops taking words
+   replies against fail records on ``link_out``   order between a REPLY or ERROR and FAIL words is free;
+                                                  replies keep their order among themselves, FAIL words
+                                                  keep theirs, and DONE follows every FAIL of its test
+   NOTICE                                         the first word after every reset handshake
+   ============================================== ==========================================================
+
+Resets
+------
+
+The resets, their minimum length, the handshake and what a reset of each
+domain alone does are given in the specification (Resets). At the ports:
+
+* While either domain is in reset or the handshake has not finished,
+  ``link_in_ready`` and ``link_out_valid`` are low and ``chN_se`` and
+  ``chN_ce`` are low.
+* After a core reset alone, a packet that the controller was sending when the
+  reset began is discarded to its end by the link side (the link side knows
+  the length of every packet from its header), and the next word is taken as
+  a header. The controller sees NOTICE with bit 0 set.
+* After a link reset alone, a running test is aborted, STATUS.link_abort is
+  set if a test was running, configuration is kept, and NOTICE with bit 1
+  set is sent.
+* The first word accepted after the handshake is always a header.
+
+Timing at the ports
+-------------------
+
+.. table:: Port budgets (from the mean clock arrival at the registers)
+
+   ====================== ================== ======================== ==========
+   ports                  clock              input and output delay   load
+   ====================== ================== ======================== ==========
+   ``link_*``             ``clk_link``       8.0 ns                   10 fF
+   ``chN_*``              ``clk_core``       6.9 ns                   20 fF
+   ``dft_*`` (shift)      both               10 ns                    10 fF
+   ====================== ================== ======================== ==========
+
+Inputs are driven by ``sky130_fd_sc_hd__buf_2``.

@@ -1,0 +1,449 @@
+Sibuyan-SCB specification
+=========================
+
+Sibuyan-SCB is a compressed-pattern scan test bridge. It takes compressed
+patterns from the test access controller over a 64-bit link on the west edge,
+expands them into the scan chains of the SoC's core groups on the north, east
+and south edges, compacts and compares what comes back, and returns fail
+records over the same link. It is built in sky130 with the sky130_fd_sc_hd
+cells and nine SRAM macros of sky130_sram_macros, laid out flat as one level,
+at an 80 MHz core clock at the slow corner.
+
+The ports, packets and registers are specified in the interface
+specification, which is the reference for the testbench. This document gives
+the data flow, the pipeline, the clocks, resets and power, the floorplan and
+the derived sizes.
+
+Data flow
+---------
+
+Link words arrive on ``clk_link`` and cross into ``clk_core`` through the
+receive FIFO (``scb_link_rx``). A packet tracker on the link side of that FIFO
+marks the first word of every packet. The packet decoder (``scb_decoder``)
+parses headers, writes the configuration registers, answers reads and
+assembles every four row words into one 256-bit row, which it writes into the
+pattern buffer (``scb_pattern_buffer``) in one cycle.
+
+The engine (``scb_engine``) reads one row per shift. The row is registered
+beside the macros' read pins and once more at the entry of each edge
+(``scb_row_dist``), and reaches the channels (``scb_channel``). Each channel
+turns its 18-bit field into 64 scan-in bits, a 64-bit X-mask and eight
+expected bits. Scan-out bits come back into the same channel, are masked,
+compacted to eight bits and compared with the expected bits. Mismatches go to
+the fail logger (``scb_fail_logger``), which writes one record per failing
+channel and shift into the fail buffer and sends the records out through the
+transmit FIFO (``scb_link_tx``).
+
+A test is started by a START packet that gives the pattern length in rows and
+the number of patterns. The pattern buffer is a circular queue of 512 rows,
+written by the decoder while the engine reads. There are two ways to run,
+selected by the CONTROL register:
+
+Buffer mode
+   A pattern starts only when all of its rows are in the buffer. The engine
+   then shifts every chain once per core clock.
+
+Stream mode
+   The engine shifts a row as soon as it is in the buffer, at most once every
+   seven core clocks.
+
+A pattern has L rows (17 to 512). The ring generators are cleared at the
+first row of each pattern, and its first 16 rows initialize them. The chains
+shift through those rows too, so their bits leave the far end of a chain
+before capture when the chain is no longer than L - 16 cells. After the L-th
+shift the engine gives one capture cycle, unless the last row of the pattern
+has its end-of-test bit set. The engine finds pattern boundaries by counting
+rows against L, never from a row bit, so the buffer, which always holds a
+whole pattern in buffer mode, always drains while the controller takes
+``link_out`` words.
+
+Scan shift and capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core groups run on the SoC's core clock, which is ``clk_core``. A core
+group samples ``chN_se``, ``chN_ce`` and ``chN_si`` at the rising edge of
+``clk_core``. It shifts when ``chN_se`` and ``chN_ce`` are both high, and
+captures when ``chN_ce`` is high alone. The bridge samples ``chN_so`` at the
+same edge, so the scan-out bit compared for a shift is the bit that leaves the
+chain at that shift.
+
+Row n of a pattern gives the scan-in bits shifted in at shift n, and the mask
+and expected bits for the bits shifted out at shift n. In the stream of
+patterns, the bits shifted out during pattern k are the response captured at
+the end of pattern k - 1, so the controller places pattern k - 1's expected
+response in pattern k's rows, and ends the test with an unload pattern whose
+last row has the end-of-test bit set.
+
+Row format
+~~~~~~~~~~
+
+A row holds one shift for all channels. Channel c owns bits
+``[18c+17:18c]``. With 14 channels the row is full; with fewer, the bits
+between ``18*CHANNELS`` and 251 are reserved and ignored.
+
+.. table:: Channel field (bits relative to 18c)
+
+   ====== ========== ==================================================
+   bits   name       meaning
+   ====== ========== ==================================================
+   3:0    inject     injection bits k = 0 to 3 of the ring generator
+   11:4   expected   expected compactor outputs 0 to 7
+   17:12  mask_code  per-shift mask code (see below)
+   ====== ========== ==================================================
+
+.. table:: Row control
+
+   ===== ================ ===================================================
+   bit   name             meaning
+   ===== ================ ===================================================
+   252   compare_enable   compare this shift in every channel
+   253   end_of_test      in a pattern's last row: no capture cycle follows
+   254   reserved         ignored
+   255   reserved         ignored
+   ===== ================ ===================================================
+
+Row words arrive in order: word w of a row (w = 0 to 3) carries row bits
+``[64w+63:64w]``. Pattern buffer macro m (m = 0 to 7) holds row bits
+``[32m+31:32m]``, so the channel fields of one edge come from neighbouring
+macros, which the floorplan places nearest that edge.
+
+Ring generator
+~~~~~~~~~~~~~~
+
+The ring generator is a 64-bit ring with the primitive characteristic
+polynomial x^64 + x^4 + x^3 + x + 1, written here in its one-step form. With
+state s and injection bits i:
+
+* next[0] = s[63] XOR i[0]
+* next[j] = s[j-1] XOR s[63] for j = 1, 3 and 4
+* next[16] = s[15] XOR i[1], next[32] = s[31] XOR i[2], next[48] = s[47] XOR i[3]
+* next[j] = s[j-1] for every other j
+
+At the first row of each pattern the ring is cleared, so next is computed
+from s = 0 at that row. The ring steps once per shift, and the scan-in bits of
+a shift come from the phase shifter applied to the new state. Primitivity is
+checked by ``model/gen_tables.py`` when it writes the tables.
+
+Sixteen initialization rows inject 64 variables, so every ring bit holds an
+injected variable before the chains take the first care bit. The model's
+check ``model/test_model.py`` counts, for every scan-in bit and shift, the
+number of injected variables that reach it.
+
+Phase shifter
+~~~~~~~~~~~~~
+
+Scan-in bit j is the XOR of three ring bits. Every ring bit feeds exactly
+three scan-in bits.
+
+.. include:: tables.rst
+   :start-after: .. _phase-shifter-table:
+   :end-before: .. _compactor-table:
+
+Mask decompressor
+~~~~~~~~~~~~~~~~~
+
+Each channel has a static 64-bit mask, written in-band (MASK_LO and MASK_HI
+in the interface specification), in which a one masks a chain for the whole
+test. The 6-bit mask code of each shift adds a dynamic mask. Group g holds
+chains 4g to 4g+3.
+
+.. table:: Mask codes
+
+   =========== ================= ===================================
+   code[5:4]   name              chains masked at this shift
+   =========== ================= ===================================
+   00          none              none
+   01          mask group        group code[3:0]
+   10          observe group     every chain outside group code[3:0]
+   11          mask channel      all 64
+   =========== ================= ===================================
+
+A chain is masked when its static bit or its dynamic bit is one. A masked
+chain contributes 0 to the compactor.
+
+Compactor and compare
+~~~~~~~~~~~~~~~~~~~~~
+
+Each masked scan-out bit is XORed into three of the eight compactor outputs.
+There are only 56 different triples, so eight pairs of chains share one. An
+error in both chains of a pair cancels, and the pattern generator must not
+rely on observing such a pair together.
+
+.. include:: tables.rst
+   :start-after: .. _compactor-table:
+
+At each compared shift the channel forms ``mismatch = compactor XOR
+expected`` (eight bits). A shift is compared when its row's compare_enable is
+set. A channel fails at a shift when its mismatch is not zero. The fail flag is
+the OR of the mismatches of every channel.
+
+Fail records
+~~~~~~~~~~~~
+
+The fail logger writes one record for every failing channel at every failing
+shift, in order of shift and then of channel number. A record is one link
+word (FAIL in the interface specification), stored as two 32-bit entries of
+the fail buffer, which therefore holds 128 records. No record is ever
+dropped: when the fail buffer is full the logger stops taking shifts from its
+staging queue, and the engine stops issuing shifts (see the credit rule
+below).
+
+Pipeline and fixed latencies
+----------------------------
+
+.. table:: Read pipeline
+
+   ===== ============================== =========================================================
+   stage place                          register
+   ===== ============================== =========================================================
+   R0    engine, west strip             read address and chip select toward all eight macros
+   R1    macros                         macros latch the address, data follows the falling edge
+   R2    beside the macros' read pins   256-bit row register
+   R3    entry of each edge             edge register with that edge's channel fields and row control
+   R4    channel                        ring state, scan-in port register, ``chN_se`` and ``chN_ce``
+   C0    channel, at its ports          scan-out port register, loaded at the edge where the core group shifts
+   C1    fail logger                    fail flag, the OR of all compared outputs across the die
+   ===== ============================== =========================================================
+
+Buffer read to scan-in port takes four core clocks (R0 to R4), against a
+limit of five. The fifth clock is held in reserve for a second distribution
+register if the farthest channels need one. The compare takes exactly one
+cycle, from the C0 register through mask, compactor, compare and the OR
+across the die into the C1 flag. The per-channel mismatch vectors are
+registered in the channel at C1 and reach the logger one cycle later. The
+testbench asserts both latencies.
+
+Credit rule and staging queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A shift is in flight for S = 7 cycles from its read request (R0) to its
+compare result at the logger. Every shift takes one credit when it is issued
+and gives it back when its result has been taken by the staging queue, either
+as an entry (a failing shift) or as nothing (a passing one). The logger
+returns credits through a register, a delay of C = 1 cycle. The engine issues
+a shift only while ``in_flight + queued + C < D``, so that a shift at the
+queue's input always finds a free entry. Issuing one shift per clock in buffer
+mode then needs
+
+   D = S + C + 1 = 9
+
+entries. The staging queue has D = 10 entries, which also covers the spare
+distribution register (S = 8). The testbench asserts that the engine never
+waits on credit while no failing shift is queued.
+
+Throughput
+~~~~~~~~~~
+
+Each throughput figure is the number of core clocks from the first to the
+last shift of one pattern, divided by the number of shifts less one. Capture
+cycles and waits between patterns are left out.
+
+.. table:: Throughput figures
+
+   ========================= ======= ==================================================
+   figure                    limit   condition
+   ========================= ======= ==================================================
+   buffer_clocks_per_shift   1.0     buffer mode, no failing shift queued
+   stream_clocks_per_shift   7.0     stream mode, ROWS packets of three rows or more
+   ========================= ======= ==================================================
+
+The link delivers one row per four link clocks (80 ns). A shift every seven
+core clocks needs one every 87.5 ns, so streaming keeps up when each packet
+carries three or more rows (one header word per 12 row words gives 13 link
+clocks for three rows, 86.7 ns a row). With one-row packets it gives 100 ns a
+row, and the stream figure rises to 8.0.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ============ ========================= ======================= ==========================================
+   clock        func                      shift                   domain
+   ============ ========================= ======================= ==========================================
+   ``clk_core`` 12.5 ns (80 MHz)          40 ns (25 MHz)          everything but the link side of the FIFOs
+   ``clk_link`` 20 ns (50 MHz)            40 ns (25 MHz)          link ports, link side of both FIFOs
+   ============ ========================= ======================= ==========================================
+
+The two clocks are asynchronous. There is no generated clock. Shifts are
+paced by enables, and the core groups run on ``clk_core``. Every clock gate is
+a ``sky130_fd_sc_hd__sdlclkp`` behind ``scb_clock_gate``, with its test enable
+on ``dft_se``. The only signals that cross between the clocks are the FIFO
+pointers (Gray-coded, two-stage ``scb_sync``), the FIFO words (qualified by
+those pointers) and the reset handshake flags (two-stage ``scb_sync``).
+
+Crossings are bounded in the constraints by ``set_max_delay`` of one period of
+the faster clock, 12.5 ns, with the clock latencies ignored and the hold check
+removed, so that no Gray bit can arrive a cycle later than its neighbours.
+
+Modes
+~~~~~
+
+``func`` holds ``dft_mode`` and ``dft_se`` at 0. ``shift`` holds both at 1,
+with both clocks at 25 MHz. In ``dft_mode`` the reset synchronizers pass the
+reset pins straight through and the SRAM chip selects are held inactive.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_link_n`` are asynchronous and active low. Each is
+released through a ``scb_reset_sync`` in its own domain, which asserts at
+once and releases after two edges of its clock. Each domain clears its own
+registers with its own reset, except the FIFO pointers and the pointer
+synchronizers, which are cleared only synchronously by the flush handshake
+below. The other domain never sees a reset asynchronously. It learns of it
+through the handshake flags and reacts in its own clock.
+
+Flush handshake
+~~~~~~~~~~~~~~~
+
+Each domain has a handshake state with two flags, ``stop`` and ``clear``, each
+sent to the other domain through a two-stage synchronizer. The states are:
+
+.. table:: Handshake states of one domain
+
+   ========= ====== ======= ===================================================================
+   state     stop   clear   meaning
+   ========= ====== ======= ===================================================================
+   RUN       0      0       ports open, FIFOs in use
+   STOP      1      0       ports closed, this side no longer reads the other side's pointer
+   CLEARED   1      1       this side's FIFO pointers and pointer synchronizers are zero
+   RELEASE   0      1       waiting for the other side to start
+   ========= ====== ======= ===================================================================
+
+.. table:: Handshake transitions
+
+   ========= ========= =====================================================================
+   from      to        condition and action
+   ========= ========= =====================================================================
+   any       STOP      own reset asserted (asynchronous, the reset value)
+   RUN       STOP      other side seen with stop high
+   STOP      CLEARED   other side seen with stop high, and this side quiet (see below)
+   CLEARED   RELEASE   own reset released, and other side seen with clear high
+   RELEASE   RUN       other side seen with stop low
+   RELEASE   STOP      other side seen in STOP (stop high, clear low)
+   ========= ========= =====================================================================
+
+The four states form a Gray sequence (STOP, CLEARED, RELEASE, RUN), so the
+synchronized pair of flags always shows the other side's present or previous
+state. A side holds its FIFO pointers at zero in CLEARED and RELEASE, and its
+pointer synchronizers at zero in CLEARED. It clears its pointers only after
+the other side has stopped reading them, so no Gray pointer ever jumps while
+it is watched, and it starts only after the other side has cleared, so both
+start from empty FIFOs. A new reset during the release is seen as STOP, which
+sends the other side back to STOP from RELEASE as well as from RUN. Because
+pointers are held at zero in CLEARED rather than cleared once, a side that
+powers up in CLEARED without a reset still starts empty.
+
+In the core domain the synchronous clear of CLEARED also empties the pattern
+buffer, the staging queue and the fail buffer, aborts a running test and
+clears the decoder's packet state, which is how a link reset alone reaches
+them.
+
+Quiet means: on the link side, always; on the core side, the engine has no
+shift in flight and the decoder and the fail logger are between operations.
+A row or configuration write in progress in the core domain completes in the
+cycle that it starts, so it either completes or does not start.
+
+No port accepts a transfer outside RUN. ``link_in_ready`` and
+``link_out_valid`` are low unless the link side is in RUN and the core side's
+stop flag, as seen on the link side, is low.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Effect of each reset
+
+   ==================== =========================================== ===========================================
+   item                 ``rst_link_n`` alone                        ``rst_core_n`` alone
+   ==================== =========================================== ===========================================
+   running test         aborted at the next shift boundary          cleared (no DONE is sent)
+   configuration        kept                                        cleared to reset values
+   STATUS.link_abort    set when a test was running                 cleared
+   STATUS.core_reset    kept                                        set
+   pattern buffer       emptied                                     emptied
+   staging queue        emptied                                     emptied
+   fail buffer          emptied                                     emptied
+   both FIFOs           emptied                                     emptied
+   decoder packet state cleared                                     cleared
+   link packet tracker  cleared                                     keeps its position; the rest of the
+                                                                    interrupted packet is discarded
+   NOTICE word          sent after the handshake, cause link        sent after the handshake, cause core
+   ==================== =========================================== ===========================================
+
+Both resets together act as both columns. After every handshake the core
+side sends one NOTICE word with the causes that it saw, so the controller
+learns of a core reset that it did not cause.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Either reset must be held low for at least four cycles of the slower clock
+in the mode (80 ns in ``func``, 160 ns in ``shift``), with both clocks
+running. Assertion is asynchronous, so a shorter pulse still resets its own
+domain, but the four cycles cover the two synchronizer stages and the
+recovery time of every register. The handshake itself completes after the
+release, in at most 12 cycles of the slower clock, and needs no longer reset.
+Until it completes both link ports stay closed.
+
+Power
+-----
+
+The bridge idles for the vehicle's life, so idle standard-cell power must
+stay under 15% of the sustained workload's (streaming at full link rate).
+The root clock gate stops the whole core datapath tree when the engine, the
+fail logger, the decoder and both FIFOs hold no work, and no handshake is in
+progress. The decoder counts as busy while it holds a partial row, a register
+write or a reply, and the fail logger while it has a record to push or send.
+Below the root gate, each channel, the row pipeline, the configuration
+registers and every FIFO entry have their own gate.
+
+The reset synchronizers, the FIFO pointers and their synchronizers, the
+handshake and the logic that computes the gate enables stay on the
+free-running trees, so the block always leaves reset and always wakes. A
+synchronized link reset or an unfinished handshake opens the root gate.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area (taps included, fill and decap left out)
+over the core area less the macros, measured at the placed stage. The target is
+46%, and the die is a rectangle with an aspect ratio of at most 1.2.
+
+The eight pattern macros (683.1 x 416.5 um each) and the fail macro
+(479.8 x 397.5 um) cover 2.47 mm2. The pattern macros form an array of two
+columns and four rows east of a west strip. Read pins (``dout1``) lie on a
+macro's north edge in R0 and write pins (``din0``, ``wmask0``) on its south
+edge, so the R2 row registers sit above each macro row. The west strip is as
+wide as the fail macro, which sits at its south end, and holds from the edge
+inward the link FIFOs, the decoder, the engine and the fail logger. The
+channels sit in strips along the north, east and south edges beside their
+ports, with the R3 edge registers where the row leaves the array for that
+edge. Macros are placed flush with core edges or at least 14 um from them.
+
+Signals use met1 to met4. The power grid uses met1 rails, met4 stripes and
+met5 straps, and the met5 straps cross the macros to reach their met4 rings.
+The block is fed at the ends of its met5 straps on the die edges.
+
+The outline, channel widths and the measured utilization are recorded in
+the floorplan record in runs/ with the run that gave them.
+
+Ports and channel placement
+---------------------------
+
+Channels 0 to 3 lie on the north edge from west to east, 4 to 7 on the east
+edge from north to south, and 8 to 11 on the south edge from east to west.
+With another channel count the edges take them in the same order, as evenly
+as possible, the north edge first (14 channels: five, five and four). Within a
+channel the pins run in the order si, so, se and ce, bit 0 first. The link
+and test ports are on the west edge.
+
+Scan of the bridge
+------------------
+
+All flip-flops become scan flip-flops after the floorplan and are stitched by
+location after the first global placement into 16 chains, ``dft_si[k]`` to
+``dft_so[k]``. Each chain stays within one clock domain, so no lockup latch is
+needed, and lengths are balanced within each domain. No chain ends on the
+first stage of a synchronizer. In the RTL ``dft_so`` is tied low and
+``dft_si`` is unread until the chains are stitched.
