@@ -130,7 +130,7 @@ Registers are 32 bits wide. Reset values are zero unless given.
    ======= ============= ====== ===========================================================================
    address name          access fields
    ======= ============= ====== ===========================================================================
-   0x00    ID            R      0x5CB001nn, nn = CHANNELS
+   0x00    ID            R      0x5CB00100 plus CHANNELS (0x5CB0010E with 14 channels)
    0x01    CONTROL       RW     [0] stream mode (0 buffer, 1 stream)
    0x02    STATUS        R/W1C [0] test active (R), [1] link_abort, [2] core_reset (reset value 1),
                                 [3] error_seen; bits 1 to 3 are sticky and cleared by writing 1

@@ -158,7 +158,7 @@ chains 4g to 4g+3.
    11          mask channel      all 64
    =========== ================= ===================================
 
-A chain is masked when its static bit or its dynamic bit is one. A masked
+Codes 00 and 11 ignore the group bits. A chain is masked when its static bit or its dynamic bit is one. A masked
 chain contributes 0 to the compactor.
 
 Compactor and compare
