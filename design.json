@@ -1,6 +1,6 @@
 {
   "top": "sibuyan_scb",
-  "files": [],
+  "files": ["rtl/scb_tables_pkg.sv", "rtl/scb_clock_gate.sv", "rtl/scb_sync.sv", "rtl/scb_reset_sync.sv", "rtl/scb_sram_512x32.sv", "rtl/scb_sram_256x32.sv", "rtl/scb_flush_handshake.sv", "rtl/scb_link_rx.sv", "rtl/scb_link_tx.sv", "rtl/scb_pattern_buffer.sv", "rtl/scb_engine.sv", "rtl/scb_fail_logger.sv", "rtl/scb_decoder.sv", "rtl/scb_ring_generator.sv", "rtl/scb_phase_shifter.sv", "rtl/scb_mask_decompressor.sv", "rtl/scb_compactor.sv", "rtl/scb_channel.sv", "rtl/scb_row_dist.sv", "rtl/sibuyan_scb.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 12.5, "target_ns": 12.5},

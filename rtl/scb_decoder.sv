@@ -1,0 +1,431 @@
+// Packet decoder and register file
+//
+// The decoder takes one word per cycle from the receive FIFO into its input
+// register. A header is checked and either refused with one ERROR word or
+// carried out: a READ gives a REPLY, a START hands the test to the engine, and
+// a WRITE waits until every earlier row has been used, so that rows always
+// meet the configuration that was in force when they were sent. Row words are
+// gathered into a 256-bit row and written to the pattern buffer in one cycle.
+module scb_decoder #(
+  parameter int CHANNELS = 14,
+  parameter int COUNT_BITS = 29
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   clear,
+  input  logic                   dft_se,
+  input  logic                   rx_valid,
+  input  logic [64:0]            rx_word,
+  output logic                   rx_take,
+  input  logic                   test_active,
+  input  logic                   drained,
+  input  logic [8:0]             last_row,
+  input  logic [15:0]            pattern_count,
+  input  logic [15:0]            patterns_done,
+  output logic                   start,
+  output logic [8:0]             start_last_row,
+  output logic [15:0]            start_pattern_count,
+  input  logic                   buffer_full,
+  input  logic [9:0]             occupancy,
+  output logic                   row_valid,
+  output logic [255:0]           row_data,
+  input  logic [COUNT_BITS-1:0]  fail_count,
+  output logic                   reply_valid,
+  output logic [63:0]            reply_word,
+  input  logic                   reply_taken,
+  output logic                   stream_mode,
+  output logic [64*CHANNELS-1:0] static_mask,
+  output logic                   busy
+);
+  localparam logic [3:0] OP_WRITE = 4'h1;
+  localparam logic [3:0] OP_READ = 4'h2;
+  localparam logic [3:0] OP_START = 4'h3;
+  localparam logic [3:0] OP_ROWS = 4'h4;
+
+  localparam logic [3:0] BAD_OPCODE = 4'd1;
+  localparam logic [3:0] BAD_ADDRESS = 4'd2;
+  localparam logic [3:0] BAD_LENGTH = 4'd3;
+  localparam logic [3:0] TEST_ACTIVE = 4'd4;
+  localparam logic [3:0] NO_TEST = 4'd5;
+  localparam logic [3:0] MID_PATTERN = 4'd6;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_STATUS = 8'h02;
+  localparam logic [7:0] ADDR_FAIL_COUNT = 8'h03;
+  localparam logic [7:0] ADDR_PATTERNS_DONE = 8'h04;
+  localparam logic [7:0] ADDR_OCCUPANCY = 8'h05;
+  localparam logic [3:0] MASK_LO_PAGE = 4'h1;
+  localparam logic [3:0] MASK_HI_PAGE = 4'h2;
+
+  localparam logic [31:0] ID_VALUE = {24'h5cb001, 8'(CHANNELS)};
+  localparam int MIN_LENGTH = 17;
+  localparam int MAX_LENGTH = 512;
+  localparam int LENGTH_BITS = 10;
+
+  // input word register
+  logic        word_valid;
+  logic [64:0] word;
+  logic        word_done;
+
+  assign rx_take = rx_valid && (!word_valid || word_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      word_valid <= 1'b0;
+    else if (clear)
+      word_valid <= 1'b0;
+    else if (rx_take)
+      word_valid <= 1'b1;
+    else if (word_done)
+      word_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_take)
+      word <= rx_word;
+  end
+
+  // header fields
+  logic        header;
+  logic [3:0]  opcode;
+  logic [7:0]  address;
+  logic [31:0] data;
+  logic [9:0]  length;
+  logic [15:0] count;
+  logic [9:0]  row_count;
+
+  assign header = word[64];
+  assign opcode = word[63:60];
+  assign address = word[47:40];
+  assign data = word[31:0];
+  assign length = word[41:32];
+  assign count = word[15:0];
+  assign row_count = word[9:0];
+
+  // registers
+  logic [31:0] mask_lo [CHANNELS];
+  logic [31:0] mask_hi [CHANNELS];
+  logic        link_abort;
+  logic        core_reset;
+  logic        error_seen;
+  logic        mask_lo_address;
+  logic        mask_hi_address;
+  logic        address_valid;
+  logic [31:0] mask_lo_value;
+  logic [31:0] mask_hi_value;
+  logic [31:0] read_value;
+
+  assign mask_lo_address = address[7:4] == MASK_LO_PAGE && address[3:0] < 4'(CHANNELS);
+  assign mask_hi_address = address[7:4] == MASK_HI_PAGE && address[3:0] < 4'(CHANNELS);
+  assign address_valid = address <= ADDR_OCCUPANCY || mask_lo_address || mask_hi_address;
+
+  always_comb begin
+    mask_lo_value = '0;
+    mask_hi_value = '0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (address[3:0] == 4'(n)) begin
+        mask_lo_value = mask_lo[n];
+        mask_hi_value = mask_hi[n];
+      end
+    end
+  end
+
+  always_comb begin
+    case (address)
+      ADDR_ID:            read_value = ID_VALUE;
+      ADDR_CONTROL:       read_value = {31'd0, stream_mode};
+      ADDR_STATUS:        read_value = {28'd0, error_seen, core_reset, link_abort, test_active};
+      ADDR_FAIL_COUNT:    read_value = 32'(fail_count);
+      ADDR_PATTERNS_DONE: read_value = {16'd0, patterns_done};
+      ADDR_OCCUPANCY:     read_value = {22'd0, occupancy};
+      default:            read_value = mask_hi_address ? mask_hi_value : mask_lo_value;
+    endcase
+  end
+
+  // test progress on the receive side
+  logic [15:0] rows_high;
+  logic [9:0]  rows_low;
+  logic        rows_borrow;
+  logic [8:0]  row_in_pattern;
+  logic [3:0]  size_step;
+  logic        sizing;
+
+  assign sizing = size_step != 4'd0;
+
+  // header checks
+  logic       length_valid;
+  logic       rows_fit;
+  logic [3:0] error_code;
+  logic       error;
+
+  assign length_valid = length >= LENGTH_BITS'(MIN_LENGTH) && length <= LENGTH_BITS'(MAX_LENGTH);
+  assign rows_fit = rows_high != 16'd0 || row_count <= rows_low;
+
+  always_comb begin
+    error_code = 4'd0;
+    case (opcode)
+      OP_WRITE:
+        if (!address_valid)
+          error_code = BAD_ADDRESS;
+        else if (test_active && row_in_pattern != 9'd0)
+          error_code = MID_PATTERN;
+      OP_READ:
+        if (!address_valid)
+          error_code = BAD_ADDRESS;
+      OP_START:
+        if (test_active)
+          error_code = TEST_ACTIVE;
+        else if (!length_valid || count == 16'd0)
+          error_code = BAD_LENGTH;
+      OP_ROWS:
+        if (!test_active || row_count == 10'd0 || !rows_fit)
+          error_code = NO_TEST;
+      default:
+        error_code = BAD_OPCODE;
+    endcase
+  end
+
+  assign error = error_code != 4'd0;
+
+  // word acceptance
+  logic       notice_pending;
+  logic       notice_core;
+  logic       rows_open;
+  logic       row_pending;
+  logic [1:0] word_index;
+  logic       header_ready;
+  logic       header_take;
+  logic       start_request;
+  logic       payload_take;
+  logic       row_word;
+  logic       row_done;
+  logic       config_write;
+  logic       reply_load;
+  logic       notice_load;
+
+  assign row_valid = row_pending;
+
+  // A header waits for the reply slot and for the pending row, so replies
+  // and rows keep link order. An accepted WRITE also waits until the engine
+  // has drained. An accepted START stays in the input register for one more
+  // cycle, in which every unit loads the test from it, so that the start
+  // pulse leaves a register.
+  assign header_ready = word_valid && header && !reply_valid && !notice_pending && !row_pending && !sizing && !start;
+  assign header_take = header_ready && (error || (opcode != OP_WRITE || drained) && opcode != OP_START);
+  assign start_request = header_ready && !error && opcode == OP_START;
+  assign payload_take = word_valid && !header && (!rows_open || !row_pending || !buffer_full);
+  assign word_done = header_take || payload_take || start;
+
+  assign row_word = payload_take && rows_open;
+  assign row_done = row_word && word_index == 2'd3;
+  assign config_write = header_take && !error && opcode == OP_WRITE;
+  assign start_last_row = 9'(length - 10'd1);
+  assign start_pattern_count = count;
+  assign reply_load = header_take && (error || opcode == OP_READ);
+  assign notice_load = notice_pending && !reply_valid && !clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_open <= 1'b0;
+      word_index <= '0;
+      row_pending <= 1'b0;
+      row_in_pattern <= '0;
+    end else if (clear) begin
+      rows_open <= 1'b0;
+      word_index <= '0;
+      row_pending <= 1'b0;
+      row_in_pattern <= '0;
+    end else begin
+      if (header_take)
+        rows_open <= !error && opcode == OP_ROWS;
+      if (row_word)
+        word_index <= word_index + 2'd1;
+      if (row_done)
+        row_pending <= 1'b1;
+      else if (!buffer_full)
+        row_pending <= 1'b0;
+      if (row_done)
+        row_in_pattern <= row_in_pattern == last_row ? 9'd0 : row_in_pattern + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      start <= 1'b0;
+    else
+      start <= start_request && !clear;
+  end
+
+  // row assembly
+  logic [63:0] row_words [4];
+
+  for (genvar w = 0; w < 4; w++) begin : g_row_word
+    always_ff @(posedge clk) begin
+      if (row_word && word_index == 2'(w))
+        row_words[w] <= word[63:0];
+    end
+  end
+
+  assign row_data = {row_words[3], row_words[2], row_words[1], row_words[0]};
+
+  // Rows still expected, rows_high * 1024 + rows_low. After START they are
+  // formed as P * L by shift and add over the ten bits of L, which pass
+  // through rows_low. Headers wait until that is done. A row that empties
+  // rows_low borrows from rows_high one cycle later, which no header can see
+  // because the row is still pending then.
+  logic [16:0] size_sum;
+
+  assign size_sum = {1'b0, rows_high} + (rows_low[0] ? {1'b0, pattern_count} : 17'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      size_step <= '0;
+      rows_high <= '0;
+      rows_low <= '0;
+      rows_borrow <= 1'b0;
+    end else if (start) begin
+      size_step <= 4'(LENGTH_BITS);
+      rows_high <= '0;
+      rows_low <= length;
+    end else if (sizing) begin
+      size_step <= size_step - 4'd1;
+      rows_high <= size_sum[16:1];
+      rows_low <= {size_sum[0], rows_low[LENGTH_BITS-1:1]};
+    end else begin
+      if (row_done)
+        rows_low <= rows_low - 10'd1;
+      rows_borrow <= row_done && rows_low == 10'd0;
+      if (rows_borrow)
+        rows_high <= rows_high - 16'd1;
+    end
+  end
+
+  // replies
+  logic        reply_error;
+  logic        reply_notice;
+  logic [3:0]  reply_code;
+  logic [3:0]  reply_opcode;
+  logic [7:0]  reply_address;
+  logic [31:0] reply_value;
+  logic        addressed;
+
+  assign addressed = opcode == OP_WRITE || opcode == OP_READ;
+  assign reply_error = reply_code != 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_valid <= 1'b0;
+      reply_notice <= 1'b0;
+      reply_code <= '0;
+      reply_opcode <= '0;
+      reply_address <= '0;
+      reply_value <= '0;
+    end else if (clear) begin
+      reply_valid <= 1'b0;
+    end else if (notice_load) begin
+      reply_valid <= 1'b1;
+      reply_notice <= 1'b1;
+      reply_code <= '0;
+      reply_opcode <= '0;
+      reply_address <= '0;
+      reply_value <= {31'd0, notice_core};
+    end else if (reply_load) begin
+      reply_valid <= 1'b1;
+      reply_notice <= 1'b0;
+      reply_code <= error_code;
+      reply_opcode <= error ? opcode : 4'd0;
+      reply_address <= addressed ? address : 8'd0;
+      reply_value <= error ? 32'd0 : read_value;
+    end else if (reply_taken) begin
+      reply_valid <= 1'b0;
+    end
+  end
+
+  assign reply_word = {1'b1, reply_notice, 1'b0, reply_error, reply_code, reply_opcode, 4'd0, reply_address, 8'd0, reply_value};
+
+  // NOTICE after every handshake, ahead of any other reply
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notice_pending <= 1'b0;
+      notice_core <= 1'b1;
+    end else if (clear) begin
+      notice_pending <= 1'b1;
+    end else if (notice_load) begin
+      notice_pending <= 1'b0;
+      notice_core <= 1'b0;
+    end
+  end
+
+  // STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_abort <= 1'b0;
+      core_reset <= 1'b1;
+      error_seen <= 1'b0;
+    end else begin
+      if (clear && test_active)
+        link_abort <= 1'b1;
+      else if (config_write && address == ADDR_STATUS && data[1])
+        link_abort <= 1'b0;
+      if (config_write && address == ADDR_STATUS && data[2])
+        core_reset <= 1'b0;
+      if (header_take && error)
+        error_seen <= 1'b1;
+      else if (config_write && address == ADDR_STATUS && data[3])
+        error_seen <= 1'b0;
+    end
+  end
+
+  // CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stream_mode <= 1'b0;
+    else if (config_write && address == ADDR_CONTROL)
+      stream_mode <= data[0];
+  end
+
+  // Static masks, one clock gate per 32-bit register, so a write loads the
+  // whole word without a hold multiplexer.
+  for (genvar n = 0; n < CHANNELS; n++) begin : g_mask
+    logic lo_clk;
+    logic hi_clk;
+
+    scb_clock_gate u_lo_gate (
+      .clk        (clk),
+      .enable     (config_write && mask_lo_address && address[3:0] == 4'(n)),
+      .test_enable(dft_se),
+      .gated_clk  (lo_clk)
+    );
+
+    scb_clock_gate u_hi_gate (
+      .clk        (clk),
+      .enable     (config_write && mask_hi_address && address[3:0] == 4'(n)),
+      .test_enable(dft_se),
+      .gated_clk  (hi_clk)
+    );
+
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+
+    always_ff @(posedge lo_clk or negedge rst_n) begin
+      if (!rst_n)
+        low_word <= '0;
+      else
+        low_word <= data;
+    end
+
+    always_ff @(posedge hi_clk or negedge rst_n) begin
+      if (!rst_n)
+        high_word <= '0;
+      else
+        high_word <= data;
+    end
+
+    assign mask_lo[n] = low_word;
+    assign mask_hi[n] = high_word;
+    assign static_mask[64*n +: 64] = {high_word, low_word};
+  end
+
+  assign busy = word_valid || word_index != 2'd0 || row_pending || reply_valid || notice_pending || sizing;
+endmodule
