@@ -92,7 +92,8 @@ A START whose length is 17 to 512 and whose count is 1 or more, arriving
 while no test is active, starts a test of P patterns of L rows, in the mode
 that CONTROL holds at that moment. It is refused with an error reply
 otherwise. A test is active from its START until its DONE word has been
-queued for the link. The test expects exactly P x L rows. Pattern p (from 0)
+queued for the link. The mode is taken from CONTROL when the START is
+accepted, so a CONTROL write during a test applies to the next test. The test expects exactly P x L rows. Pattern p (from 0)
 consists of rows p x L to p x L + L - 1 in link order.
 
 DONE is sent when the last pattern has finished (with its capture cycle
@@ -142,7 +143,14 @@ Registers are 32 bits wide. Reset values are zero unless given.
    ======= ============= ====== ===========================================================================
 
 FAIL_COUNT, PATTERNS_DONE and OCCUPANCY are cleared by an accepted START and
-by either reset. STATUS.error_seen is set by every ERROR word.
+by either reset. STATUS.error_seen is set by every ERROR word. PATTERNS_DONE
+counts a pattern when its capture slot is issued, and FAIL_COUNT counts a
+record when it is written into the fail buffer. A WRITE to a read-only
+register or field is accepted and changes nothing. A mask address of a
+channel at or above CHANNELS is a bad address.
+
+Where a packet has two faults, one error is sent: bad_address before
+mid_pattern for WRITE, and test_active before bad_length for START.
 
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
@@ -186,9 +194,10 @@ Where requests meet
                                                   shifts; no record is lost
    ``link_out_ready`` low                         transmit FIFO fills, then fail buffer, then as above;
                                                   replies wait in the decoder, which stops taking words
-   replies against fail records on ``link_out``   order between a REPLY or ERROR and FAIL words is free;
-                                                  replies keep their order among themselves, FAIL words
-                                                  keep theirs, and DONE follows every FAIL of its test
+   replies against fail records on ``link_out``   order between a REPLY or ERROR and FAIL or DONE words is
+                                                  free (replies go first when both wait); replies keep
+                                                  their order among themselves, FAIL words keep theirs,
+                                                  and DONE follows every FAIL of its test
    NOTICE                                         the first word after every reset handshake
    ============================================== ==========================================================
 
@@ -201,13 +210,18 @@ domain alone does are given in the specification (Resets). At the ports:
 * While either domain is in reset or the handshake has not finished,
   ``link_in_ready`` and ``link_out_valid`` are low and ``chN_se`` and
   ``chN_ce`` are low.
-* After a core reset alone, a packet that the controller was sending when the
-  reset began is discarded to its end by the link side (the link side knows
-  the length of every packet from its header), and the next word is taken as
-  a header. The controller sees NOTICE with bit 0 set.
+* After a core reset alone, every packet that was not wholly taken by the
+  decoder is lost. Words still in the receive FIFO are emptied with it, and
+  the rest of the packet in progress at the link port is taken and
+  discarded by the link side (which knows the length of every packet from
+  its header), so the next word is taken as a header. The link side learns
+  of the core reset through a synchronizer, so ``link_in_ready`` can stay
+  high for up to three link clocks after ``rst_core_n`` falls, and words
+  taken then are lost in the same way. The controller sees NOTICE with
+  bit 0 set and must send those packets again.
 * After a link reset alone, a running test is aborted, STATUS.link_abort is
   set if a test was running, configuration is kept, and NOTICE with bit 1
-  set is sent.
+  set is sent. No DONE is sent for the aborted test.
 * The first word accepted after the handshake is always a header.
 
 Timing at the ports
