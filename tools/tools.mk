@@ -1,0 +1,58 @@
+# Commands of the tools behind each step; the Makefile names only these variables.
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+EQUIVALENCE := eqcheck
+
+# Synthesis: tools/synth.tcl PLATFORM_DIR OUT_DIR THREADS RTL_FILES..
+SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
+
+# Layout: one script a step, with a fixed thread count so runs repeat
+LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_splash -exit
+
+# Logs of both: no constraint may match nothing
+LOG_CHECK = python3 tools/log_check.py
+
+SRAM_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIBS = $(PLATFORM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+            $(PLATFORM_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# Equivalence of a netlist with scan against the RTL. The checker refuses
+# paths through links and inputs in its own folder, so it runs in the real
+# build folder with its inputs in in/. The scan outputs come off both sides,
+# and the scan enable is held low.
+comma := ,
+space := $(subst ,, )
+quoted_list = '$(subst $(space),'$(comma) ',$(strip $(1)))'
+
+# $(call equivalence,NETLIST,FOLDER)
+define equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTHESIS) ref --top sibuyan_scb --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+	  --blackbox sky130_sram_2kbyte_1rw1r_32x512_8 --blackbox sky130_sram_1kbyte_1rw1r_32x256_8 \
+	  --remove-port dft_so --findings $(2)/in/findings.txt -o $(2)/in/ref.v \
+	  $(SRAM_MODELS)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SRAM_MODELS)/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	  $(abspath $(RTL_FILES))
+	python3 scripts/drop_ports.py $(1) $(2)/in/net.v dft_so
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'sibuyan_scb'" \
+	  "verilog_design2_top: 'sibuyan_scb'" \
+	  "liberty_files: [$(call quoted_list,$(SLOW_LIB) $(realpath $(SRAM_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core', 'clk_link']" \
+	  "control_rule: off" \
+	  "constants: {dft_se: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" > $(2)/job.yaml
+	cd $(2) && $(EQUIVALENCE) --config job.yaml
+endef
