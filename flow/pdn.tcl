@@ -1,0 +1,25 @@
+# Power grid: met1 rails, met4 stripes and met5 straps over the core, and the
+# met5 straps joined to the SRAMs' own met4 rings where they cross them
+
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VDD -pin_pattern {^vccd1$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VSS -pin_pattern {^vssd1$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core_grid -layers {met1 met4}
+add_pdn_connect -grid core_grid -layers {met4 met5}
+
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {sky130_sram_.*} \
+  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram_grid -layers {met4 met5}
+
+pdngen

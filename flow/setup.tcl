@@ -1,0 +1,40 @@
+# Technology, libraries and estimates, shared by every layout step
+
+set platform_dir $::env(PLATFORM_DIR)
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set orfs_platform $::env(FLOW_HOME)/platforms/sky130hd
+set threads $::env(THREADS)
+set_thread_count $threads
+
+set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_libs [list \
+  $platform_dir/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $platform_dir/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+set sram_lefs [list \
+  $platform_dir/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $platform_dir/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
+
+proc read_libraries {} {
+  global orfs_platform sram_lefs slow_lib sram_libs
+  read_lef $orfs_platform/lef/sky130_fd_sc_hd.tlef
+  read_lef $orfs_platform/lef/sky130_fd_sc_hd_merged.lef
+  foreach lef $sram_lefs { read_lef $lef }
+  read_liberty $slow_lib
+  foreach lib $sram_libs { read_liberty $lib }
+}
+
+proc set_estimates {} {
+  global platform_dir
+  source $platform_dir/rc_max.tcl
+  set_dont_use [split [string trim [read [open $platform_dir/dont_use.txt]]] "\n"]
+}
+
+# Signals stay on met1 to met4; met5 is for the power grid alone.
+proc set_layers {} {
+  set_routing_layers -signal met1-met4 -clock met3-met4
+}
+
+# Both constraint files are read again after the tree, with ::clock_tree_built set.
+proc read_constraints {} {
+  read_sdc constraints/func.sdc
+}
