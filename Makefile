@@ -24,7 +24,7 @@ KIT_INPUTS := $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells \
   $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/checks.tcl $(PLATFORM_DIR)/done
 
-.PHONY: all platform synth floorplan global-place place ci-flow check-floorplan equiv early clean FORCE
+.PHONY: all platform synth floorplan global-place place cts ci-flow check-floorplan equiv early model-test function ci clean FORCE
 all: place
 
 # Each stage depends on a hash of its inputs' content, which changes only when they do.
@@ -69,6 +69,13 @@ $(LAYOUT_DIR)/3_4_placed.odb: $(STAMPS)/place.hash $(LAYOUT_DIR)/3_2_scan.odb
 	$(LOG_CHECK) $(LAYOUT_DIR)/4_place.log
 place: $(LAYOUT_DIR)/3_4_placed.odb
 
+# Clock trees, and setup and hold repair at both corners
+INPUTS_cts := $(LAYOUT_DIR)/3_4_placed.odb $(CONSTRAINTS) flow/cts.tcl $(LAYOUT_SETUP)
+$(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/cts.hash $(LAYOUT_DIR)/3_4_placed.odb
+	$(LAYOUT_RUN) flow/cts.tcl > $(LAYOUT_DIR)/5_cts.log 2>&1 || (tail -20 $(LAYOUT_DIR)/5_cts.log; exit 1)
+	$(LOG_CHECK) $(LAYOUT_DIR)/5_cts.log
+cts: $(LAYOUT_DIR)/4_cts.odb
+
 # Synthesis through global placement, as CI runs it
 ci-flow: global-place
 
@@ -84,6 +91,19 @@ equiv: $(LAYOUT_DIR)/3_2_scan.odb
 
 early: $(LAYOUT_DIR)/3_4_placed.odb
 	signoff run signoff/sibuyan_scb.toml --early $(LAYOUT_DIR)/3_4_placed.def --out $(BUILD)/signoff_early
+
+# Reference model tests
+model-test:
+	python3 -m unittest discover -s model
+
+# Function checks of the sign-off command on the RTL and testbench
+FUNCTION_CHECKS := lock,design,bench
+function:
+	signoff run signoff/sibuyan_scb.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/function
+
+# Every landing: model, function checks, flow through placement with its
+# checks, equivalence of the stitched netlist and the early sign-off run
+ci: model-test function place check-floorplan equiv early
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff_early

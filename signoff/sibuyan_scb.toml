@@ -25,6 +25,46 @@ lef = "build/platform/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/platform/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# Port drivers and loads, as the constraints set them
+[[timing.port]]
+name = "link_*"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "ch*"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# The bridge's own scan ports carry data only in shift mode, at the 10 ns
+# budget of the plan. In functional mode they are idle and keep a short
+# budget of 2 ns, so that their paths stay timed.
+[[timing.port]]
+name = "dft_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "dft_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sky130_fd_sc_hd__buf_2"
+
 [[timing.macro_pin]]
 name = [
   "u_pattern_buffer.g_macro*.u_sram.u_macro/addr0*",
