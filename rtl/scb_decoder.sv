@@ -386,21 +386,27 @@ module scb_decoder #(
   end
 
   // Static masks, one clock gate per 32-bit register, so a write loads the
-  // whole word without a hold multiplexer.
+  // whole word without a hold multiplexer. The gates also open in reset, so
+  // the masks are cleared at a clock edge even where a simulation starts with
+  // the reset already low and sees no reset edge.
+  logic mask_reset;
+
+  assign mask_reset = ~rst_n;
+
   for (genvar n = 0; n < CHANNELS; n++) begin : g_mask
     logic lo_clk;
     logic hi_clk;
 
     scb_clock_gate u_lo_gate (
       .clk        (clk),
-      .enable     (config_write && mask_lo_address && address[3:0] == 4'(n)),
+      .enable     (mask_reset || (config_write && mask_lo_address && address[3:0] == 4'(n))),
       .test_enable(dft_se),
       .gated_clk  (lo_clk)
     );
 
     scb_clock_gate u_hi_gate (
       .clk        (clk),
-      .enable     (config_write && mask_hi_address && address[3:0] == 4'(n)),
+      .enable     (mask_reset || (config_write && mask_hi_address && address[3:0] == 4'(n))),
       .test_enable(dft_se),
       .gated_clk  (hi_clk)
     );
