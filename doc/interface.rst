@@ -161,7 +161,9 @@ received so far end a pattern, the decoder stops taking link words
 (``link_in_ready`` falls once the receive FIFO is full) until the engine has
 used every earlier row and its pipeline is empty, and then applies it. Rows
 therefore always use the configuration that was in force when they were sent.
-A WRITE in the middle of a pattern is refused (mid_pattern). A WRITE gives no
+A WRITE in the middle of a pattern is refused (mid_pattern). A WRITE after a
+START and before its first row is at a boundary (no row has been received),
+so it waits for the pipeline to empty and is then applied. A WRITE gives no
 reply.
 
 Reads
@@ -223,6 +225,9 @@ domain alone does are given in the specification (Resets). At the ports:
   set if a test was running, configuration is kept, and NOTICE with bit 1
   set is sent. No DONE is sent for the aborted test.
 * The first word accepted after the handshake is always a header.
+* ``chN_si`` may take its reset value during a reset or a handshake, and
+  holds its value again from the next shift on.
+* The ERROR address field is zero for packets other than WRITE and READ.
 
 Timing at the ports
 -------------------

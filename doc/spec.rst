@@ -371,9 +371,16 @@ What each reset does
    NOTICE word          sent after the handshake, cause link        sent after the handshake, cause core
    ==================== =========================================== ===========================================
 
-Both resets together act as both columns. After every handshake the core
-side sends one NOTICE word with the causes that it saw, so the controller
-learns of a core reset that it did not cause.
+Both resets together act as both columns, and where the columns differ the
+core reset's column holds (STATUS.link_abort is then cleared). After every
+handshake the bridge sends one NOTICE word with the causes that it saw, so
+the controller learns of a core reset that it did not cause. The core side
+gives bit 0, and the link side adds bit 1 for a link reset that it has not
+yet reported. A second reset that lands during a handshake can give one
+NOTICE or two, and the controller must accept either.
+
+At power-up both resets must be applied, together or one after the other,
+because the state of a domain that was never reset is not defined.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
