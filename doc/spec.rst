@@ -20,9 +20,12 @@ Data flow
 Link words arrive on ``clk_link`` and cross into ``clk_core`` through the
 receive FIFO (``scb_link_rx``). A packet tracker on the link side of that FIFO
 marks the first word of every packet. The packet decoder (``scb_decoder``)
-parses headers, writes the configuration registers, answers reads and
-assembles every four row words into one 256-bit row, which it writes into the
-pattern buffer (``scb_pattern_buffer``) in one cycle.
+parses headers, writes the configuration registers and answers reads. It
+writes each row word into the pattern buffer (``scb_pattern_buffer``) as soon
+as it takes it, word w into macros 2w and 2w+1, and the row counts in the
+buffer once its fourth word is written. The static masks are held in the
+channels, which the decoder writes and reads over one mask bus shared by all
+of them.
 
 The engine (``scb_engine``) reads one row per shift. The row is registered
 beside the macros' read pins and once more at the entry of each edge
@@ -342,8 +345,10 @@ them.
 
 Quiet means: on the link side, always; on the core side, the engine has no
 shift in flight and the decoder and the fail logger are between operations.
-A row or configuration write in progress in the core domain completes in the
-cycle that it starts, so it either completes or does not start.
+A configuration write in progress in the core domain either completes or
+does not start. A row counts in the buffer only in the cycle that its fourth
+word is written, so a clear in the middle of a row leaves nothing counted, and
+the words already written are overwritten by a later row.
 
 No port accepts a transfer outside RUN. ``link_in_ready`` and
 ``link_out_valid`` are low unless the link side is in RUN and the core side's

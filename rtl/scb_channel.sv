@@ -7,13 +7,12 @@
 // scan-out bits in the C0 register. From there the masked compactor output is
 // compared in one cycle, and compare_fail leaves the channel without a
 // register because the fail logger registers the OR of all channels at C1.
+// The channel keeps its own static mask, written and read over the decoder's
+// mask bus, which every channel shares and matches against INDEX.
 module scb_channel
   import scb_tables_pkg::*;
 #(
-  // channel number, which names the instance and is not read
-  /* verilator lint_off UNUSEDPARAM */
   parameter int INDEX = 0
-  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -24,7 +23,11 @@ module scb_channel
   input  logic                    lane_capture,
   input  logic                    lane_compare,
   input  logic [17:0]             lane_field,
-  input  logic [CHAIN_COUNT-1:0]  static_mask,
+  input  logic                    mask_write,
+  input  logic [3:0]              mask_channel,
+  input  logic                    mask_high,
+  input  logic [31:0]             mask_data,
+  output logic [31:0]             mask_word,
   output logic [CHAIN_COUNT-1:0]  scan_in,
   output logic                    scan_enable,
   output logic                    clock_enable,
@@ -59,9 +62,11 @@ module scb_channel
     .gated_clk  (control_clk)
   );
 
+  // A token dropped by the flush must not step the ring either, or chN_si
+  // would change without a shift during the handshake.
   scb_clock_gate u_shift_in_gate (
     .clk        (clk),
-    .enable     (lane_valid),
+    .enable     (lane_valid & ~clear),
     .test_enable(dft_se),
     .gated_clk  (shift_in_clk)
   );
@@ -117,6 +122,54 @@ module scb_channel
       clock_enable <= (lane_valid | lane_capture) & ~clear;
     end
   end
+
+  // Static mask, one clock gate per 32-bit register, so a write loads the
+  // whole word without a hold multiplexer. The gates also open in reset, so
+  // the masks are cleared at a clock edge even where a simulation starts with
+  // the reset already low and sees no reset edge.
+  logic                   mask_reset;
+  logic                   mask_selected;
+  logic                   mask_lo_clk;
+  logic                   mask_hi_clk;
+  logic [31:0]            mask_lo;
+  logic [31:0]            mask_hi;
+  logic [CHAIN_COUNT-1:0] static_mask;
+
+  assign mask_reset = ~rst_n;
+  assign mask_selected = mask_channel == 4'(INDEX);
+
+  scb_clock_gate u_mask_lo_gate (
+    .clk        (clk),
+    .enable     (mask_reset || (mask_write && mask_selected && !mask_high)),
+    .test_enable(dft_se),
+    .gated_clk  (mask_lo_clk)
+  );
+
+  scb_clock_gate u_mask_hi_gate (
+    .clk        (clk),
+    .enable     (mask_reset || (mask_write && mask_selected && mask_high)),
+    .test_enable(dft_se),
+    .gated_clk  (mask_hi_clk)
+  );
+
+  always_ff @(posedge mask_lo_clk or negedge rst_n) begin
+    if (!rst_n)
+      mask_lo <= '0;
+    else
+      mask_lo <= mask_data;
+  end
+
+  always_ff @(posedge mask_hi_clk or negedge rst_n) begin
+    if (!rst_n)
+      mask_hi <= '0;
+    else
+      mask_hi <= mask_data;
+  end
+
+  assign static_mask = {mask_hi, mask_lo};
+
+  // mask read, zero unless selected
+  assign mask_word = (mask_high ? mask_hi : mask_lo) & {32{mask_selected}};
 
   // C0 scan-out, mask and expected bits
   logic [CHAIN_COUNT-1:0]  shift_mask;

@@ -4,8 +4,9 @@
 // register. A header is checked and either refused with one ERROR word or
 // carried out: a READ gives a REPLY, a START hands the test to the engine, and
 // a WRITE waits until every earlier row has been used, so that rows always
-// meet the configuration that was in force when they were sent. Row words are
-// gathered into a 256-bit row and written to the pattern buffer in one cycle.
+// meet the configuration that was in force when they were sent. Each row word
+// goes straight from the input register into its pair of buffer macros, and
+// the static masks are written and read in the channels over the mask bus.
 module scb_decoder #(
   parameter int CHANNELS = 14,
   parameter int COUNT_BITS = 29
@@ -13,7 +14,6 @@ module scb_decoder #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   clear,
-  input  logic                   dft_se,
   input  logic                   rx_valid,
   input  logic [64:0]            rx_word,
   output logic                   rx_take,
@@ -27,14 +27,19 @@ module scb_decoder #(
   output logic [15:0]            start_pattern_count,
   input  logic                   buffer_full,
   input  logic [9:0]             occupancy,
-  output logic                   row_valid,
-  output logic [255:0]           row_data,
+  output logic                   row_write,
+  output logic [1:0]             row_word_index,
+  output logic [63:0]            row_data,
   input  logic [COUNT_BITS-1:0]  fail_count,
   output logic                   reply_valid,
   output logic [63:0]            reply_word,
   input  logic                   reply_taken,
   output logic                   stream_mode,
-  output logic [64*CHANNELS-1:0] static_mask,
+  output logic                   mask_write,
+  output logic [3:0]             mask_channel,
+  output logic                   mask_high,
+  output logic [31:0]            mask_data,
+  input  logic [31:0]            mask_read_word,
   output logic                   busy
 );
   localparam logic [3:0] OP_WRITE = 4'h1;
@@ -104,32 +109,20 @@ module scb_decoder #(
   assign row_count = word[9:0];
 
   // registers
-  logic [31:0] mask_lo [CHANNELS];
-  logic [31:0] mask_hi [CHANNELS];
   logic        link_abort;
   logic        core_reset;
   logic        error_seen;
   logic        mask_lo_address;
   logic        mask_hi_address;
+  logic        mask_address;
   logic        address_valid;
-  logic [31:0] mask_lo_value;
-  logic [31:0] mask_hi_value;
+  logic [31:0] mask_value;
   logic [31:0] read_value;
 
   assign mask_lo_address = address[7:4] == MASK_LO_PAGE && address[3:0] < 4'(CHANNELS);
   assign mask_hi_address = address[7:4] == MASK_HI_PAGE && address[3:0] < 4'(CHANNELS);
-  assign address_valid = address <= ADDR_OCCUPANCY || mask_lo_address || mask_hi_address;
-
-  always_comb begin
-    mask_lo_value = '0;
-    mask_hi_value = '0;
-    for (int n = 0; n < CHANNELS; n++) begin
-      if (address[3:0] == 4'(n)) begin
-        mask_lo_value = mask_lo[n];
-        mask_hi_value = mask_hi[n];
-      end
-    end
-  end
+  assign mask_address = mask_lo_address || mask_hi_address;
+  assign address_valid = address <= ADDR_OCCUPANCY || mask_address;
 
   always_comb begin
     case (address)
@@ -139,7 +132,7 @@ module scb_decoder #(
       ADDR_FAIL_COUNT:    read_value = 32'(fail_count);
       ADDR_PATTERNS_DONE: read_value = {16'd0, patterns_done};
       ADDR_OCCUPANCY:     read_value = {22'd0, occupancy};
-      default:            read_value = mask_hi_address ? mask_hi_value : mask_lo_value;
+      default:            read_value = mask_value;
     endcase
   end
 
@@ -192,33 +185,41 @@ module scb_decoder #(
   logic       notice_pending;
   logic       notice_core;
   logic       rows_open;
-  logic       row_pending;
   logic [1:0] word_index;
+  logic       mask_read;
+  logic [1:0] mask_read_step;
+  logic       mask_read_ready;
   logic       header_ready;
   logic       header_take;
   logic       start_request;
   logic       payload_take;
-  logic       row_word;
   logic       row_done;
   logic       config_write;
   logic       reply_load;
   logic       notice_load;
 
-  assign row_valid = row_pending;
+  // A mask READ takes two cycles before its reply. The first loads the mask
+  // select, and the second captures the word that the channels return.
+  assign mask_read = opcode == OP_READ && mask_address;
+  assign mask_read_ready = mask_read_step == 2'd2;
 
-  // A header waits for the reply slot and for the pending row, so replies
-  // and rows keep link order. An accepted WRITE also waits until the engine
-  // has drained. An accepted START stays in the input register for one more
-  // cycle, in which every unit loads the test from it, so that the start
-  // pulse leaves a register.
-  assign header_ready = word_valid && header && !reply_valid && !notice_pending && !row_pending && !sizing && !start;
-  assign header_take = header_ready && (error || (opcode != OP_WRITE || drained) && opcode != OP_START);
+  // A header waits for the reply slot, so replies keep link order, and for
+  // the rows count to settle after a row. An accepted WRITE also waits until
+  // the engine has drained. An accepted START stays in the input register for
+  // one more cycle, in which every unit loads the test from it, so that the
+  // start pulse leaves a register.
+  assign header_ready = word_valid && header && !reply_valid && !notice_pending && !rows_borrow && !sizing && !start;
+  assign header_take = header_ready && (error || (opcode != OP_WRITE || drained) && opcode != OP_START && (!mask_read || mask_read_ready));
   assign start_request = header_ready && !error && opcode == OP_START;
-  assign payload_take = word_valid && !header && (!rows_open || !row_pending || !buffer_full);
+  assign payload_take = word_valid && !header && (!rows_open || !buffer_full);
   assign word_done = header_take || payload_take || start;
 
-  assign row_word = payload_take && rows_open;
-  assign row_done = row_word && word_index == 2'd3;
+  // Row words go to the buffer as they are taken. A full buffer holds them
+  // back, because its next slot is still the oldest unread row.
+  assign row_write = payload_take && rows_open;
+  assign row_word_index = word_index;
+  assign row_data = word[63:0];
+  assign row_done = row_write && word_index == 2'd3;
   assign config_write = header_take && !error && opcode == OP_WRITE;
   assign start_last_row = 9'(length - 10'd1);
   assign start_pattern_count = count;
@@ -229,22 +230,16 @@ module scb_decoder #(
     if (!rst_n) begin
       rows_open <= 1'b0;
       word_index <= '0;
-      row_pending <= 1'b0;
       row_in_pattern <= '0;
     end else if (clear) begin
       rows_open <= 1'b0;
       word_index <= '0;
-      row_pending <= 1'b0;
       row_in_pattern <= '0;
     end else begin
       if (header_take)
         rows_open <= !error && opcode == OP_ROWS;
-      if (row_word)
+      if (row_write)
         word_index <= word_index + 2'd1;
-      if (row_done)
-        row_pending <= 1'b1;
-      else if (!buffer_full)
-        row_pending <= 1'b0;
       if (row_done)
         row_in_pattern <= row_in_pattern == last_row ? 9'd0 : row_in_pattern + 9'd1;
     end
@@ -257,23 +252,11 @@ module scb_decoder #(
       start <= start_request && !clear;
   end
 
-  // row assembly
-  logic [63:0] row_words [4];
-
-  for (genvar w = 0; w < 4; w++) begin : g_row_word
-    always_ff @(posedge clk) begin
-      if (row_word && word_index == 2'(w))
-        row_words[w] <= word[63:0];
-    end
-  end
-
-  assign row_data = {row_words[3], row_words[2], row_words[1], row_words[0]};
-
   // Rows still expected, rows_high * 1024 + rows_low. After START they are
   // formed as P * L by shift and add over the ten bits of L, which pass
   // through rows_low. Headers wait until that is done. A row that empties
-  // rows_low borrows from rows_high one cycle later, which no header can see
-  // because the row is still pending then.
+  // rows_low borrows from rows_high one cycle later, and headers wait for
+  // the borrow too.
   logic [16:0] size_sum;
 
   assign size_sum = {1'b0, rows_high} + (rows_low[0] ? {1'b0, pattern_count} : 17'd0);
@@ -385,53 +368,35 @@ module scb_decoder #(
       stream_mode <= data[0];
   end
 
-  // Static masks, one clock gate per 32-bit register, so a write loads the
-  // whole word without a hold multiplexer. The gates also open in reset, so
-  // the masks are cleared at a clock edge even where a simulation starts with
-  // the reset already low and sees no reset edge.
-  logic mask_reset;
-
-  assign mask_reset = ~rst_n;
-
-  for (genvar n = 0; n < CHANNELS; n++) begin : g_mask
-    logic lo_clk;
-    logic hi_clk;
-
-    scb_clock_gate u_lo_gate (
-      .clk        (clk),
-      .enable     (mask_reset || (config_write && mask_lo_address && address[3:0] == 4'(n))),
-      .test_enable(dft_se),
-      .gated_clk  (lo_clk)
-    );
-
-    scb_clock_gate u_hi_gate (
-      .clk        (clk),
-      .enable     (mask_reset || (config_write && mask_hi_address && address[3:0] == 4'(n))),
-      .test_enable(dft_se),
-      .gated_clk  (hi_clk)
-    );
-
-    logic [31:0] low_word;
-    logic [31:0] high_word;
-
-    always_ff @(posedge lo_clk or negedge rst_n) begin
-      if (!rst_n)
-        low_word <= '0;
-      else
-        low_word <= data;
-    end
-
-    always_ff @(posedge hi_clk or negedge rst_n) begin
-      if (!rst_n)
-        high_word <= '0;
-      else
-        high_word <= data;
-    end
-
-    assign mask_lo[n] = low_word;
-    assign mask_hi[n] = high_word;
-    assign static_mask[64*n +: 64] = {high_word, low_word};
+  // Mask bus. Writes and reads share the select. A write lands in its
+  // channel at the earliest edge where a following READ can load the select,
+  // so the READ captures the new word one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mask_write <= 1'b0;
+    else
+      mask_write <= config_write && mask_address;
   end
 
-  assign busy = word_valid || word_index != 2'd0 || row_pending || reply_valid || notice_pending || sizing;
+  always_ff @(posedge clk) begin
+    if (config_write && mask_address)
+      mask_data <= data;
+    if (config_write && mask_address || header_ready && mask_read && mask_read_step == 2'd0) begin
+      mask_channel <= address[3:0];
+      mask_high <= mask_hi_address;
+    end
+    if (mask_read_step == 2'd1)
+      mask_value <= mask_read_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mask_read_step <= '0;
+    else if (clear || header_take)
+      mask_read_step <= '0;
+    else if (header_ready && mask_read && !mask_read_ready)
+      mask_read_step <= mask_read_step + 2'd1;
+  end
+
+  assign busy = word_valid || word_index != 2'd0 || rows_borrow || reply_valid || notice_pending || sizing || mask_write;
 endmodule

@@ -215,14 +215,19 @@ module sibuyan_scb #(
   logic [15:0]            start_pattern_count;
   logic                   buffer_full;
   logic [9:0]             occupancy;
-  logic                   row_valid;
-  logic [255:0]           row_data;
+  logic                   row_write;
+  logic [1:0]             row_word_index;
+  logic [63:0]            row_data;
   logic [COUNT_BITS-1:0]  fail_count;
   logic                   reply_valid;
   logic [63:0]            reply_word;
   logic                   reply_taken;
   logic                   stream_mode;
-  logic [64*CHANNELS-1:0] static_mask;
+  logic                   mask_write;
+  logic [3:0]             mask_channel;
+  logic                   mask_high;
+  logic [31:0]            mask_data;
+  logic [31:0]            mask_read_word;
 
   scb_decoder #(
     .CHANNELS  (CHANNELS),
@@ -231,7 +236,6 @@ module sibuyan_scb #(
     .clk                (core_gclk),
     .rst_n              (core_rst_n),
     .clear              (core_cleared),
-    .dft_se             (dft_se),
     .rx_valid           (rx_valid),
     .rx_word            (rx_word),
     .rx_take            (rx_take),
@@ -245,14 +249,19 @@ module sibuyan_scb #(
     .start_pattern_count(start_pattern_count),
     .buffer_full        (buffer_full),
     .occupancy          (occupancy),
-    .row_valid          (row_valid),
+    .row_write          (row_write),
+    .row_word_index     (row_word_index),
     .row_data           (row_data),
     .fail_count         (fail_count),
     .reply_valid        (reply_valid),
     .reply_word         (reply_word),
     .reply_taken        (reply_taken),
     .stream_mode        (stream_mode),
-    .static_mask        (static_mask),
+    .mask_write         (mask_write),
+    .mask_channel       (mask_channel),
+    .mask_high          (mask_high),
+    .mask_data          (mask_data),
+    .mask_read_word     (mask_read_word),
     .busy               (decoder_busy)
   );
 
@@ -268,7 +277,8 @@ module sibuyan_scb #(
     .rst_n      (core_rst_n),
     .clear      (core_cleared),
     .dft_mode   (dft_mode),
-    .write_valid(row_valid),
+    .write_valid(row_write),
+    .write_word (row_word_index),
     .write_data (row_data),
     .full       (buffer_full),
     .issue      (issue),
@@ -351,6 +361,7 @@ module sibuyan_scb #(
   logic [CHANNELS-1:0]   compare_fail;
   logic [8*CHANNELS-1:0] mismatch;
   logic [CHANNELS-1:0]   mismatch_valid;
+  logic [31:0]           mask_word [CHANNELS];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     scb_channel #(
@@ -365,7 +376,11 @@ module sibuyan_scb #(
       .lane_capture  (lane_capture[c]),
       .lane_compare  (lane_compare[c]),
       .lane_field    (lane_field[18*c +: 18]),
-      .static_mask   (static_mask[64*c +: 64]),
+      .mask_write    (mask_write),
+      .mask_channel  (mask_channel),
+      .mask_high     (mask_high),
+      .mask_data     (mask_data),
+      .mask_word     (mask_word[c]),
       .scan_in       (scan_in[c]),
       .scan_enable   (scan_enable[c]),
       .clock_enable  (clock_enable[c]),
@@ -375,6 +390,17 @@ module sibuyan_scb #(
       .mismatch_valid(mismatch_valid[c]),
       .busy          (channel_busy[c])
     );
+  end
+
+  // mask read, an OR over the channels for every bit
+  for (genvar b = 0; b < 32; b++) begin : g_mask_read
+    logic [CHANNELS-1:0] column;
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_column
+      assign column[c] = mask_word[c][b];
+    end
+
+    assign mask_read_word[b] = |column;
   end
 
   // channel ports
