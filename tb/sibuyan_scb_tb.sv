@@ -353,6 +353,13 @@ module sibuyan_scb_tb;
     scoreboard::send_read_all();
     settle("errors with no test");
 
+    // Seven opcodes in eight rounds bring each of them through every entry
+    // of the eight-word transmit FIFO.
+    repeat (8)
+      foreach (opcodes[k])
+        scoreboard::send_bad_opcode(opcodes[k], 60'(scoreboard::random64()));
+    settle("error words through every transmit entry");
+
     // a START refused for its length leaves no test behind for its rows
     void'(scoreboard::send_start(16, 1));
     scoreboard::send_refused_rows(16);
@@ -398,6 +405,20 @@ module sibuyan_scb_tb;
     settle("pattern of 512 rows");
     scoreboard::send_read_all();
     settle("registers after 512 rows");
+
+    // The rows still expected pass 1024 here, so a packet one row too long
+    // near the end checks the upper part of that count.
+    begin_test(400, 3);
+    plan_flip_percent = 1;
+    repeat (3)
+      scoreboard::generate_pattern();
+    scoreboard::clear_plan();
+    scoreboard::send_batch(50, 1100);
+    scoreboard::send_refused_rows(101);
+    scoreboard::send_batch(50);
+    settle("test of 1200 rows", 200000.0);
+    scoreboard::send_read_all();
+    settle("registers after 1200 rows");
   endtask
 
   // ---------------------------------------------------------------------
@@ -619,7 +640,7 @@ module sibuyan_scb_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // each reset alone in the middle of traffic
+  // each reset alone in the middle of traffic, then in test mode
 
   task automatic test_resets();
     int target;
@@ -651,6 +672,16 @@ module sibuyan_scb_tb;
     reset_pulse(0, 1, 100.0, 90.0);
     scoreboard::send_read_all();
     settle("access after core reset");
+
+    // core reset early in a refused packet of 80 rows, whose last 300 words
+    // the link side must count and drop
+    scoreboard::send_refused_rows(80);
+    target = words_accepted + 9;
+    wait_last_word(target, edge_ns);
+    wait_ns(edge_ns - $realtime + 3.5);
+    reset_pulse(0, 1, 80.0);
+    scoreboard::send_read_all();
+    settle("core reset in a long packet");
 
     // link reset with records queued
     clear_status();
@@ -719,6 +750,104 @@ module sibuyan_scb_tb;
     begin_test(20, 1);
     plan_defect_percent = 10;
     scoreboard::send_patterns(1, 5);
+    settle("test after the resets");
+
+    // In dft_mode the pattern and fail buffers are deselected, so only
+    // register traffic and the resets themselves are checked there.
+    set_dft_mode(1);
+    scoreboard::send_read_all();
+    clear_status();
+    scoreboard::send_write(REG_CONTROL, 1);
+    for (int c = 0; c < CHANNELS; c += 2)
+      scoreboard::send_write(REG_MASK_LO + c, sparse_mask());
+    scoreboard::send_bad_opcode(4'h7, 60'(scoreboard::random64()));
+    scoreboard::send_refused_rows(2);
+    scoreboard::send_read_all();
+    settle("registers in test mode");
+
+    link_sync();
+    reset_pulse(0, 1, 80.0);
+    scoreboard::send_read_all();
+    settle("core reset in test mode");
+    scoreboard::send_write(REG_MASK_HI + 3, 32'h0F00_00F0);
+    settle("configuration");
+    link_sync();
+    reset_pulse(1, 0, 80.0);
+    scoreboard::send_read_all();
+    settle("link reset in test mode");
+
+    set_dft_mode(0);
+    clear_status();
+    scoreboard::send_write(REG_CONTROL, 0);
+    begin_test(20, 2);
+    plan_flip_percent = 5;
+    scoreboard::send_patterns(2, 5);
+    scoreboard::clear_plan();
+    scoreboard::send_read_all();
+    settle("test after test mode");
+  endtask
+
+  // dft_mode is static, so it only changes while both resets are held
+  task automatic set_dft_mode(bit value);
+    link_sync();
+    scoreboard::reset_begin(1, 1);
+    rst_core_n = 0;
+    rst_link_n = 0;
+    wait_ns(40.0);
+    dft_mode = value;
+    wait_ns(60.0);
+    rst_core_n = 1;
+    rst_link_n = 1;
+    settle(value ? "entering test mode" : "leaving test mode");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // link reset with shifts in flight
+
+  task automatic test_burst_reset();
+    int target;
+    power_up();
+    clear_status();
+    for (int c = 0; c < CHANNELS; c++)
+      scoreboard::send_write(REG_MASK_LO + c, sparse_mask());
+    scoreboard::send_write(REG_CONTROL, 0);
+    settle("configuration");
+
+    // one shift per clock in buffer mode
+    begin_test(64, 3);
+    plan_flip_percent = 5;
+    scoreboard::send_patterns(3, 16);
+    scoreboard::clear_plan();
+    target = shifts_seen[0] + 20;
+    while (shifts_seen[0] < target)
+      @(negedge clk_core);
+    #1.5;
+    reset_pulse(1, 0, 80.0);
+    scoreboard::send_read_all();
+    settle("link reset in a buffer-mode burst");
+
+    // one shift every seven clocks in stream mode
+    clear_status();
+    scoreboard::send_write(REG_CONTROL, 1);
+    begin_test(20, 3);
+    plan_flip_percent = 5;
+    scoreboard::send_patterns(3, 4);
+    scoreboard::clear_plan();
+    target = shifts_seen[0] + 9;
+    while (shifts_seen[0] < target)
+      @(negedge clk_core);
+    #1.5;
+    reset_pulse(1, 0, 80.0);
+    scoreboard::send_read_all();
+    settle("link reset in a stream");
+
+    clear_status();
+    scoreboard::send_write(REG_CONTROL, 0);
+    begin_test(20, 2);
+    plan_defect_percent = 10;
+    scoreboard::send_patterns(2, 5);
+    scoreboard::clear_plan();
+    scoreboard::send_read_all();
     settle("test after the resets");
   endtask
 
@@ -899,6 +1028,7 @@ module sibuyan_scb_tb;
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "random_start": test_random_start();
+      "burst_reset": test_burst_reset();
       default: scoreboard::bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
