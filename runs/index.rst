@@ -15,7 +15,17 @@ that decided something.
    1     placed          +2.212     0         n/a       n/a         n/a        423,000    placement_1.rst
    2     placed          +2.790     0         n/a       n/a         n/a        n/a        placement_1.rst
    3     placed          +2.956     0         n/a       n/a         n/a        412,000    placement_1.rst
+   4     global route    +2.748 cts 0         +0.080    171,510     n/a        n/a        routing_1.rst
+   5     global route    n/a        n/a       n/a       65,129      n/a        n/a        routing_1.rst
+   6     detailed route  +1.581     0         +0.063    0 (29,490)  0          n/a        routing_1.rst
+   8     ECO             +1.301     0         +0.057    0 (25,502)  0          n/a        routing_1.rst
+   9     ECO             +1.441     0         +0.067    0           0          n/a        routing_1.rst
+   10    ECO             +1.766     0         +0.039    0 (26,152)  0          n/a        routing_1.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
-Hold is first judged after the clock tree. Overflow and DRC counts start at
-global and detailed routing.
+Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
+judged after the clock tree. Overflow is the count of global-route tracks
+over the adjusted capacity; a figure in parentheses left every global cell
+with free tracks and routed. DRC is the router's violation count after
+detailed routing. Slack after routing is on extracted parasitics. Runs 4 to
+10 kept the cell area of run 3 within a few per cent before hold buffers.
