@@ -3,6 +3,7 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
 EQUIVALENCE := eqcheck
+SIMULATOR := poppy
 
 # Synthesis: tools/synth.tcl PLATFORM_DIR OUT_DIR THREADS RTL_FILES..
 SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
@@ -12,6 +13,11 @@ LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_splash -exit
 
 # Logs of both: no constraint may match nothing
 LOG_CHECK = python3 tools/log_check.py
+
+# Simulation: compiled and run at once, in four states from X. The check
+# scripts fill in {top} and {files}, a plain list of sources. Netlists run
+# without the cells' specify blocks.
+SIM_RUN = $(SIMULATOR) sim -nospecify --threads 2 --build-threads 2 --seed 1 --top {top} -f {files}
 
 SRAM_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
