@@ -24,10 +24,12 @@ KIT_INPUTS := $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells \
   $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/checks.tcl $(PLATFORM_DIR)/done
 
-.PHONY: all platform synth floorplan global-place place cts ci-flow check-floorplan equiv early model-test function ci clean FORCE
+.PHONY: all platform synth floorplan global-place place cts grt route eco gds image views signoff signoff-slack ci-flow check-floorplan equiv early model-test function ci clean FORCE
 all: place
 
-# Each stage depends on a hash of its inputs' content, which changes only when they do.
+# Each stage depends on a hash of its inputs' content, which changes only when
+# they do. The stamp comes after the stage's input files among its
+# prerequisites, so that it hashes them once they are rebuilt.
 $(STAMPS)/%.hash: FORCE
 	@python3 scripts/stamp.py $@ $(INPUTS_$*)
 
@@ -40,7 +42,7 @@ platform: $(PLATFORM_DIR)/done
 
 # Synthesis
 INPUTS_synth := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(PLATFORM_DIR)/done
-$(NETLIST): $(STAMPS)/synth.hash $(PLATFORM_DIR)/done
+$(NETLIST): $(PLATFORM_DIR)/done $(STAMPS)/synth.hash
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(PLATFORM_DIR) $(SYNTH_DIR) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	$(LOG_CHECK) $(SYNTH_DIR)/synth.log
@@ -49,7 +51,7 @@ synth: $(NETLIST)
 
 # Floorplan, pins, taps, power grid and scan flip-flops
 INPUTS_floorplan := $(NETLIST) $(CONSTRAINTS) flow/floorplan.tcl flow/floorplan.toml flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_SETUP)
-$(LAYOUT_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.hash $(NETLIST)
+$(LAYOUT_DIR)/2_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.hash
 	mkdir -p $(LAYOUT_DIR)
 	NETLIST=$(NETLIST) $(LAYOUT_RUN) flow/floorplan.tcl > $(LAYOUT_DIR)/2_floorplan.log 2>&1 || (tail -20 $(LAYOUT_DIR)/2_floorplan.log; exit 1)
 	$(LOG_CHECK) $(LAYOUT_DIR)/2_floorplan.log
@@ -57,24 +59,88 @@ floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 
 # Global placement, scan stitching and placement again
 INPUTS_global_place := $(LAYOUT_DIR)/2_floorplan.odb $(CONSTRAINTS) flow/global_place.tcl flow/scan_stitch.tcl $(LAYOUT_SETUP)
-$(LAYOUT_DIR)/3_2_scan.odb: $(STAMPS)/global_place.hash $(LAYOUT_DIR)/2_floorplan.odb
+$(LAYOUT_DIR)/3_2_scan.odb: $(LAYOUT_DIR)/2_floorplan.odb $(STAMPS)/global_place.hash
 	$(LAYOUT_RUN) flow/global_place.tcl > $(LAYOUT_DIR)/3_global_place.log 2>&1 || (tail -20 $(LAYOUT_DIR)/3_global_place.log; exit 1)
 	$(LOG_CHECK) $(LAYOUT_DIR)/3_global_place.log
 global-place: $(LAYOUT_DIR)/3_2_scan.odb
 
 # Repair and legal placement
 INPUTS_place := $(LAYOUT_DIR)/3_2_scan.odb $(CONSTRAINTS) flow/place.tcl $(LAYOUT_SETUP)
-$(LAYOUT_DIR)/3_4_placed.odb: $(STAMPS)/place.hash $(LAYOUT_DIR)/3_2_scan.odb
+$(LAYOUT_DIR)/3_4_placed.odb: $(LAYOUT_DIR)/3_2_scan.odb $(STAMPS)/place.hash
 	$(LAYOUT_RUN) flow/place.tcl > $(LAYOUT_DIR)/4_place.log 2>&1 || (tail -20 $(LAYOUT_DIR)/4_place.log; exit 1)
 	$(LOG_CHECK) $(LAYOUT_DIR)/4_place.log
 place: $(LAYOUT_DIR)/3_4_placed.odb
 
 # Clock trees, and setup and hold repair at both corners
 INPUTS_cts := $(LAYOUT_DIR)/3_4_placed.odb $(CONSTRAINTS) flow/cts.tcl $(LAYOUT_SETUP)
-$(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/cts.hash $(LAYOUT_DIR)/3_4_placed.odb
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_4_placed.odb $(STAMPS)/cts.hash
 	$(LAYOUT_RUN) flow/cts.tcl > $(LAYOUT_DIR)/5_cts.log 2>&1 || (tail -20 $(LAYOUT_DIR)/5_cts.log; exit 1)
 	$(LOG_CHECK) $(LAYOUT_DIR)/5_cts.log
 cts: $(LAYOUT_DIR)/4_cts.odb
+
+# Global routing, antenna repair and timing repair on the routes
+INPUTS_grt := $(LAYOUT_DIR)/4_cts.odb $(CONSTRAINTS) flow/grt.tcl flow/port_buffers.tcl $(LAYOUT_SETUP)
+$(LAYOUT_DIR)/5_grt.odb: $(LAYOUT_DIR)/4_cts.odb $(STAMPS)/grt.hash
+	$(LAYOUT_RUN) flow/grt.tcl > $(LAYOUT_DIR)/6_grt.log 2>&1 || (tail -20 $(LAYOUT_DIR)/6_grt.log; exit 1)
+	$(LOG_CHECK) $(LAYOUT_DIR)/6_grt.log
+grt: $(LAYOUT_DIR)/5_grt.odb
+
+# Detailed routing and fill
+INPUTS_route := $(LAYOUT_DIR)/5_grt.odb $(CONSTRAINTS) flow/drt.tcl $(LAYOUT_SETUP)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/5_grt.odb $(STAMPS)/route.hash
+	$(LAYOUT_RUN) flow/drt.tcl > $(LAYOUT_DIR)/7_route.log 2>&1 || (tail -20 $(LAYOUT_DIR)/7_route.log; exit 1)
+	$(LOG_CHECK) $(LAYOUT_DIR)/7_route.log
+route: $(LAYOUT_DIR)/final.odb
+
+# Timing on extracted parasitics and a repair round on the routed database.
+# Its result is the layout that is streamed out and signed off.
+INPUTS_eco := $(LAYOUT_DIR)/final.odb $(CONSTRAINTS) flow/eco.tcl flow/port_buffers.tcl $(LAYOUT_SETUP)
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb $(STAMPS)/eco.hash
+	$(LAYOUT_RUN) flow/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1 || (tail -20 $(LAYOUT_DIR)/8_eco.log; exit 1)
+	$(LOG_CHECK) $(LAYOUT_DIR)/8_eco.log
+eco: $(LAYOUT_DIR)/eco.odb
+
+# GDS, from the kit's layouts of the cells and SRAMs
+PYTHON_EXE ?= python3
+SIGNOFF_DEF := $(LAYOUT_DIR)/eco.def
+LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(PLATFORM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $(PLATFORM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+KIT_GDS := $(KIT)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(KIT)/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+  $(KIT)/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+INPUTS_gds := $(SIGNOFF_DEF) flow/def2gds.py $(LAYOUT_LEFS) $(KIT_GDS)
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/eco.odb $(STAMPS)/gds.hash
+	$(PYTHON_EXE) flow/def2gds.py $(SIGNOFF_DEF) $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(KIT_GDS),--gds $(gds)) > $(LAYOUT_DIR)/9_gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/9_gds.log; exit 1)
+gds: $(LAYOUT_DIR)/final.gds
+
+# Picture of the final layout, without the supply grid
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/eco.odb scripts/layout_image.tcl
+	DEF=$(SIGNOFF_DEF) IMAGE=$@ IMAGE_WIDTH=1000 HIDE_SUPPLIES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(LAYOUT_DIR)/final_image.log 2>&1
+image: $(LAYOUT_DIR)/final.png
+
+# Hand-off views: abstract, netlist, parasitics and constraints in one
+# session, then each corner's timing model in a session of its own
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+views: $(LAYOUT_DIR)/eco.odb
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(LAYOUT_DIR)/eco.odb $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || (tail -20 $(VIEWS_DIR)/views.log; exit 1)
+	$(foreach corner,$(VIEW_CORNERS),VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(LAYOUT_DIR)/eco.odb CORNER=$(corner) \
+	  $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$(corner).log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$(corner).log; exit 1);)
+	cp constraints/*.sdc $(VIEWS_DIR)/
+
+# Everything from synthesis to GDS, then sign-off and the project's own checks
+signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png views
+	signoff run signoff/sibuyan_scb.toml --out $(BUILD)/signoff/sibuyan_scb
+	$(MAKE) check-floorplan equiv
+
+# Timing, electrical and clock checks of sign-off alone, between layouts
+signoff-slack: $(LAYOUT_DIR)/final.gds
+	signoff run signoff/sibuyan_scb.toml --only slack,electrical,clocks --out $(BUILD)/signoff_slack
 
 # Synthesis through global placement, as CI runs it
 ci-flow: global-place
@@ -105,5 +171,87 @@ function:
 # checks, equivalence of the stitched netlist and the early sign-off run
 ci: model-test function place check-floorplan equiv early
 
+# Gate-level checks in the simulator, on the stitched netlist unless
+# SIM_NETLIST names another (the signed-off one is $(LAYOUT_DIR)/eco.v)
+SIM_NETLIST ?= $(LAYOUT_DIR)/3_2_scan.v
+CHECKS_DIR := $(BUILD)/checks
+.PHONY: scan-sim scan-sim-fault xprop-sim xprop-sim-fault
+$(LAYOUT_DIR)/3_2_scan.v: $(LAYOUT_DIR)/3_2_scan.odb ;
+$(LAYOUT_DIR)/eco.v: $(LAYOUT_DIR)/eco.odb ;
+
+# Shift through every scan chain
+scan-sim: $(SIM_NETLIST)
+	python3 scripts/scan_sim.py $(SIM_NETLIST) --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/scan
+
+# The same check must fail on a copy with the scan inputs of chains 3 and 4
+# swapped
+SWAPPED_NETLIST := $(CHECKS_DIR)/scan_fault/swapped.v
+scan-sim-fault: $(SIM_NETLIST)
+	mkdir -p $(dir $(SWAPPED_NETLIST))
+	sed -e 's/(dft_si\[3\])/(dft_si_swap)/g' -e 's/(dft_si\[4\])/(dft_si[3])/g' -e 's/(dft_si_swap)/(dft_si[4])/g' \
+	  $(SIM_NETLIST) > $(SWAPPED_NETLIST)
+	! cmp -s $(SIM_NETLIST) $(SWAPPED_NETLIST)
+	python3 scripts/scan_sim.py $(SWAPPED_NETLIST) --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/scan_fault --expect-failure
+
+# No unknown control output after both resets, on the RTL and the netlist
+xprop-sim: $(SIM_NETLIST)
+	python3 scripts/xprop_sim.py --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_rtl
+	python3 scripts/xprop_sim.py $(SIM_NETLIST) --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_netlist
+
+# The same check must fail when neither reset is applied
+xprop-sim-fault: $(SIM_NETLIST)
+	python3 scripts/xprop_sim.py --reset-ns 0 --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_fault_rtl --expect-failure
+	python3 scripts/xprop_sim.py $(SIM_NETLIST) --reset-ns 0 --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_fault_netlist --expect-failure
+
+# Idle power, estimate correlation and stage margins. They read the layout in
+# CHECKED_LAYOUT, the flow's own unless another folder is named.
+CHECKED_LAYOUT ?= $(LAYOUT_DIR)
+POWER_RC_DIR := $(BUILD)/power_rc
+TYPICAL_LIB := $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+POWER_INPUTS = $(CHECKED_LAYOUT)/eco.v $(CHECKED_LAYOUT)/eco_slow.spef --cell-lib $(TYPICAL_LIB) \
+  $(foreach lib,$(SRAM_LIBS),--sram-lib $(lib)) --simulator '$(SIM_RUN)'
+RC_INPUTS = $(CHECKED_LAYOUT)/5_grt.odb $(CHECKED_LAYOUT)/eco.odb
+.PHONY: idle-power idle-power-fault rc-correlation rc-correlation-fault stage-margins stage-margins-fault
+
+# Standard-cell power with the link idle against the workload, on the
+# final netlist
+idle-power:
+	python3 scripts/idle_power.py $(POWER_INPUTS) --out $(POWER_RC_DIR)/idle_power
+
+# The same check must fail with the limit set to 1%
+idle-power-fault:
+	python3 scripts/idle_power.py $(POWER_INPUTS) --limit 0.01 --out $(POWER_RC_DIR)/idle_power_fault --expect-failure
+
+# Capacitance and slack on global-route estimates against extraction
+rc-correlation:
+	python3 scripts/rc_correlation.py $(RC_INPUTS) $(CHECKED_LAYOUT)/eco_slow.spef --layout-run '$(LAYOUT_RUN)' \
+	  --out $(POWER_RC_DIR)/rc_correlation
+
+# The same check, with limits that the flow's layout meets, must fail on a
+# copy of the extraction with every capacitance 1.5 times as large
+SCALED_SPEF := $(POWER_RC_DIR)/rc_correlation_fault/scaled_slow.spef
+rc-correlation-fault:
+	mkdir -p $(dir $(SCALED_SPEF))
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.5 PF/' $(CHECKED_LAYOUT)/eco_slow.spef > $(SCALED_SPEF)
+	! cmp -s $(CHECKED_LAYOUT)/eco_slow.spef $(SCALED_SPEF)
+	python3 scripts/rc_correlation.py $(RC_INPUTS) $(SCALED_SPEF) --layout-run '$(LAYOUT_RUN)' \
+	  --tolerance 0.3 --wns-limit 0.5 --out $(POWER_RC_DIR)/rc_correlation_fault --expect-failure
+
+# Each stage's setup margin against the slack lost at the next stage
+stage-margins:
+	python3 scripts/stage_margins.py $(CHECKED_LAYOUT)/reports
+
+# The grt margin must be found short on copies of the reports with the
+# routed slack 1 ns lower
+SHORT_REPORTS := $(POWER_RC_DIR)/stage_margins_fault
+stage-margins-fault:
+	rm -rf $(SHORT_REPORTS) && mkdir -p $(SHORT_REPORTS)
+	cp $(foreach stage,placed cts grt routed eco,$(CHECKED_LAYOUT)/reports/$(stage)_timing.txt) $(SHORT_REPORTS)/
+	awk '$$1 == "slow:" { $$4 = sprintf("%.3f", $$4 - 1.0) } { print }' $(CHECKED_LAYOUT)/reports/routed_timing.txt \
+	  > $(SHORT_REPORTS)/routed_timing.txt
+	! cmp -s $(CHECKED_LAYOUT)/reports/routed_timing.txt $(SHORT_REPORTS)/routed_timing.txt
+	python3 scripts/stage_margins.py $(SHORT_REPORTS) --expect-short grt
+
 clean:
-	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff_early
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff_early \
+	  $(VIEWS_DIR) $(BUILD)/signoff_slack

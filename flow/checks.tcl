@@ -58,3 +58,87 @@ proc check_timed {asynchronous} {
   }
   puts "check: every endpoint is timed"
 }
+
+# Registers on the paths of the given ports must be clocked within limit of
+# the clock's mean arrival at every corner, because the port budgets count
+# from that mean. Reports each corner's worst register and returns the
+# largest offset.
+proc check_port_registers {clock ports limit report} {
+  set registers {}
+  foreach port [get_ports $ports] {
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {$name eq "" || [string match *sdlclkp* [get_property $cell ref_name]]} continue
+      lappend registers $name
+    }
+  }
+  set registers [lsort -unique $registers]
+  set fh [open $report w]
+  set worst 0.0
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    set mean [mean_clock_arrival $clock $corner]
+    set corner_worst 0.0
+    set corner_name ""
+    foreach name $registers {
+      set pin [get_pins -quiet $name/CLK]
+      if {$pin eq ""} continue
+      with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+      if {![regexp "\\($clock \\^\\) r +(-?\\d+\\.\\d+):(-?\\d+\\.\\d+)" $text -> early late]} continue
+      set offset [expr {($early + $late) / 2.0 - $mean}]
+      puts $fh [format "%s %s %.3f" $corner $name $offset]
+      if {abs($offset) > abs($corner_worst)} { set corner_worst $offset; set corner_name $name }
+    }
+    puts [format "check: %d port registers of %s at %s, mean arrival %.3f ns, worst offset %+.3f ns (%s)" \
+      [llength $registers] $clock $corner $mean $corner_worst $corner_name]
+    set worst [expr {max($worst, abs($corner_worst))}]
+  }
+  close $fh
+  if {$worst > $limit} { error [format "a port register of %s lies %.3f ns from the mean arrival, over %.3f ns" $clock $worst $limit] }
+  return $worst
+}
+
+# The net must reach its loads through a tree of buffers or inverters whose
+# every net drives at most the given fanout.
+proc check_buffer_tree {block name max_fanout} {
+  set front [list [$block findNet $name]]
+  set levels 0
+  set sinks 0
+  set worst 0
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set fanout 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr fanout
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clk)?buf_} $master]} {
+          lappend next [[$inst findITerm X] getNet]
+        } elseif {[regexp {__(clk)?inv_} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          incr sinks
+        }
+      }
+      set worst [expr {max($worst, $fanout)}]
+    }
+    set front $next
+    incr levels
+  }
+  puts "check: $name reaches $sinks loads over $levels levels, largest fanout $worst"
+  if {$worst > $max_fanout} { error "$name drives a fanout of $worst, over $max_fanout: it has no buffer tree" }
+}
+
+# The router's report of what is left must exist and hold no violation.
+proc check_route_report {report} {
+  if {![file exists $report]} { error "the router wrote no report to $report" }
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $report]]
+  puts "check: $violations router violations"
+  if {$violations} { error "$violations router violations are left, see $report" }
+}

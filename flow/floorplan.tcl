@@ -70,6 +70,30 @@ proc edge_nets {inst side} {
   return $nets
 }
 
+# Nets between the west strip's units and the channels, the row logic or the
+# pattern macros. Only the north and south strips and the three channels
+# between the macro rows cross the macro columns, so each of these five
+# passages carries a fifth of them on top of its own nets. A global route that
+# counted only the macro-edge nets overflowed in all five.
+set west_units {u_link_rx u_link_tx u_decoder u_engine u_fail_logger}
+set through 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set west 0
+  set east 0
+  foreach iterm [$net getITerms] {
+    set unit [lindex [split [string map {\\ {}} [[$iterm getInst] getName]] .] 0]
+    if {$unit in $west_units} {
+      set west 1
+    } elseif {[regexp {^(g_channel|u_row_dist|u_pattern_buffer)} $unit]} {
+      set east 1
+    }
+  }
+  if {$west && $east} { incr through }
+}
+set passage_nets [expr {$through / 5.0}]
+puts [format "floorplan: %d nets join the west strip to the array and channels, %.0f a passage" $through $passage_nets]
+
 set minimum_channel 40.0
 for {set row 0} {$row < 3} {incr row} {
   set nets {}
@@ -78,8 +102,18 @@ for {set row 0} {$row < 3} {incr row} {
     lappend nets {*}[edge_nets $macro_slot([expr {$row + 1}],$column) north]
   }
   set count [llength [lsort -unique $nets]]
-  set channel_height($row) [expr {max($minimum_channel, $count / $horizontal_tracks_per_um)}]
-  puts [format "floorplan: channel below macro row %d carries %d nets, %.1f um" $row $count $channel_height($row)]
+  set channel_nets($row) [expr {$count + $passage_nets}]
+  set channel_height($row) [expr {max($minimum_channel, $channel_nets($row) / $horizontal_tracks_per_um)}]
+  puts [format "floorplan: channel below macro row %d carries %d edge nets, %.1f um" $row $count $channel_height($row)]
+}
+set passage_depth [expr {$passage_nets / $horizontal_tracks_per_um}]
+
+# The south passage's nets leave the west strip down the gap east of the
+# fail macro, on the vertical layers.
+set vertical_tracks_per_um 0.0
+foreach {layer usable} {met2 0.5 met4 0.8} {
+  set pitch [um [[$tech findLayer $layer] getPitchX]]
+  set vertical_tracks_per_um [expr {$vertical_tracks_per_um + $usable / $pitch}]
 }
 
 # Strips along the core edges hold the channels beside their ports. Each is
@@ -104,19 +138,26 @@ dict for {index area} $channel_area {
   set edge_area($edge) [expr {$edge_area($edge) + $area}]
 }
 
+# Between the macro rows, nets run upright only in the gap between the macro
+# columns and in the east strip. We take as many nets across each macro row as
+# along the busiest channel, half of them in each.
+set row_crossing [expr {max($channel_nets(0), $channel_nets(1), $channel_nets(2)) / 2.0}]
+set upright_passage [expr {$row_crossing / $vertical_tracks_per_um}]
+
 set macro_halo 20.0
-set column_gap 40.0
+set column_gap [expr {max(40.0, $upright_passage)}]
 # Margins on the site and row grids
 set margin_x 11.04
 set margin_y 10.88
 set array_width [expr {2 * $pattern_width + $column_gap}]
 set array_height [expr {4 * $pattern_height + $channel_height(0) + $channel_height(1) + $channel_height(2)}]
-set west_strip [expr {$macro_halo + $fail_width + $macro_halo}]
+set fail_gap [expr {max($macro_halo, $passage_nets / $vertical_tracks_per_um)}]
+set west_strip [expr {$macro_halo + $fail_width + $fail_gap}]
 set core_width_guess [expr {$west_strip + $array_width + $minimum_channel}]
 set core_height_guess [expr {$array_height + 2 * $minimum_channel}]
-set north_depth [expr {max($minimum_channel, $edge_area(north) / $strip_density / $core_width_guess)}]
-set south_depth [expr {max($minimum_channel, $edge_area(south) / $strip_density / $core_width_guess)}]
-set east_depth [expr {max($minimum_channel, $edge_area(east) / $strip_density / $core_height_guess)}]
+set north_depth [expr {max($minimum_channel, $passage_depth, $edge_area(north) / $strip_density / $core_width_guess)}]
+set south_depth [expr {max($minimum_channel, $passage_depth, $edge_area(south) / $strip_density / $core_width_guess)}]
+set east_depth [expr {max($minimum_channel, $upright_passage, $edge_area(east) / $strip_density / $core_height_guess)}]
 
 # Grow the strips until the free area holds the cells at the target
 # utilization. Scan, taps and repair come on top of the netlist's area.
@@ -152,7 +193,8 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 puts [format "floorplan: die %.2f x %.2f um, aspect %.3f, cells %.0f um2, expected utilization %.1f%%" \
   $die_width $die_height $aspect $cell_area [expr {100 * $utilization}]]
-puts [format "floorplan: strips north %.1f, south %.1f, east %.1f um" $north_depth $south_depth $east_depth]
+puts [format "floorplan: strips north %.1f, south %.1f, east %.1f um, gaps east of the fail macro %.1f and between the columns %.1f um" \
+  $north_depth $south_depth $east_depth $fail_gap $column_gap]
 if {$aspect > 1.2} { error "aspect ratio $aspect is over 1.2" }
 
 initialize_floorplan -site unithd \
@@ -161,7 +203,8 @@ initialize_floorplan -site unithd \
 source $platform_dir/tracks.tcl
 set_layers
 
-# Macro placement. The fail macro sits at the south end of the west strip and
+# Macro placement. The fail macro sits at the south end of the west strip,
+# above the south strip so that the strip's logic and wires pass under it, and
 # the pattern array east of it, all in R0 so that read pins face north.
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
@@ -176,7 +219,7 @@ proc put_macro {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
-put_macro $fail_macro [expr {$core_x0 + $macro_halo}] [expr {$core_y0 + $macro_halo}]
+put_macro $fail_macro [expr {$core_x0 + $macro_halo}] [expr {$core_y0 + $south_depth}]
 
 set array_x0 [expr {$core_x0 + $west_strip}]
 set row_top [expr {$core_y1 - $north_depth}]

@@ -7,6 +7,7 @@ set threads $::env(THREADS)
 set_thread_count $threads
 
 set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_libs [list \
   $platform_dir/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   $platform_dir/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
@@ -23,9 +24,36 @@ proc read_libraries {} {
   foreach lib $sram_libs { read_liberty $lib }
 }
 
+# From the clock tree on, the slow and the fast corner, each with the SRAMs'
+# typical views
+proc read_corner_libraries {} {
+  global orfs_platform sram_lefs slow_lib fast_lib sram_libs
+  define_corners slow fast
+  read_lef $orfs_platform/lef/sky130_fd_sc_hd.tlef
+  read_lef $orfs_platform/lef/sky130_fd_sc_hd_merged.lef
+  foreach lef $sram_lefs { read_lef $lef }
+  foreach {corner lib} [list slow $slow_lib fast $fast_lib] {
+    read_liberty -corner $corner $lib
+    foreach sram $sram_libs { read_liberty -corner $corner $sram }
+  }
+}
+
 proc set_estimates {} {
   global platform_dir
   source $platform_dir/rc_max.tcl
+  set_dont_use [split [string trim [read [open $platform_dir/dont_use.txt]]] "\n"]
+}
+
+# Max RC at the slow corner and min RC at the fast one
+proc set_corner_estimates {} {
+  global platform_dir
+  foreach {corner rc} {slow max fast min} {
+    set file [open $platform_dir/rc_$rc.tcl]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^set_(layer|wire)_rc } $line]} { eval "$line -corner $corner" }
+    }
+    close $file
+  }
   set_dont_use [split [string trim [read [open $platform_dir/dont_use.txt]]] "\n"]
 }
 

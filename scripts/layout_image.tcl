@@ -1,8 +1,16 @@
-# Picture of a layout DEF: openroad -exit scripts/layout_image.tcl, with DEF and IMAGE set
+# Picture of a layout DEF: openroad -exit scripts/layout_image.tcl, with DEF and
+# IMAGE set, and optionally IMAGE_WIDTH in pixels and HIDE_SUPPLIES=1
 set platform_dir $::env(PLATFORM_DIR)
 set orfs_platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $orfs_platform/lef/sky130_fd_sc_hd.tlef
 read_lef $orfs_platform/lef/sky130_fd_sc_hd_merged.lef
 foreach lef [glob $platform_dir/lef/*.lef] { read_lef $lef }
 read_def $::env(DEF)
-save_image -width 1600 $::env(IMAGE)
+
+# The supply grid covers the signal wires of a routed layout.
+set options {}
+if {[info exists ::env(HIDE_SUPPLIES)] && $::env(HIDE_SUPPLIES)} {
+  set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+}
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(IMAGE)

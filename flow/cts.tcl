@@ -1,0 +1,109 @@
+# Clock trees, then setup and hold repair at the slow and the fast corner
+
+source flow/setup.tcl
+source flow/checks.tcl
+read_corner_libraries
+read_db $::env(LAYOUT_DIR)/3_4_placed.odb
+read_constraints
+set_corner_estimates
+set_layers
+set reports $::env(LAYOUT_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Clock trees
+# A skew bound of 0 builds no skew on purpose. Without a bound the builder
+# trades skew for slack, and the chain-port registers must stay near the mean
+# arrival. The upper levels keep their wider-spaced rule: without it the
+# routed clock reached the channels' registers 0.2 ns later than estimated.
+# The slew aim at the slow corner leaves the registers' clock pins near
+# 130 ps at the typical one, under the 150 ps that sign-off allows.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -max_skew 0 \
+  -max_slew 0.18
+
+# A gated clock with only a few registers can be left without a buffer, and
+# then has no tree of its own. Each such net gets one clock buffer.
+set lone_nets 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    }
+  }
+  if {$buffers} continue
+  incr lone_nets
+  insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+    -buffer_name clock_leaf_buffer -net_name clock_leaf_net
+}
+puts "cts: $lone_nets gated clocks without a tree got a leaf buffer"
+
+# Each SRAM clock pin has a leaf buffer of its own, and the pin's load gave it
+# the slowest edge of all clock pins, close to the limit at the typical
+# corner. These leaf buffers get the next size up.
+set stronger [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {clk0 clk1} {
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}} {
+        [$iterm getInst] swapMaster $stronger
+      }
+    }
+  }
+}
+
+# Port budgets follow the tree from here on.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latency > $reports/cts_latency_before_repair.txt
+
+# Setup and hold repair in the functional mode
+set setup_margin 0.3
+set hold_margin 0.08
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Shift mode: the scan paths, which the functional mode shuts, get their own
+# hold repair. The functional constraints are then read again.
+read_sdc constraints/shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+write_db $::env(LAYOUT_DIR)/4_cts.odb
+write_def $::env(LAYOUT_DIR)/4_cts.def
+
+# Reports
+set fh [open $reports/cts_timing.txt w]
+foreach corner {slow fast} {
+  puts $fh [format "%s: worst setup %.3f ns, total negative %.3f ns, worst hold %.3f ns" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min]]
+}
+close $fh
+report_clock_latency > $reports/cts_latency.txt
+report_clock_skew > $reports/cts_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $reports/cts_setup_endpoints.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $reports/cts_hold_endpoints.txt
+report_checks -path_delay max -fields {fanout cap slew input_pin} -digits 3 > $reports/cts_setup_path.txt
+report_design_area > $reports/cts_area.txt
+puts [exec cat $reports/cts_timing.txt]
+
+check_port_registers clk_core {ch*_so[*] ch*_si[*] ch*_se ch*_ce} 0.3 $reports/cts_port_registers.txt
+check_buffer_tree $block dft_se 64

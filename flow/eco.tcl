@@ -1,0 +1,160 @@
+# Timing on extracted parasitics, and a repair round on the routed database
+
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/port_buffers.tcl
+read_corner_libraries
+read_db $::env(LAYOUT_DIR)/final.odb
+set ::clock_tree_built 1
+read_constraints
+set_corner_estimates
+set_layers
+set reports $::env(LAYOUT_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Max RC rules at the slow corner and min RC rules at the fast one
+proc extract_corners {stage} {
+  global rules_dir reports
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(LAYOUT_DIR)/${stage}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(LAYOUT_DIR)/${stage}_$corner.spef
+  }
+}
+
+proc report_stage {stage} {
+  global reports
+  set fh [open $reports/${stage}_timing.txt w]
+  foreach corner {slow fast} {
+    puts $fh [format "%s: worst setup %.3f ns, total negative %.3f ns, worst hold %.3f ns" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+  }
+  close $fh
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.txt
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $reports/${stage}_setup_endpoints.txt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $reports/${stage}_hold_endpoints.txt
+  report_checks -path_delay max -fields {fanout cap slew input_pin} -digits 3 > $reports/${stage}_setup_path.txt
+  puts [exec cat $reports/${stage}_timing.txt]
+}
+
+extract_corners routed
+report_stage routed
+
+# Cells as they stand, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The tree builder balances the gated branches coarsely, and on routed wires
+# whole channels come out early or late. A clock buffer ahead of each gate
+# whose registers are clocked well before the mean arrival at the slow corner
+# brings them closer to it, which the chain ports' budgets count from.
+set slow_mean [mean_clock_arrival clk_core slow]
+set early_limit -0.04
+set delayed 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+  set gate [get_full_name [get_cells [$inst getName]]]
+  set sum 0.0
+  set count 0
+  set inner_gate 0
+  foreach pin [get_fanout -from [get_pins $gate/GCLK] -endpoints_only] {
+    if {[string match *sdlclkp* [get_property [get_property $pin instance] ref_name]]} { set inner_gate 1 }
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    if {[regexp {\(clk_core \^\) r +(-?\d+\.\d+):(-?\d+\.\d+)} $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2.0 - $slow_mean}]
+      incr count
+    }
+  }
+  if {$inner_gate || !$count || $sum / $count > $early_limit} continue
+  insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+    -buffer_name clock_delay -net_name clock_delay_net
+  puts [format "eco: %s clocks %d registers %.3f ns early, delayed" $gate $count [expr {-$sum / $count}]]
+  incr delayed
+}
+puts "eco: $delayed clock gates delayed"
+
+# Repair, the functional mode first, then hold in the shift mode. The
+# repair pads hold paths that already meet the margin too, so it runs only
+# where a margin is missed.
+set setup_margin 0.05
+set hold_margin 0.03
+remove_fillers
+global_route -start_incremental
+repair_design
+if {[sta::worst_slack -max] < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+if {[sta::worst_slack -min] < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
+read_sdc constraints/shift.sdc
+if {[sta::worst_slack -min] < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
+read_constraints
+buffer_port_nets sky130_fd_sc_hd__buf_2
+
+# New and resized cells alone are legalized: the rest is locked meanwhile.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+puts "eco: [llength $changed] cells new or resized"
+
+# Wires of every net that touches a changed cell are routed again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+file delete $reports/eco_violations.rpt
+if {[llength $changed]} {
+  detailed_route -output_drc $reports/eco_violations.rpt -verbose 1
+}
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+check_supplies $block
+set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+
+write_db $::env(LAYOUT_DIR)/eco.odb
+write_def $::env(LAYOUT_DIR)/eco.def
+write_verilog $::env(LAYOUT_DIR)/eco.v
+
+extract_corners eco
+report_stage eco
+set fh [open $reports/eco_summary.txt w]
+puts $fh "cells new or resized: [llength $changed]"
+puts $fh "nets routed again: [dict size $nets]"
+puts $fh "antenna nets: $antennas"
+close $fh
+puts [exec cat $reports/eco_summary.txt]
+
+if {[llength $changed]} { check_route_report $reports/eco_violations.rpt }
+if {$antennas} { error "$antennas nets break the antenna rules" }
+
+check_port_registers clk_core {ch*_so[*] ch*_si[*] ch*_se ch*_ce} 0.3 $reports/eco_port_registers.txt
+check_buffer_tree $block dft_se 64
