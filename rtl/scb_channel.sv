@@ -8,7 +8,8 @@
 // compared in one cycle, and compare_fail leaves the channel without a
 // register because the fail logger registers the OR of all channels at C1.
 // The channel keeps its own static mask, written and read over the decoder's
-// mask bus, which every channel shares and matches against INDEX.
+// mask bus, which every channel shares and matches against INDEX. A read
+// returns the selected word from a register, zero in every other channel.
 module scb_channel
   import scb_tables_pkg::*;
 #(
@@ -27,6 +28,7 @@ module scb_channel
   input  logic [3:0]              mask_channel,
   input  logic                    mask_high,
   input  logic [31:0]             mask_data,
+  input  logic                    mask_reading,
   output logic [31:0]             mask_word,
   output logic [CHAIN_COUNT-1:0]  scan_in,
   output logic                    scan_enable,
@@ -168,8 +170,21 @@ module scb_channel
 
   assign static_mask = {mask_hi, mask_lo};
 
-  // mask read, zero unless selected
-  assign mask_word = (mask_high ? mask_hi : mask_lo) & {32{mask_selected}};
+  // The read word leaves the channel from a register, so that synthesis
+  // cannot merge the select into the decoder's read multiplexer and run all
+  // 64 mask bits of every channel across the die. It is reloaded at every
+  // cycle of a mask read and means nothing outside one.
+  logic mask_read_clk;
+
+  scb_clock_gate u_mask_read_gate (
+    .clk        (clk),
+    .enable     (mask_reading),
+    .test_enable(dft_se),
+    .gated_clk  (mask_read_clk)
+  );
+
+  always_ff @(posedge mask_read_clk)
+    mask_word <= (mask_high ? mask_hi : mask_lo) & {32{mask_selected}};
 
   // C0 scan-out, mask and expected bits
   logic [CHAIN_COUNT-1:0]  shift_mask;

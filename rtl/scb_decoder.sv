@@ -39,6 +39,7 @@ module scb_decoder #(
   output logic [3:0]             mask_channel,
   output logic                   mask_high,
   output logic [31:0]            mask_data,
+  output logic                   mask_reading,
   input  logic [31:0]            mask_read_word,
   output logic                   busy
 );
@@ -187,7 +188,7 @@ module scb_decoder #(
   logic       rows_open;
   logic [1:0] word_index;
   logic       mask_read;
-  logic [1:0] mask_read_step;
+  logic [2:0] mask_read_step;
   logic       mask_read_ready;
   logic       header_ready;
   logic       header_take;
@@ -198,10 +199,13 @@ module scb_decoder #(
   logic       reply_load;
   logic       notice_load;
 
-  // A mask READ takes two cycles before its reply. The first loads the mask
-  // select, and the second captures the word that the channels return.
+  // A mask READ takes four cycles before its reply. The first loads the mask
+  // select, the channels register their words in the second and each edge
+  // registers the OR of its channels in the third, and the fourth captures
+  // the OR of the edges.
   assign mask_read = opcode == OP_READ && mask_address;
-  assign mask_read_ready = mask_read_step == 2'd2;
+  assign mask_read_ready = mask_read_step == 3'd4;
+  assign mask_reading = mask_read_step != 3'd0;
 
   // A header waits for the reply slot, so replies keep link order, and for
   // the rows count to settle after a row. An accepted WRITE also waits until
@@ -370,7 +374,7 @@ module scb_decoder #(
 
   // Mask bus. Writes and reads share the select. A write lands in its
   // channel at the earliest edge where a following READ can load the select,
-  // so the READ captures the new word one cycle later.
+  // so the channel registers the new word one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       mask_write <= 1'b0;
@@ -381,11 +385,11 @@ module scb_decoder #(
   always_ff @(posedge clk) begin
     if (config_write && mask_address)
       mask_data <= data;
-    if (config_write && mask_address || header_ready && mask_read && mask_read_step == 2'd0) begin
+    if (config_write && mask_address || header_ready && mask_read && mask_read_step == 3'd0) begin
       mask_channel <= address[3:0];
       mask_high <= mask_hi_address;
     end
-    if (mask_read_step == 2'd1)
+    if (mask_read_step == 3'd3)
       mask_value <= mask_read_word;
   end
 
@@ -395,7 +399,7 @@ module scb_decoder #(
     else if (clear || header_take)
       mask_read_step <= '0;
     else if (header_ready && mask_read && !mask_read_ready)
-      mask_read_step <= mask_read_step + 2'd1;
+      mask_read_step <= mask_read_step + 3'd1;
   end
 
   assign busy = word_valid || word_index != 2'd0 || rows_borrow || reply_valid || notice_pending || sizing || mask_write;

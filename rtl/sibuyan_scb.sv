@@ -227,6 +227,7 @@ module sibuyan_scb #(
   logic [3:0]             mask_channel;
   logic                   mask_high;
   logic [31:0]            mask_data;
+  logic                   mask_reading;
   logic [31:0]            mask_read_word;
 
   scb_decoder #(
@@ -261,6 +262,7 @@ module sibuyan_scb #(
     .mask_channel       (mask_channel),
     .mask_high          (mask_high),
     .mask_data          (mask_data),
+    .mask_reading       (mask_reading),
     .mask_read_word     (mask_read_word),
     .busy               (decoder_busy)
   );
@@ -380,6 +382,7 @@ module sibuyan_scb #(
       .mask_channel  (mask_channel),
       .mask_high     (mask_high),
       .mask_data     (mask_data),
+      .mask_reading  (mask_reading),
       .mask_word     (mask_word[c]),
       .scan_in       (scan_in[c]),
       .scan_enable   (scan_enable[c]),
@@ -392,16 +395,43 @@ module sibuyan_scb #(
     );
   end
 
-  // mask read, an OR over the channels for every bit
-  for (genvar b = 0; b < 32; b++) begin : g_mask_read
-    logic [CHANNELS-1:0] column;
+  // Mask read, the OR of each edge's channels registered at that edge, so
+  // that only three words cross the die to the decoder. The edges take the
+  // channels as the row distribution does.
+  localparam int EDGES = 3;
+  localparam int NORTH = (CHANNELS + 2) / 3;
+  localparam int EAST = (CHANNELS - NORTH + 1) / 2;
 
-    for (genvar c = 0; c < CHANNELS; c++) begin : g_column
-      assign column[c] = mask_word[c][b];
+  logic [31:0] edge_word [EDGES];
+
+  for (genvar e = 0; e < EDGES; e++) begin : g_mask_edge
+    localparam int FIRST = e == 0 ? 0 : (e == 1 ? NORTH : NORTH + EAST);
+    localparam int LAST = e == 0 ? NORTH : (e == 1 ? NORTH + EAST : CHANNELS);
+
+    logic        mask_edge_clk;
+    logic [31:0] gathered;
+    logic [31:0] mask_edge;
+
+    scb_clock_gate u_mask_edge_gate (
+      .clk        (core_gclk),
+      .enable     (mask_reading),
+      .test_enable(dft_se),
+      .gated_clk  (mask_edge_clk)
+    );
+
+    always_comb begin
+      gathered = '0;
+      for (int c = FIRST; c < LAST; c++)
+        gathered = gathered | mask_word[c];
     end
 
-    assign mask_read_word[b] = |column;
+    always_ff @(posedge mask_edge_clk)
+      mask_edge <= gathered;
+
+    assign edge_word[e] = mask_edge;
   end
+
+  assign mask_read_word = edge_word[0] | edge_word[1] | edge_word[2];
 
   // channel ports
   assign ch0_si = scan_in[0];
