@@ -134,9 +134,14 @@ views: $(LAYOUT_DIR)/eco.odb
 	cp constraints/*.sdc $(VIEWS_DIR)/
 
 # Everything from synthesis to GDS, then sign-off and the project's own checks
+# The whole sign-off run, then the project's own checks on the signed-off
+# netlist. Every check runs even when an earlier one fails.
+OWN_CHECKS := check-floorplan equiv scan-sim xprop-sim idle-power rc-correlation stage-margins
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png views
-	signoff run signoff/sibuyan_scb.toml --out $(BUILD)/signoff/sibuyan_scb
-	$(MAKE) check-floorplan equiv
+	status=0; \
+	signoff run signoff/sibuyan_scb.toml --out $(BUILD)/signoff/sibuyan_scb || status=1; \
+	$(MAKE) -k SIM_NETLIST=$(LAYOUT_DIR)/eco.v $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # Timing, electrical and clock checks of sign-off alone, between layouts
 signoff-slack: $(LAYOUT_DIR)/final.gds

@@ -100,6 +100,14 @@ def tech_via_resistance():
     return found
 
 
+# Extraction of this block's routed layout (eco_slow.spef, max rules, 5,957
+# signal nets over 200 um, fitted on the detailed routes' length per layer)
+# gave 0.213, 0.179, 0.185 and 0.175 fF/um on met1 to met4, via and pin
+# capacitance folded in, against 0.191, 0.196, 0.186 and 0.189 from the
+# rules. The same ratios scale the other corners.
+CAPACITANCE_CORRECTION = {"met1": 1.115, "met2": 0.913, "met3": 0.994, "met4": 0.926}
+
+
 def rc_tables(out):
     """Per-layer wire values for estimation, from the kit's extraction rules.
 
@@ -117,7 +125,7 @@ def rc_tables(out):
             over = tables[(number, "OVER", number - 1)]
             spacing = over[0][0]
             row = next((r for r in over if abs(r[0] - 2 * spacing) < 1e-6), over[1])
-            capacitance = 2 * row[1] + row[2]
+            capacitance = (2 * row[1] + row[2]) * CAPACITANCE_CORRECTION.get(layer, 1.0)
             resistance = tables[(number, "RESOVER", 0)][0][3]
             lines.append(f"set_layer_rc -layer {layer} -capacitance {capacitance:.4e} -resistance {resistance:.4e}")
         for via, ohms in vias.items():
