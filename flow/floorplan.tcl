@@ -70,12 +70,15 @@ proc edge_nets {inst side} {
   return $nets
 }
 
-# Nets between the west strip's units and the channels, the row logic or the
-# pattern macros. Only the north and south strips and the three channels
-# between the macro rows cross the macro columns, so each of these five
-# passages carries a fifth of them on top of its own nets. A global route that
-# counted only the macro-edge nets overflowed in all five.
-set west_units {u_link_rx u_link_tx u_decoder u_engine u_fail_logger}
+# Nets between the west strip's units and everything east of it. Only the
+# north and south strips and the three channels between the macro rows cross
+# the macro columns, so each of these five passages carries a fifth of them on
+# top of its own nets. A global route that counted only the macro-edge nets
+# overflowed in all five. Synthesis moves much of the channels' XOR logic to
+# the top level under plain names, so every cell outside the west units
+# counts as east; counting only the named east units missed about half.
+set west_units {u_link_rx u_link_tx u_decoder u_engine u_fail_logger u_core_handshake u_link_handshake
+  u_core_reset_sync u_link_reset_sync u_root_gate}
 set through 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
@@ -85,7 +88,7 @@ foreach net [$block getNets] {
     set unit [lindex [split [string map {\\ {}} [[$iterm getInst] getName]] .] 0]
     if {$unit in $west_units} {
       set west 1
-    } elseif {[regexp {^(g_channel|u_row_dist|u_pattern_buffer)} $unit]} {
+    } elseif {![[[$iterm getInst] getMaster] isBlock] || [string match u_pattern_buffer* $unit]} {
       set east 1
     }
   }
