@@ -139,13 +139,13 @@ views: $(LAYOUT_DIR)/eco.odb
 OWN_CHECKS := check-floorplan equiv scan-sim xprop-sim idle-power rc-correlation stage-margins
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png views
 	status=0; \
-	signoff run signoff/sibuyan_scb.toml --out $(BUILD)/signoff/sibuyan_scb || status=1; \
+	signoff run signoff/sibuyan_scb.toml -D build=$(BUILD) --out $(BUILD)/signoff/sibuyan_scb || status=1; \
 	$(MAKE) -k SIM_NETLIST=$(LAYOUT_DIR)/eco.v $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # Timing, electrical and clock checks of sign-off alone, between layouts
 signoff-slack: $(LAYOUT_DIR)/final.gds
-	signoff run signoff/sibuyan_scb.toml --only slack,electrical,clocks --out $(BUILD)/signoff_slack
+	signoff run signoff/sibuyan_scb.toml -D build=$(BUILD) --only slack,electrical,clocks --out $(BUILD)/signoff_slack
 
 # Synthesis through global placement, as CI runs it
 ci-flow: global-place
@@ -161,16 +161,16 @@ equiv: $(LAYOUT_DIR)/3_2_scan.odb
 	$(call equivalence,$(LAYOUT_DIR)/3_2_scan.v,$(EQUIV_DIR))
 
 early: $(LAYOUT_DIR)/3_4_placed.odb
-	signoff run signoff/sibuyan_scb.toml --early $(LAYOUT_DIR)/3_4_placed.def --out $(BUILD)/signoff_early
+	signoff run signoff/sibuyan_scb.toml -D build=$(BUILD) --early $(LAYOUT_DIR)/3_4_placed.def --out $(BUILD)/signoff_early
 
 # Reference model tests
 model-test:
 	python3 -m unittest discover -s model
 
 # Function checks of the sign-off command on the RTL and testbench
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
-	signoff run signoff/sibuyan_scb.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/function
+	signoff run signoff/sibuyan_scb.toml -D build=$(BUILD) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/function
 
 # Every landing: model, function checks, flow through placement with its
 # checks, equivalence of the stitched netlist and the early sign-off run

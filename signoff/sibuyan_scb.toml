@@ -2,10 +2,15 @@ include = "signoff/sibuyan_scb.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folder, so that a run can judge a layout built elsewhere
+# (make passes its BUILD)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/sibuyan_scb.synth.v"
-def = "build/layout/eco.def"
-gds = "build/layout/final.gds"
+synth = "$build/synth/sibuyan_scb.synth.v"
+def = "$build/layout/eco.def"
+gds = "$build/layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -19,11 +24,11 @@ sdc = ["constraints/shift.sdc"]
 # area, so that antenna repair protects them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/platform/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/platform/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/platform/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/platform/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Port drivers and loads, as the constraints set them
 [[timing.port]]
