@@ -26,7 +26,7 @@ First review
      - A WRITE is applied only at a pattern boundary, after every earlier row
        has been used and the pipeline is empty, with ``link_in_ready`` low
        meanwhile. A WRITE in mid-pattern is refused (mid_pattern).
-     - bench ``test=config_order``, ``test=errors``
+     - bench ``test=config_order``, ``test=errors``: pass
    * - 2
      - The root clock gate freezes pending work: the last row word, a reply
        waiting for room, or a reset synchronizer on the gated tree.
@@ -34,22 +34,25 @@ First review
      - The root enable includes decoder busy (partial row, register write,
        reply) and logger work. Reset and pointer synchronizers, the handshake
        and the enable logic are on free-running trees.
-     - bench ``test=idle``, ``test=backpressure``; root-enable assertion in
-       the RTL; four-state run from power-up
+     - bench ``test=idle``, ``test=backpressure`` and the root-enable
+       assertion: pass; four-state reset check (``make xprop-sim``) on the RTL
+       and the routed netlist: pass
    * - 3
      - Clearing the ring at the first shift with no initialization leaves
        most first-shifted cells stuck at 0.
      - serious
      - Every pattern begins with 16 initialization rows after the ring clears.
      - model check of injected variables per scan cell
-       (``model/test_model.py``); bench ``test=masks``
+       (``model/test_model.py``): every scan-in bit from shift 16 on depends on
+       at least 3 variables, 216 of 3072 bits depend on none without the
+       initialization rows; bench ``test=masks``: pass
    * - 4
      - A link reset alone loses fail records of a running test, so a failing
        part can pass.
      - serious
      - A link reset aborts the running test, empties buffers and queues and
        sets STATUS.link_abort. Configuration is kept.
-     - bench ``test=resets``
+     - bench ``test=resets``, ``test=burst_reset``: pass
    * - 5
      - A link reset acts as a partial asynchronous reset in the core domain:
        part of a mask is loaded, or a Gray pointer jumps.
@@ -57,45 +60,48 @@ First review
      - Each domain reacts to the other's reset in its own clock through the
        flush handshake. Pointers are cleared only after the other side stops
        reading them. Writes complete in one cycle or do not start.
-     - bench ``test=reset_sweep``
+     - bench ``test=reset_sweep``, three ``test=random_start`` runs: pass
    * - 6
      - Buffer mode deadlocks on a pattern longer than 512 rows, or when a row
        bit that ends the pattern is missing.
      - serious
      - Pattern length is configured by START, 17 to 512 rows, others are
        refused (bad_length). Boundaries come from the row count.
-     - bench ``test=errors`` (513 and 16 rows, under a watchdog)
+     - bench ``test=errors`` (513 and 16 rows, under a watchdog): pass
    * - 7
      - A staging queue of eight entries has no slack, so buffer mode drops to
        1.125 clocks a shift.
      - minor
      - Depth is shifts in flight plus credit delay plus one (9), built as 10.
-     - bench ``test=workload`` (buffer_clocks_per_shift); credit assertion in
-       the RTL
+     - bench ``test=workload``: 1.0 clock a shift; credit assertion: pass
    * - 8
      - Both throughput figures fail on ordinary traffic as first defined.
      - minor
      - Figures are counted from the first to the last shift of one pattern,
        and full stream rate needs packets of three rows or more.
-     - bench ``test=workload``
+     - bench ``test=workload``: 1.0 and 7.0 clocks a shift
    * - 9
      - The first outline cannot hold the north and south channel strips.
      - serious
      - The outline is derived from the strip depths and channel widths.
-     - floorplan record in runs/ and the floorplan check
+     - runs 1 to 12 (``runs/routing_1.rst``, ``runs/routing_2.rst``): the
+       outline is derived from the crossing nets and routes at 2163 x 2236 um
    * - 10
      - 46% utilization is out of reach with the planned cell count, because
        the macros leave at least 1.4 mm2 free.
      - serious
      - The outline is the smallest that holds the macros and routes. The
        shortfall is listed with its measured figure and no logic is added.
-     - utilization figure of the floorplan check
+     - floorplan check on run 12: 18.7%, listed as a miss
    * - 11
      - The write bus overflows a 40 um channel at its west mouth.
      - serious
-     - The write bus is split between the west mouths and the gap between the
-       columns, and channel widths come from the nets at each mouth.
-     - global-route overflow report in runs/
+     - Rows are written a link word at a time over a 64-bit bus, the static
+       masks live in their channels, and channel widths come from the nets
+       that cross the macro array.
+     - run 4 failed global routing on the write bus and the masks; after
+       word writes and masks in the channels, run 12 routed with no router
+       violations
 
 Second review
 -------------
@@ -118,7 +124,7 @@ Second review
      - FIFO pointers have no asynchronous reset. A reset is a request. The
        other side closes its ports and stops reading pointers, and only then
        are pointers cleared (flush handshake).
-     - bench ``test=resets``, ``test=reset_sweep``
+     - bench ``test=resets``, ``test=reset_sweep``: pass
    * - 13
      - After a core reset in mid-packet, the rest of the packet is decoded as
        a header.
@@ -126,18 +132,18 @@ Second review
      - The link side tracks packet boundaries and discards the rest of the
        interrupted packet. A NOTICE word tells the controller. A link reset
        clears the tracker and the decoder's packet state.
-     - bench ``test=resets``
+     - bench ``test=resets`` (core reset after data word 5): pass
    * - 14
      - A link reset while the bridge is idle hangs, because the core's flush
        logic has no clock behind the root gate.
      - serious
      - The handshake is on the free-running tree, and an unfinished handshake
        opens the root gate.
-     - bench ``test=resets`` (idle link reset, under a watchdog)
+     - bench ``test=resets`` (idle link reset, under a watchdog): pass
    * - 15
      - Rows that follow a refused START are written into the buffer and block
        every later configuration write.
      - serious
      - ROWS with no active test, or beyond the rows that the test expects,
        are discarded whole with one no_test error and never counted.
-     - bench ``test=errors``
+     - bench ``test=errors``: pass

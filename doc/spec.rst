@@ -437,8 +437,21 @@ Signals use met1 to met4. The power grid uses met1 rails, met4 stripes and
 met5 straps, and the met5 straps cross the macros to reach their met4 rings.
 The block is fed at the ends of its met5 straps on the die edges.
 
-The outline, channel widths and the measured utilization are recorded in
-the floorplan record in runs/ with the run that gave them.
+The floorplan script derives the outline from the netlist. Each routing
+channel between macro rows carries the nets of the two macro edges that face
+it (200) and a fifth of the nets that join the west strip to the rest of the
+die, since only the three channels and the north and south strips cross the
+macro columns. The column gap and the east strip carry half of the busiest
+channel's nets upright. The edge strips are as deep as their channels' cells
+need at half density. With the present netlist (run 12 of the runs table)
+846 nets cross, the row channels are 139.5 um, the strips 63.9 um (north and
+south) and 94.4 um (east), and the die is 2163.4 x 2235.8 um (aspect 1.033).
+
+The standard cells and taps then fill 18.7% of the core less the macros at
+the placed stage (run 12), against the 46% target. At 46% the core would be
+about 1.83 mm on a side, which cannot hold the macro array with the channels
+that its wires need, so utilization is a listed miss. Nothing is added to
+raise it. The floorplan record in runs/ gives the figures.
 
 Ports and channel placement
 ---------------------------
@@ -459,3 +472,11 @@ location after the first global placement into 16 chains, ``dft_si[k]`` to
 needed, and lengths are balanced within each domain. No chain ends on the
 first stage of a synchronizer. In the RTL ``dft_so`` is tied low and
 ``dft_si`` is unread until the chains are stitched.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7d5f42d, the first whose layout routed and
+passed the timing checks with every testbench run, coverage and mutant bar
+met. A later change to the RTL needs a reason from a report, a review or a
+failing test, given in its commit.
