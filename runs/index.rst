@@ -21,6 +21,9 @@ that decided something.
    8     ECO             +1.301     0         +0.057    0 (25,502)  0          n/a        routing_1.rst
    9     ECO             +1.441     0         +0.067    0           0          n/a        routing_1.rst
    10    ECO             +1.766     0         +0.039    0 (26,152)  0          n/a        routing_1.rst
+   11    global route    +2.736 cts 0         +0.080    failed      n/a        n/a        routing_2.rst
+   12    ECO, sign-off   +1.352     0         +0.053    0 (34,013)  0          464,587    signoff_2.rst
+   13    ECO             +1.190     0         +0.068    0 (34,013)  0          n/a        eco_1.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -29,3 +32,7 @@ over the adjusted capacity; a figure in parentheses left every global cell
 with free tracks and routed. DRC is the router's violation count after
 detailed routing. Slack after routing is on extracted parasitics. Runs 4 to
 10 kept the cell area of run 3 within a few per cent before hold buffers.
+Runs 12 and 13 give the sign-off command's figures where it ran (run 12,
+area of every cell in the final netlist) and the flow's own extracted figures
+otherwise. Run 10 was also judged by a whole sign-off run
+(``signoff_1.rst``).
