@@ -1,11 +1,12 @@
 Whole sign-off run on run 12
 ============================
 
-The second whole run of the sign-off command judged run 12 (commit
-2e9a280, RTL frozen at 7d5f42d, die 2163.4 x 2235.8 um) with ``--record``, which wrote
-``runs/signoff.csv``. It took 47 minutes and ended SIGNOFF FAIL on two
-checks. Every other check passed, including the two that failed on the
-first run (gatesim on the synthesized and final netlists, and rtl).
+The second whole run of the sign-off command judged run 12 (commit 2e9a280,
+RTL frozen at 7d5f42d, die 2163.4 x 2235.8 um) with ``--record``, which
+wrote ``runs/signoff.csv``. The worst path of each mode, corner and check is
+in ``signoff_2_paths.txt``. It took 47 minutes and ended SIGNOFF FAIL on two
+checks. Every other check passed, including the two that failed on the first
+run (gatesim on the synthesized and final netlists, and rtl).
 
 .. code-block:: text
 
