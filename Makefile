@@ -359,7 +359,7 @@ POWER_INPUTS = $(CHECKED_LAYOUT)/eco.v $(CHECKED_LAYOUT)/eco_slow.spef --cell-li
   $(foreach lib,$(SRAM_LIBS),--sram-lib $(lib)) --simulator '$(SIM_RUN)'
 RC_ESTIMATES = $(CHECKED_LAYOUT)/5_grt_slow.spef $(CHECKED_LAYOUT)/5_grt_fast.spef
 RC_INPUTS = $(CHECKED_LAYOUT)/5_grt.odb $(RC_ESTIMATES) $(CHECKED_LAYOUT)/eco.odb
-.PHONY: idle-power idle-power-fault rc-correlation rc-correlation-fault stage-margins stage-margins-fault
+.PHONY: idle-power idle-power-fault power-breakdown rc-correlation rc-correlation-fault stage-margins stage-margins-fault
 
 # Standard-cell power with the link idle against the workload, on the
 # final netlist
@@ -369,6 +369,14 @@ idle-power:
 # The same check must fail with the limit set to 1%
 idle-power-fault:
 	python3 scripts/idle_power.py $(POWER_INPUTS) --limit 0.01 --out $(POWER_RC_DIR)/idle_power_fault --expect-failure
+
+# Power and area by class of cell over the workload window of idle-power,
+# which must have run first
+power-breakdown:
+	python3 scripts/power_breakdown.py $(CHECKED_LAYOUT)/eco.v $(CHECKED_LAYOUT)/eco_slow.spef --cell-lib $(TYPICAL_LIB) \
+	  $(foreach lib,$(SRAM_LIBS),--sram-lib $(lib)) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --synth $(NETLIST) \
+	  --stages $(foreach stage,3_4_placed 4_cts 5_grt final eco,$(CHECKED_LAYOUT)/$(stage).def) \
+	  --window $(POWER_RC_DIR)/idle_power/workload --out $(POWER_RC_DIR)/breakdown
 
 # Capacitance and slack on global-route estimates against extraction
 rc-correlation:
