@@ -79,13 +79,19 @@ repair_design
 set setup_margin 0.6
 set hold_margin 0.08
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+
+# The chain inputs miss hold by up to 0.41 ns here, so the largest delay
+# cell is offered too: one covers an input where the small ones took two or
+# three. Later stages add only small cells, to keep their setup loss inside
+# the stage margins.
+set chain_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+repair_hold_delay_cells $hold_margin $chain_delay_cell
 
 # Shift mode: the scan paths, which the functional mode shuts, get their own
 # hold repair. The functional constraints are then read again.
 read_sdc constraints/shift.sdc
 estimate_parasitics -placement
-repair_hold $hold_margin
+repair_hold_delay_cells $hold_margin
 read_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

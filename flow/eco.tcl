@@ -157,9 +157,9 @@ remove_fillers
 global_route -start_incremental
 repair_design
 if {[sta::worst_slack -max] < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
-if {[sta::worst_slack -min] < $hold_margin} { repair_hold $hold_margin }
+if {[sta::worst_slack -min] < $hold_margin} { repair_hold_delay_cells $hold_margin }
 read_sdc constraints/shift.sdc
-if {[sta::worst_slack -min] < $hold_margin} { repair_hold $hold_margin }
+if {[sta::worst_slack -min] < $hold_margin} { repair_hold_delay_cells $hold_margin }
 read_constraints
 buffer_port_nets sky130_fd_sc_hd__buf_2
 set changed [place_and_route_changes $before 1]

@@ -38,10 +38,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 estimate_global_routes min
-repair_hold $hold_margin
+repair_hold_delay_cells $hold_margin
 read_sdc constraints/shift.sdc
 estimate_global_routes min
-repair_hold $hold_margin
+repair_hold_delay_cells $hold_margin
 read_constraints
 estimate_global_routes max
 repair_timing -setup -setup_margin $setup_margin

@@ -11,6 +11,20 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
 }
 
+# Hold repair with delay cells alone
+# Offered the plain and clock buffers too, the repair chose them for their
+# small setup cost and padded each chain input with four or five of about
+# 0.04 ns (4,208 cells on 896 inputs in run 33). With the buffers barred it
+# uses the delay cells that the platform allows and those named here.
+proc repair_hold_delay_cells {margin {delay_cells {}}} {
+  set buffers [get_lib_cells {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__bufbuf_*}]
+  set_dont_use $buffers
+  if {[llength $delay_cells]} { unset_dont_use [get_lib_cells $delay_cells] }
+  repair_hold $margin
+  unset_dont_use $buffers
+  if {[llength $delay_cells]} { set_dont_use [get_lib_cells $delay_cells] }
+}
+
 # Limit repair with the test ports free
 # The test ports stand under set_case_analysis in both modes, and the timer
 # then gives the nets behind them no slew, while the sign-off check still
