@@ -59,6 +59,20 @@ proc check_timed {asynchronous} {
   puts "check: every endpoint is timed"
 }
 
+# Mean arrival at the registers' clock pins
+proc register_arrival {clock corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {[regexp "\\($clock \\^\\) r +(-?\\d+\\.\\d+):(-?\\d+\\.\\d+)" $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  expr {$count ? $sum / $count : 0.0}
+}
+
 # Registers on the paths of the given ports must be clocked within limit of
 # the clock's mean arrival at every corner, because the port budgets count
 # from that mean. Reports each corner's worst register and returns the
@@ -81,7 +95,7 @@ proc check_port_registers {clock ports limit report} {
   set fh [open $report w]
   set worst 0.0
   foreach corner [lmap scene [sta::scenes] { $scene name }] {
-    set mean [mean_clock_arrival $clock $corner]
+    set mean [register_arrival $clock $corner]
     set corner_worst 0.0
     set corner_name ""
     foreach name $registers {

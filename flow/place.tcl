@@ -6,6 +6,7 @@ read_libraries
 read_db $::env(LAYOUT_DIR)/3_2_scan.odb
 read_constraints
 source flow/clock_budget.tcl
+apply_clock_budget $clock_budget
 set_estimates
 set_layers
 set reports $::env(LAYOUT_DIR)/reports
