@@ -284,6 +284,36 @@ foreach iterm $gated_loads {
 puts "clock tree: [llength $taps] taps, $gate_count unit gates, $copy_count copies"
 lappend local_nets $free_net
 
+# Parts of the trunk without sinks
+# Taps whose region has no free registers keep a leaf driver with no load,
+# and a tap or a whole branch can end up driving only that. They switched at
+# the full clock rate for nothing in run 43, so they come out, from the leaf
+# up to the root gate copy.
+proc has_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return 1 }
+  }
+  return 0
+}
+set local_nets [lmap net $local_nets { expr {[has_loads $net] ? $net : [continue]} }]
+set idle_nets [dict values $leaf_nets]
+set removed 0
+while {[llength $idle_nets]} {
+  set inputs {}
+  foreach net $idle_nets {
+    if {[has_loads $net]} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {$driver eq $root_gate} continue
+    set pin [expr {[is_clock_gate $driver] ? "CLK" : "A"}]
+    lappend inputs [[$driver findITerm $pin] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set idle_nets [lsort -unique $inputs]
+}
+puts "clock tree: $removed trunk cells without sinks removed"
+
 # Link clock: a root buffer at its pin, which drives the receive FIFO's
 # entry gates and a leaf driver for the other registers. Left to the tree
 # builder with the gates' nets, the gated and the direct registers came
@@ -316,9 +346,7 @@ set link_leaf_net [add_clock_buffer clock_link_leaf $trunk_buffer [um [expr {$su
 foreach iterm $link_direct { move_load $iterm $link_leaf_net }
 lappend link_nets $link_leaf_net
 
-# Groups of sinks that come early are delayed toward the mean arrival at the
-# slow corner before balancing: a clock buffer goes in ahead of the gate copy
-# or leaf driver, as often as the group stays early.
+# Groups of sinks: their mean arrival, and the clock buffers below them
 proc group_arrival {clock driver_pin corner} {
   set sum 0.0
   set count 0
@@ -332,14 +360,67 @@ proc group_arrival {clock driver_pin corner} {
   expr {$count ? $sum / $count : ""}
 }
 
-# A group's driver is a clock gate whose clock comes from a buffer that
-# matches source, or a buffer that matches leaf.
-proc balance_groups {clock source leaf limit rounds} {
-  global block
+# Clock buffers below a group's driver, down to its registers
+proc group_buffers {iterm} {
+  set buffers {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+        lappend buffers $inst
+        lappend next [[$inst findITerm X] getNet]
+      }
+    }
+    set nets $next
+  }
+  return $buffers
+}
+
+proc worst_load_slew {inst} {
+  set worst 0.0
+  set pin [get_pins [get_full_name [get_cells [$inst getName]]]/X]
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $load direction] ne "input"} continue
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+
+# Groups of sinks that come early are brought toward the mean arrival at the
+# slow corner. The tree builder drives nearly every cluster with clkbuf_16,
+# which run 33's workload showed as 6.2 of the clock's 12.7 mW, so an early
+# group, and any other group before the mean, first gets its clock buffers
+# one size smaller, as long as their loads stay within the tree's slew aim
+# and the group does not come late. A group that can't be made smaller gets a
+# delay ahead of its gate copy or leaf driver, as often as it stays early:
+# the longest clock delay cell that does not take it past the mean, or a
+# clkbuf_1. Chains of clkbuf_2 did this in run 33, 504 cells for 1.5 mW.
+set clock_delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.76
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.47
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.34
+}
+proc clock_delay_cell {early} {
+  foreach {cell delay} $::clock_delay_cells {
+    if {$delay <= $early} { return $cell }
+  }
+  return sky130_fd_sc_hd__clkbuf_1
+}
+set smaller_buffer [dict create sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4]
+
+proc balance_groups {clock source leaf limit rounds slew_aim} {
+  global block smaller_buffer
+  set sized_out {}
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    if {$round == 1} { set mean [mean_clock_arrival $clock slow] }
+    if {$round == 1} { set mean [register_arrival $clock slow] }
     set delayed 0
+    set resized {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[is_clock_gate $inst]} {
@@ -353,13 +434,52 @@ proc balance_groups {clock source leaf limit rounds} {
       }
       set cell [get_full_name [get_cells $name]]
       set arrival [group_arrival $clock $cell/[lindex $pins 1] slow]
-      if {$arrival eq "" || $arrival > $mean - $limit} continue
-      insert_buffer -load_pins [get_pins $cell/[lindex $pins 0]] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
-        -buffer_name ${clock}_balance -net_name ${clock}_balance_net
-      incr delayed
+      if {$arrival eq "" || $arrival > $mean} continue
+      set changes {}
+      if {$name ni $sized_out} {
+        foreach buffer [group_buffers [$inst findITerm [lindex $pins 1]]] {
+          set master [[$buffer getMaster] getName]
+          if {![dict exists $smaller_buffer $master]} continue
+          $buffer swapMaster [[ord::get_db] findMaster [dict get $smaller_buffer $master]]
+          lappend changes [list $buffer $master]
+        }
+      }
+      if {$pins eq {A X} && $name ni $sized_out} {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $smaller_buffer $master]} {
+          $inst swapMaster [[ord::get_db] findMaster [dict get $smaller_buffer $master]]
+          lappend changes [list $inst $master]
+        }
+      }
+      if {[llength $changes]} {
+        dict set resized $name [list $cell [lindex $pins 1] $changes]
+      } elseif {$arrival < $mean - $limit} {
+        lappend sized_out $name
+        insert_buffer -load_pins [get_pins $cell/[lindex $pins 0]] -buffer_cell [clock_delay_cell [expr {$mean - $arrival}]] \
+          -buffer_name ${clock}_balance -net_name ${clock}_balance_net
+        incr delayed
+      }
     }
-    puts [format "clock tree: %s balancing round %d, mean arrival %.3f ns at the slow corner, %d groups delayed" \
-      $clock $round $mean $delayed]
-    if {!$delayed} break
+
+    # Sizes whose loads miss the slew aim go back, and their groups are
+    # delayed by buffers from then on.
+    set restored 0
+    if {[dict size $resized]} {
+      estimate_parasitics -placement
+      dict for {name group} $resized {
+        lassign $group cell pin changes
+        set late [expr {[group_arrival $clock $cell/$pin slow] > $mean + $limit}]
+        foreach change $changes {
+          lassign $change buffer master
+          if {!$late && [worst_load_slew $buffer] <= $slew_aim} continue
+          $buffer swapMaster [[ord::get_db] findMaster $master]
+          incr restored
+          if {$name ni $sized_out} { lappend sized_out $name }
+        }
+      }
+    }
+    puts [format "clock tree: %s balancing round %d, mean arrival %.3f ns at the slow corner, %d groups resized (%d sizes restored), %d groups delayed" \
+      $clock $round $mean [dict size $resized] $restored $delayed]
+    if {!$delayed && ![dict size $resized]} break
   }
 }

@@ -21,6 +21,20 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # leaves the registers' clock pins near 130 ps at the typical one, under the
 # 150 ps that sign-off allows.
 source flow/clock_tree.tcl
+
+# Trunk wires at twice the spacing
+# The root, branch and tap nets run up to 2 mm at the full clock rate, and in
+# run 33 their wires switched 1.7 mW. Double spacing takes most of the
+# coupling off them.
+create_ndr -name clock_trunk -spacing *2
+set trunk_nets 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^clock_(root_buffer|branch_|tap_)} [[$driver getInst] getName]]} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunk_nets
+}
+puts "cts: $trunk_nets trunk nets at double spacing"
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat [lmap net $local_nets { $net getName }] [lmap net $link_nets { $net getName }]] \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
@@ -62,11 +76,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The SRAM leaf drivers and the free registers' chain of stages drive one or
+# two pins each, so each gets the smallest clock buffer whose loads stay
+# within the tree's slew aim.
+set small_drivers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(sram_|free_(gate|branch|tap)$)} [$inst getName]]} { lappend small_drivers $inst }
+}
+foreach size {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} {
+  foreach inst $small_drivers { $inst swapMaster [[ord::get_db] findMaster $size] }
+  estimate_parasitics -placement
+  set small_drivers [lmap inst $small_drivers { expr {[worst_load_slew $inst] > 0.18 ? $inst : [continue]} }]
+}
+puts "cts: [llength $small_drivers] small trunk drivers over the slew aim even as clkbuf_16"
+
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
 read_constraints
-balance_groups clk_core clock_tap clock_(leaf|free_leaf) 0.1 8
-balance_groups clk_link clock_link_root clock_link_leaf 0.1 8
+balance_groups clk_core clock_tap clock_(leaf|free_leaf) 0.1 12 0.18
+balance_groups clk_link clock_link_root clock_link_leaf 0.1 8 0.18
 estimate_parasitics -placement
 report_clock_latency > $reports/cts_latency_before_repair.txt
 
@@ -118,6 +146,11 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > 
 report_checks -path_delay max -fields {fanout cap slew input_pin} -digits 3 > $reports/cts_setup_path.txt
 report_design_area > $reports/cts_area.txt
 puts [exec cat $reports/cts_timing.txt]
+
+# The placement's clock budget must describe the built tree, so that the
+# gating checks were priced there as they are timed from here on.
+source flow/clock_budget.tcl
+check_clock_budget $clock_budget clk_core 0.1 $reports/cts_clock_budget.txt
 
 check_port_registers clk_core {ch*_so[*] ch*_si[*] ch*_se ch*_ce} 0.3 $reports/cts_port_registers.txt
 check_buffer_tree $block dft_se 64
