@@ -74,7 +74,7 @@ $(LAYOUT_DIR)/3_4_placed.odb: $(LAYOUT_DIR)/3_2_scan.odb $(STAMPS)/place.hash
 place: $(LAYOUT_DIR)/3_4_placed.odb
 
 # Clock trees, and setup and hold repair at both corners
-INPUTS_cts := $(LAYOUT_DIR)/3_4_placed.odb $(CONSTRAINTS) flow/cts.tcl flow/clock_tree.tcl $(LAYOUT_SETUP)
+INPUTS_cts := $(LAYOUT_DIR)/3_4_placed.odb $(CONSTRAINTS) flow/cts.tcl flow/clock_tree.tcl flow/clock_budget.tcl $(LAYOUT_SETUP)
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_4_placed.odb $(STAMPS)/cts.hash
 	$(LAYOUT_RUN) flow/cts.tcl > $(LAYOUT_DIR)/5_cts.log 2>&1 || (tail -20 $(LAYOUT_DIR)/5_cts.log; exit 1)
 	$(LOG_CHECK) $(LAYOUT_DIR)/5_cts.log
@@ -359,7 +359,7 @@ POWER_INPUTS = $(CHECKED_LAYOUT)/eco.v $(CHECKED_LAYOUT)/eco_slow.spef --cell-li
   $(foreach lib,$(SRAM_LIBS),--sram-lib $(lib)) --simulator '$(SIM_RUN)'
 RC_ESTIMATES = $(CHECKED_LAYOUT)/5_grt_slow.spef $(CHECKED_LAYOUT)/5_grt_fast.spef
 RC_INPUTS = $(CHECKED_LAYOUT)/5_grt.odb $(RC_ESTIMATES) $(CHECKED_LAYOUT)/eco.odb
-.PHONY: idle-power idle-power-fault power-breakdown rc-correlation rc-correlation-fault stage-margins stage-margins-fault
+.PHONY: idle-power idle-power-fault power-breakdown stage-power rc-correlation rc-correlation-fault stage-margins stage-margins-fault
 
 # Standard-cell power with the link idle against the workload, on the
 # final netlist
@@ -377,6 +377,17 @@ power-breakdown:
 	  $(foreach lib,$(SRAM_LIBS),--sram-lib $(lib)) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --synth $(NETLIST) \
 	  --stages $(foreach stage,3_4_placed 4_cts 5_grt final eco,$(CHECKED_LAYOUT)/$(stage).def) \
 	  --window $(POWER_RC_DIR)/idle_power/workload --out $(POWER_RC_DIR)/breakdown
+
+# Power of a layout stage on placement estimates, over a fixed activity
+# window (by default the last idle-power run's workload), to compare trial
+# trees at the clock tree stage
+POWER_STAGE ?= 4_cts
+POWER_WINDOW ?= $(POWER_RC_DIR)/idle_power/workload/window.vcd
+stage-power:
+	test -f $(POWER_WINDOW)
+	POWER_CELL_LIB=$(TYPICAL_LIB) POWER_SCOPE=power_trace/bench/dut POWER_VCD=$(abspath $(POWER_WINDOW)) \
+	  STAGE_LAYOUT=$(CHECKED_LAYOUT)/$(POWER_STAGE).odb $(LAYOUT_RUN) scripts/stage_power.tcl > $(POWER_RC_DIR)/stage_power.txt 2>&1
+	grep -E '^(Sequential|Combinational|Clock|Total) ' $(POWER_RC_DIR)/stage_power.txt
 
 # Capacitance and slack on global-route estimates against extraction
 rc-correlation:

@@ -47,16 +47,16 @@ proc report_stage {stage} {
 extract_corners routed
 report_stage routed
 
-# Cells as they stand, to find what a repair changes
+# Cells as they stand, to find what a repair changes or moves
 proc snapshot {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [[$inst getMaster] getName]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   return $cells
 }
 
-# New and resized cells alone are legalized, with the rest locked meanwhile,
+# New, resized and moved cells alone are legalized, with the rest locked meanwhile,
 # and the wires of every net that touches one are routed again.
 proc place_and_route_changes {before round} {
   global reports
@@ -68,7 +68,7 @@ proc place_and_route_changes {before round} {
   set ties {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       if {[string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} {
         dict set ties $inst [$inst getLocation]
       } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -123,7 +123,7 @@ set before [snapshot]
 # gates over 0.15 ns early are delayed: every delay on a channel's scan-out
 # port registers costs hold on the chain inputs, and with 0.04 ns in run 16
 # 44 gates were delayed, among them the scan-out gates of seven channels.
-set slow_mean [mean_clock_arrival clk_core slow]
+set slow_mean [register_arrival clk_core slow]
 set early_limit -0.15
 set delayed 0
 foreach inst [$block getInsts] {
@@ -157,6 +157,19 @@ remove_fillers
 global_route -start_incremental
 repair_design
 if {[sta::worst_slack -max] < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+
+# Power and area recovery
+# Cells that the earlier stages sized up or added for slack that routing
+# did not use are sized down at the slow corner on the extracted wires, as
+# far as 1.8 ns of setup slack in both modes: the 1.5 ns that sign-off must
+# keep for a faster grade, and 0.3 ns for the ECO's own changes. Hold and
+# the limits are repaired after it.
+set recovery_margin 1.8
+recover_power $recovery_margin
+read_sdc constraints/shift.sdc
+if {[sta::worst_slack -max] < $recovery_margin} { repair_timing -setup -setup_margin $recovery_margin }
+read_constraints
+repair_design
 if {[sta::worst_slack -min] < $hold_margin} { repair_hold_delay_cells $hold_margin }
 read_sdc constraints/shift.sdc
 if {[sta::worst_slack -min] < $hold_margin} { repair_hold_delay_cells $hold_margin }

@@ -38,6 +38,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 estimate_global_routes min
+remove_spare_hold_cells $hold_margin
 repair_hold_delay_cells $hold_margin
 read_sdc constraints/shift.sdc
 estimate_global_routes min

@@ -25,6 +25,37 @@ proc repair_hold_delay_cells {margin {delay_cells {}}} {
   if {[llength $delay_cells]} { set_dont_use [get_lib_cells $delay_cells] }
 }
 
+# Hold cells that a later estimate shows to be spare
+# On placement estimates the tree stage finds some chain inputs short by
+# up to 0.41 ns, and gives them a second delay cell, where global route
+# shows 0.38 ns of hold slack with both (run 45). A hold cell ahead of a
+# register's data pin goes where the worst hold slack through it, less the
+# cell's largest delay at the fast corner, still meets the margin. The
+# following hold repair then mends any end that this leaves short.
+set hold_cell_delays [dict create sky130_fd_sc_hd__dlygate4sd1_1 0.16 sky130_fd_sc_hd__dlygate4sd3_1 0.40]
+proc remove_spare_hold_cells {margin} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match hold* [$inst getName]] || ![dict exists $::hold_cell_delays $master]} continue
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    set hold_cell [string match hold* [[$load getInst] getName]]
+    if {!$hold_cell && [[$load getMTerm] getName] ne "D"} continue
+    set slack [get_property [get_pins [$inst getName]/X] slack_min]
+    if {$slack - [dict get $::hold_cell_delays $master] >= $margin} { lappend names [$inst getName] }
+  }
+  if {[llength $names]} { remove_buffers {*}$names }
+  puts "hold: [llength $names] spare hold cells removed"
+}
+
+# Power and area recovery down to a setup margin, unless the tool's hooks
+# give their own
+proc recover_power {margin} {
+  repair_timing -recover_power 100 -setup_margin $margin
+}
+
 # Limit repair with the test ports free
 # The test ports stand under set_case_analysis in both modes, and the timer
 # then gives the nets behind them no slew, while the sign-off check still

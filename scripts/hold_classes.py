@@ -94,6 +94,27 @@ def classify(path):
     return classes
 
 
+def chain_inputs(path):
+    """Hold buffers between each chain input (chN_so) and its registers."""
+    inputs, outputs, masters, drivers, loads = read_netlist(path)
+    is_hold = lambda inst: re.fullmatch(r"hold\d+", inst) is not None
+    out_net = {inst: net for net, (inst, _) in drivers.items()}
+    counts = {}
+    for net in loads:
+        if not re.fullmatch(r"ch\d+_so\[\d+\]", net) or port_base(net) not in inputs:
+            continue
+        count = 0
+        frontier = [net]
+        while frontier:
+            for load, pin in loads.get(frontier.pop(), []):
+                if is_hold(load) or BUFFER.match(masters[load]):
+                    count += is_hold(load)
+                    if load in out_net:
+                        frontier.append(out_net[load])
+        counts[net] = count
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -106,6 +127,14 @@ def main():
     for name, count in classes.most_common():
         print(f"{count:8d}  {name}")
     print(f"{sum(classes.values()):8d}  all")
+    counts = chain_inputs(args.netlist)
+    if not counts:
+        print(f"no chain inputs found in {args.netlist}", file=sys.stderr)
+        sys.exit(1)
+    spread = collections.Counter(min(count, 3) for count in counts.values())
+    print(f"chain inputs {len(counts)}, hold buffers on their paths {sum(counts.values())} "
+          f"({sum(counts.values()) / len(counts):.2f} an input); inputs with 0, 1, 2 and 3 or more: "
+          + ", ".join(str(spread[n]) for n in range(4)))
 
 
 if __name__ == "__main__":
