@@ -53,3 +53,25 @@ proc estimate_global_routes {{rules both} {prefix ""}} {
 proc repair_port_nets {} {
   repair_design -case_ports
 }
+
+# Power and area recovery
+# The repair's finishing round took the slack 1 ps under the margin in runs
+# 43 and 44, and the repair then took back every change that it had made.
+# The first round alone keeps its changes; where even that is taken back,
+# the whole repair runs again.
+proc recover_power {margin} {
+  set before [placed_cell_area]
+  repair_timing -recover_power 100 -setup_margin $margin -max_passes 1
+  if {[placed_cell_area] == $before} {
+    repair_timing -recover_power 100 -setup_margin $margin
+  }
+}
+
+proc placed_cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    incr area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+  return $area
+}
