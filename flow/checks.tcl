@@ -73,6 +73,50 @@ proc register_arrival {clock corner} {
   expr {$count ? $sum / $count : 0.0}
 }
 
+# Groups of sinks: their mean arrival, and the clock buffers below them
+proc group_arrival {clock driver_pin corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_fanout -from [get_pins $driver_pin] -endpoints_only] {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {[regexp "\\($clock \\^\\) r +(-?\\d+\\.\\d+):(-?\\d+\\.\\d+)" $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  expr {$count ? $sum / $count : ""}
+}
+
+# Clock buffers below a group's driver, down to its registers
+proc group_buffers {iterm} {
+  set buffers {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+        lappend buffers $inst
+        lappend next [[$inst findITerm X] getNet]
+      }
+    }
+    set nets $next
+  }
+  return $buffers
+}
+
+proc worst_load_slew {inst} {
+  set worst 0.0
+  set pin [get_pins [get_full_name [get_cells [$inst getName]]]/X]
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $load direction] ne "input"} continue
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+
 # Registers on the paths of the given ports must be clocked within limit of
 # the clock's mean arrival at every corner, because the port budgets count
 # from that mean. Reports each corner's worst register and returns the

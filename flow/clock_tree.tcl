@@ -38,7 +38,7 @@ proc move_load {iterm net} {
 
 set block [ord::get_db_block]
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set root_gate_master sky130_fd_sc_hd__sdlclkp_4
+set root_gate_master sky130_fd_sc_hd__sdlclkp_2
 
 # Floorplan by query
 # Macro columns lie west and east of the spine and share their rows.
@@ -345,50 +345,6 @@ set link_leaf_net [add_clock_buffer clock_link_leaf $trunk_buffer [um [expr {$su
   [um [expr {$sum_y / [llength $link_direct]}]] $link_root_net]
 foreach iterm $link_direct { move_load $iterm $link_leaf_net }
 lappend link_nets $link_leaf_net
-
-# Groups of sinks: their mean arrival, and the clock buffers below them
-proc group_arrival {clock driver_pin corner} {
-  set sum 0.0
-  set count 0
-  foreach pin [get_fanout -from [get_pins $driver_pin] -endpoints_only] {
-    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-    if {[regexp "\\($clock \\^\\) r +(-?\\d+\\.\\d+):(-?\\d+\\.\\d+)" $text -> early late]} {
-      set sum [expr {$sum + ($early + $late) / 2.0}]
-      incr count
-    }
-  }
-  expr {$count ? $sum / $count : ""}
-}
-
-# Clock buffers below a group's driver, down to its registers
-proc group_buffers {iterm} {
-  set buffers {}
-  set nets [list [$iterm getNet]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
-        lappend buffers $inst
-        lappend next [[$inst findITerm X] getNet]
-      }
-    }
-    set nets $next
-  }
-  return $buffers
-}
-
-proc worst_load_slew {inst} {
-  set worst 0.0
-  set pin [get_pins [get_full_name [get_cells [$inst getName]]]/X]
-  foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
-    if {[get_property $load direction] ne "input"} continue
-    set worst [expr {max($worst, [get_property $load slew_max])}]
-  }
-  return $worst
-}
 
 # Groups of sinks that come early are brought toward the mean arrival at the
 # slow corner. The tree builder drives nearly every cluster with clkbuf_16,

@@ -76,19 +76,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The SRAM leaf drivers and the free registers' chain of stages drive one or
-# two pins each, so each gets the smallest clock buffer whose loads stay
-# within the tree's slew aim.
+# Taps, SRAM leaf drivers and the free registers' chain of stages each get
+# the smallest clock buffer whose loads stay within the tree's slew aim.
+# Most SRAM drivers and the chain drive one or two pins, and some taps only
+# an SRAM driver.
 set small_drivers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(sram_|free_(gate|branch|tap)$)} [$inst getName]]} { lappend small_drivers $inst }
+  if {[regexp {^clock_(tap_|sram_|free_(gate|branch|tap)$)} [$inst getName]]} { lappend small_drivers $inst }
 }
 foreach size {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} {
   foreach inst $small_drivers { $inst swapMaster [[ord::get_db] findMaster $size] }
   estimate_parasitics -placement
   set small_drivers [lmap inst $small_drivers { expr {[worst_load_slew $inst] > 0.18 ? $inst : [continue]} }]
 }
-puts "cts: [llength $small_drivers] small trunk drivers over the slew aim even as clkbuf_16"
+puts "cts: [llength $small_drivers] trunk drivers over the slew aim even as clkbuf_16"
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
