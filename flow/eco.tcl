@@ -146,7 +146,54 @@ foreach inst [$block getInsts] {
   puts [format "eco: %s clocks %d registers %.3f ns early, delayed" $gate $count [expr {-$sum / $count}]]
   incr delayed
 }
-puts "eco: $delayed clock gates delayed"
+
+# Leaf drivers take the same rule. In run 51 the decoder's registers on a
+# spine leaf driver came 0.30 ns before the mean and set the clock skew.
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(leaf|free_leaf)} [$inst getName]]} continue
+  set leaf [get_full_name [get_cells [$inst getName]]]
+  set arrival [group_arrival clk_core $leaf/X slow]
+  if {$arrival eq "" || $arrival - $slow_mean > $early_limit} continue
+  insert_buffer -load_pins [get_pins $leaf/A] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+    -buffer_name clock_delay -net_name clock_delay_net
+  puts [format "eco: %s clocks registers %.3f ns early, delayed" $leaf [expr {$slow_mean - $arrival}]]
+  incr delayed
+}
+puts "eco: $delayed clock gates and leaf drivers delayed"
+
+# Groups clocked well after the mean on the routed wires get their clock
+# buffers one size larger. The tree stage sizes groups down to balance them
+# on placement estimates, and in run 48 one channel's control registers came
+# 0.24 ns after the mean, which set the clock skew.
+set late_limit 0.15
+set larger_buffer [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
+set hastened 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    set pin GCLK
+    set buffers {}
+  } elseif {[regexp {^clock_(leaf|free_leaf)} $name]} {
+    set pin X
+    set buffers [list $inst]
+  } else {
+    continue
+  }
+  set arrival [group_arrival clk_core [get_full_name [get_cells $name]]/$pin slow]
+  if {$arrival eq "" || $arrival < $slow_mean + $late_limit} continue
+  set resized 0
+  foreach buffer [concat $buffers [group_buffers [$inst findITerm $pin]]] {
+    set master [[$buffer getMaster] getName]
+    if {![dict exists $larger_buffer $master]} continue
+    $buffer swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
+    incr resized
+  }
+  if {!$resized} continue
+  puts [format "eco: %s clocks registers %.3f ns late, %d clock buffers one size larger" $name [expr {$arrival - $slow_mean}] $resized]
+  incr hastened
+}
+puts "eco: $hastened late clock groups hastened"
 
 # Round 1: repair, the functional mode first, then hold in the shift mode.
 # The repair pads hold paths that already meet the margin too, so it runs
@@ -161,13 +208,39 @@ if {[sta::worst_slack -max] < $setup_margin} { repair_timing -setup -setup_margi
 # Power and area recovery
 # Cells that the earlier stages sized up or added for slack that routing
 # did not use are sized down at the slow corner on the extracted wires, as
-# far as 1.8 ns of setup slack in both modes: the 1.5 ns that sign-off must
-# keep for a faster grade, and 0.3 ns for the ECO's own changes. Hold and
-# the limits are repaired after it.
+# far as 1.8 ns of setup slack: the 1.5 ns that sign-off must keep for a
+# faster grade, and 0.3 ns for the ECO's own changes. Hold and the limits
+# are repaired after it.
 set recovery_margin 1.8
-recover_power $recovery_margin
+# The shift mode's worst path, the reset's bound to the gate copies'
+# enables, read 0.29 ns worse at sign-off than here in run 48 (1.506 ns),
+# so that mode is repaired back to 2.1 ns.
+set shift_margin 2.1
+
+# Cells on the shift mode's tighter paths stay as they are. The functional
+# mode does not time the reset's bound from the port through the test
+# mode's reset mux, and in run 51 the recovery took that path down to
+# 0.89 ns in the shift mode, which the repair after it could not fully
+# restore (1.42 ns at sign-off).
 read_sdc constraints/shift.sdc
-if {[sta::worst_slack -max] < $recovery_margin} { repair_timing -setup -setup_margin $recovery_margin }
+set shift_kept {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [$iterm getMTerm]; break }
+  }
+  if {$output eq ""} continue
+  set slack [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/[$output getName]] slack_max]
+  if {$slack < $shift_margin + 1.0} { lappend shift_kept $inst }
+}
+read_constraints
+foreach inst $shift_kept { $inst setDoNotTouch 1 }
+puts "eco: [llength $shift_kept] cells on shift paths under [expr {$shift_margin + 1.0}] ns kept out of the recovery"
+recover_power $recovery_margin
+foreach inst $shift_kept { $inst setDoNotTouch 0 }
+read_sdc constraints/shift.sdc
+if {[sta::worst_slack -max] < $shift_margin} { repair_timing -setup -setup_margin $shift_margin }
 read_constraints
 repair_design
 if {[sta::worst_slack -min] < $hold_margin} { repair_hold_delay_cells $hold_margin }
