@@ -51,12 +51,15 @@ synthesis alone (sky130A as installed, run 21). The kit's own exclusion list
 covers cells with layout faults and the power-domain cells. Our set-up adds
 every other low-power cell (``lpflow``), the probe cells, which carry metal
 on every layer, and the clock delay buffers (``clkdlybuf4s*``), because the
-clock tree is built of ``clkbuf`` cells alone. Hold repair uses the two
-smallest delay cells (``dlygate4sd1_1`` and ``dlymetal6s2s_1``), so only
-synthesis is barred from them. The four larger ones (``dlygate4sd2``,
-``dlygate4sd3``, ``dlymetal6s4s`` and ``dlymetal6s6s``) are barred
-everywhere, because their steps are too coarse for hold repair and the
-excess delay then costs setup. ``make flow-setup`` stops if the platform
+tree builder and the repairs use ``clkbuf`` cells alone. The clock tree
+script places the delay buffers itself where it balances groups of sinks
+(see Clock tree). Hold repair uses the two smallest delay cells
+(``dlygate4sd1_1`` and ``dlymetal6s2s_1``), so only synthesis is barred
+from them. The four larger ones (``dlygate4sd2``, ``dlygate4sd3``,
+``dlymetal6s4s`` and ``dlymetal6s6s``) are barred from every repair,
+because their steps are too coarse for hold repair in general and the
+excess delay then costs setup. The clock tree stage lifts the bar on
+``dlygate4sd3_1`` for its own hold repair (see Hold repair). ``make flow-setup`` stops if the platform
 folder's lists are not the ones that ``flow/platform.py`` makes from the kit
 today, or if a pattern of its own has no reason.
 
@@ -190,10 +193,18 @@ clock tree, +2.954 ns at global route and +2.915 ns after detailed routing
 
 Two things made the placement margin hold. Placement times the clock gating
 checks of the tree's gate levels before the tree exists: the clock pins of
-the root gate and its copies are set 2.70 ns early and those of the unit
-gates 1.20 ns early, from the insertion budget of the specification, with
-the gated outputs set back to the ideal edge (``flow/clock_budget.tcl``).
-Placement then repairs those enables like any other path. The clock tree
+the root gate and its copies are set early by their distance from the
+registers on the built tree, with the gated outputs set back to the ideal
+edge (``flow/clock_budget.tcl``). Placement then repairs those enables like
+any other path. The distances were first those of the specification's
+insertion budget (2.70 and 1.20 ns). The tree of run 33 put the root gate
+level 2.59 ns and the unit gates 0.80 ns ahead of the registers, so the
+unit gates' budget was 0.40 ns pessimistic. The budget now holds the
+distances of the tree as built (2.59 and 0.79 ns, run 41), and the tree
+stage measures them again at the slow corner and stops if either differs
+from the budget by more than 0.1 ns (``check_clock_budget``, report
+``cts_clock_budget.txt``). A change to the tree that moves a level by more
+than that must come with a new budget. The clock tree
 stage also runs ``repair_design`` as soon as the tree stands, because the
 gate copies share their gate's enable net, which then runs to taps all
 over the die. Without it, the row pipeline's enable had a 6 ns edge at the
@@ -207,6 +218,44 @@ because the incremental route had sent one repaired net on a 2.5 mm
 detour that cost the estimate 2.1 ns of WNS. ``make flow-setup`` runs the
 check on the run's layout reports and stops if any report is missing.
 
+Clock tree
+----------
+
+The core clock's trunk, its gate copies and leaf drivers come from the
+floorplan (``flow/clock_tree.tcl``), and the tree builder makes the local
+trees below them from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``. It
+chose ``clkbuf_16`` for nearly every cluster, and in run 33 those 775
+buffers took 6.2 of the clock's 12.7 mW. Groups of sinks that arrive
+before the mean are then evened out at the slow corner in rounds. A group
+first gets its local buffers and leaf driver one size smaller, which is
+kept only where their loads stay within the tree's slew aim (0.18 ns at the
+slow corner) and the group does not come more than 0.1 ns after the mean.
+A group that is still over 0.1 ns early then gets a delay ahead of its gate
+copy or leaf driver: the longest of ``clkdlybuf4s50_1``, ``clkdlybuf4s25_1``
+and ``clkdlybuf4s15_1`` (0.76, 0.47 and 0.34 ns at the slow corner) that
+does not take it past the mean, or a ``clkbuf_1``. Run 33 did the same with
+chains of ``clkbuf_2`` alone, 504 cells for 1.5 mW. The root, branch and tap
+nets are routed at twice the spacing (``clock_trunk`` rule), because they
+switch at the full clock rate and their wires took 1.7 mW in run 33.
+
+Before the tree builder runs, leaf drivers that got no sinks are removed,
+and then any tap, branch buffer and root gate copy left driving nothing
+(19 cells in run 47). The taps, the SRAM leaf drivers and the free
+registers' chain of stages take the smallest ``clkbuf`` whose loads stay
+within the slew aim, and the root gate and its copies, which drive one
+branch buffer each, are ``sdlclkp_2``. The removal and the smaller drivers
+also made the tree faster: the registers' mean arrival after the tree stage
+fell from 3.341 to 3.240 ns at the slow corner (runs 43 and 47).
+
+The balance holds on placement estimates, and the routed wires move some
+groups again. The ECO delays a gate or leaf driver whose registers come
+more than 0.15 ns before the mean on the extracted wires by a
+``clkbuf_1``, and gives the clock buffers of a group more than 0.15 ns
+after it one size more. Sign-off's clock skew is the spread of the core
+clock's register arrivals at the slow corner, and in run 51 decoder
+registers on a spine leaf driver 0.30 ns early and a channel group 0.16 ns
+late set it at 0.463 ns.
+
 Hold repair
 -----------
 
@@ -216,6 +265,53 @@ failing ends drew 1,294 hold buffers (runs record of the clock tree). The
 layout scripts call ``repair_hold``, which ``flow/setup.tcl`` defines with
 OpenROAD's ``repair_timing`` and which the tools' hooks replace where a tool
 has an option for it.
+
+The repair is offered delay cells alone (``repair_hold_delay_cells``). With
+the plain and clock buffers also on offer it chose them for their small
+setup cost per unit of hold, and padded each of the 896 chain inputs with
+four to seven buffers of about 0.04 ns at the fast corner, 4,158 cells in
+run 33 for a mean need of 0.132 ns. During hold repair the buffers are
+barred, and they are free again for every other repair. At the clock tree
+stage the chain inputs miss hold by up to 0.41 ns on placement estimates,
+more than ``dlygate4sd1_1`` gives (0.15 ns at the fast corner), so that
+stage also offers ``dlygate4sd3_1`` (0.38 ns fast, 1.1 ns slow). The later
+stages offer only the small cells, so that a late fix cannot take a whole
+nanosecond of setup from a path after its stage margin was spent. The
+chain inputs keep more than 2.5 ns of setup at the slow corner with one
+large cell each.
+
+The tree stage's estimate overstates the need of some chain inputs, which
+then got a second cell there, while global route showed 0.38 ns of hold
+slack through both. Global route therefore removes, before its hold
+repair, each hold cell ahead of a data pin whose worst hold slack less the
+cell's largest fast-corner delay (0.16 ns for ``dlygate4sd1_1``, 0.40 ns for
+``dlygate4sd3_1``) still meets the stage's hold margin
+(``remove_spare_hold_cells``), and the repair then mends what that leaves
+short.
+
+Power and area recovery
+-----------------------
+
+The ECO, on the extracted routed database, sizes down cells that earlier
+stages sized up or added for slack that routing did not use (``repair_timing
+-recover_power``). It leaves 1.8 ns of setup slack at the slow corner:
+sign-off must keep 1.5 ns in both modes, so that a faster speed grade stays
+open, and 0.3 ns covers the ECO's later changes and the difference between
+the flow's extraction and sign-off's. The recovery (``recover_power`` in
+``flow/setup.tcl``, replaced by the tools' hooks where the router's repair
+needs it) runs in the functional mode. Cells on paths that the shift mode
+times under 3.1 ns are kept out of it, because the functional mode does not
+time the reset's bound from the port through the test mode's reset mux, and
+in run 51 the recovery took that path to 0.89 ns in the shift mode (1.42 ns
+at sign-off after the repair below). The shift mode is then timed, and
+repaired back to 2.1 ns where it is lower: its worst path read 0.29 ns worse
+at sign-off than in the ECO's timing in run 48. Hold is repaired afterwards
+at the fast corner to the ECO's 0.03 ns margin in both modes, and the limits
+are repaired and counted with the test ports free in the ECO's second round,
+which must end with no miss. The ECO legalizes and routes again every cell
+that the recovery resized or moved. The recovery sits in the ECO because the
+stage margin check judges placement, the tree and global route by the slack
+they hand on, and slack spent on purpose there would read as loss.
 
 Refreshing
 ----------

@@ -299,11 +299,11 @@ tree is built from there, and the clock pin's wire to it is the first level.
    level          cell                    where                             drives
    ============== ======================= ================================= ===========================================
    root buffer    ``clkbuf_16``           beside the pin                    1.3 mm of met3 and met4 to the spine centre
-   root gate      ``sdlclkp_4``, 16       spine centre (middle row channel) one branch buffer each
+   root gate      ``sdlclkp_2``, 16       spine centre (middle row channel) one branch buffer each
    branch         ``clkbuf_16``, 16       beside the root gates             a trunk wire of up to 2 mm to 1 or 2 taps
-   tap            ``clkbuf_16``, 25       in the strips, spine and channels the gate copies and leaf driver of the tap
+   tap            ``clkbuf_4`` to ``_16`` in the strips, spine and channels the gate copies and leaf driver of the tap
    gate or leaf   unit gate copy or       at the tap's sinks                a local tree, or the registers directly
-                  ``clkbuf_16`` driver
+                  ``clkbuf_4`` to ``_16``
    local tree     ``clkbuf_4`` to ``_16`` among the registers               up to 64 clock pins a leaf
    ============== ======================= ================================= ===========================================
 
@@ -331,7 +331,12 @@ without a unit gate pass a leaf driver at their tap, which stands in for the
 gate level, and the SRAM clock pins of a tap have a leaf driver of their
 own. The root gate itself has one copy a branch, so that no copy drives
 more than one buffer (one root gate driving nine branch buffers took
-0.74 ns at the slow corner, a copy with one takes 0.5 ns). Copies are made
+0.74 ns at the slow corner, a copy with one takes 0.5 ns). A leaf driver
+that gets no sinks is removed, and with it any tap, branch and root gate
+copy that then drives nothing. Taps, SRAM leaf drivers and the free
+registers' stages take the smallest ``clkbuf`` whose loads stay within the
+tree's slew aim of 0.18 ns at the slow corner. The root, branch and tap
+nets are routed at twice the minimum spacing. Copies are made
 in the layout only, and the routed netlist is proven equal to the
 synthesized one after a reset (``make equiv-final``). A copy's latch powers
 up on its own, so the two netlists can differ before the first clock edges
@@ -344,13 +349,17 @@ far less wire than a gated path, so the group is balanced like the others
 below, and it takes its delay ahead of its last stage.
 
 The tree builder makes only the local trees below each gate copy and leaf
-driver, to a skew bound of zero. A group of registers that arrives more than
-0.1 ns before the mean at the slow corner then gets a ``clkbuf_2`` ahead of
-its gate copy or leaf driver, and again while it stays early. The SRAM
-clock pins are left early on purpose, because an early macro clock only
-lengthens the R1 to R2 half cycle. After routing,
-the ECO delays any gate whose registers come more than 0.15 ns before the
-mean.
+driver, to a skew bound of zero. Groups of registers are then evened out at
+the slow corner. A group before the mean first gets its local buffers and
+leaf driver one size smaller, as long as the loads stay within the slew aim
+and the group does not come more than 0.1 ns after the mean. A group still
+more than 0.1 ns early gets one clock delay cell ahead of its gate copy or
+leaf driver, sized to its distance from the mean (``clkdlybuf4s15``,
+``s25`` or ``s50``), or a ``clkbuf_1``, and again while it stays early. The
+SRAM clock pins are left early on purpose, because an early macro clock
+only lengthens the R1 to R2 half cycle. After routing, the ECO delays any
+gate whose registers come more than 0.15 ns before the mean, and gives the
+clock buffers of any group more than 0.15 ns after it one size more.
 
 .. table:: Insertion budget by level at the clock tree stage (run 23, placement estimates)
 
