@@ -358,7 +358,10 @@ TYPICAL_LIB := $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80
 POWER_INPUTS = $(CHECKED_LAYOUT)/eco.v $(CHECKED_LAYOUT)/eco_slow.spef --cell-lib $(TYPICAL_LIB) \
   $(foreach lib,$(SRAM_LIBS),--sram-lib $(lib)) --simulator '$(SIM_RUN)'
 RC_ESTIMATES = $(CHECKED_LAYOUT)/5_grt_slow.spef $(CHECKED_LAYOUT)/5_grt_fast.spef
-RC_INPUTS = $(CHECKED_LAYOUT)/5_grt.odb $(RC_ESTIMATES) $(CHECKED_LAYOUT)/eco.odb
+# The estimate is judged against the extraction of the routed database that
+# it described, before the ECO, whose power recovery resizes about 1,500
+# cells, routes 2,500 nets again and spends setup slack on purpose.
+RC_INPUTS = $(CHECKED_LAYOUT)/5_grt.odb $(RC_ESTIMATES) $(CHECKED_LAYOUT)/final.odb
 .PHONY: idle-power idle-power-fault power-breakdown stage-power rc-correlation rc-correlation-fault stage-margins stage-margins-fault
 
 # Standard-cell power with the link idle against the workload, on the
@@ -391,7 +394,7 @@ stage-power:
 
 # Capacitance and slack on global-route estimates against extraction
 rc-correlation:
-	python3 scripts/rc_correlation.py $(RC_INPUTS) $(CHECKED_LAYOUT)/eco_slow.spef $(CHECKED_LAYOUT)/eco_fast.spef \
+	python3 scripts/rc_correlation.py $(RC_INPUTS) $(CHECKED_LAYOUT)/routed_slow.spef $(CHECKED_LAYOUT)/routed_fast.spef \
 	  --layout-run '$(LAYOUT_RUN)' --out $(POWER_RC_DIR)/rc_correlation
 
 # The estimate error of each long net split into its causes
@@ -414,9 +417,9 @@ estimate-fit:
 SCALED_SPEF := $(POWER_RC_DIR)/rc_correlation_fault/scaled_slow.spef
 rc-correlation-fault:
 	mkdir -p $(dir $(SCALED_SPEF))
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.5 PF/' $(CHECKED_LAYOUT)/eco_slow.spef > $(SCALED_SPEF)
-	! cmp -s $(CHECKED_LAYOUT)/eco_slow.spef $(SCALED_SPEF)
-	python3 scripts/rc_correlation.py $(RC_INPUTS) $(SCALED_SPEF) $(CHECKED_LAYOUT)/eco_fast.spef --layout-run '$(LAYOUT_RUN)' \
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.5 PF/' $(CHECKED_LAYOUT)/routed_slow.spef > $(SCALED_SPEF)
+	! cmp -s $(CHECKED_LAYOUT)/routed_slow.spef $(SCALED_SPEF)
+	python3 scripts/rc_correlation.py $(RC_INPUTS) $(SCALED_SPEF) $(CHECKED_LAYOUT)/routed_fast.spef --layout-run '$(LAYOUT_RUN)' \
 	  --tolerance 0.3 --wns-limit 0.5 --out $(POWER_RC_DIR)/rc_correlation_fault --expect-failure
 
 # Each stage's setup margin against the slack lost at the next stage
