@@ -162,7 +162,12 @@ and 77.1% at the fast one (p5 -15.2%, p50 -2.4%, p95 +13.1% at the slow
 corner), against 56.1% and 58.7% with the tables on run 24. Measured on
 run 26, which the fit did not use, the correction gave 77.1% and 77.0%.
 The global route's WNS was 0.094 ns above the extracted one. The check asks
-for 90%, so ``make rc-correlation`` still fails. Coupling, which depends on
+for 90%, so ``make rc-correlation`` still fails. On run 53, whose placement
+the new clock budget changed, the same fit put 73.5% of the 4,058 long nets
+within 10% at both corners, and the WNS 0.204 ns under the extracted one.
+The check now reads the routed database's extraction before the ECO,
+because the ECO's power recovery resizes about 1,500 cells and spends setup
+slack on purpose. Coupling, which depends on
 the neighbours that the detailed route places, sets half of what spread is
 left, and route length a third (``runs/rc_2.rst``).
 
@@ -177,19 +182,21 @@ sets the margin that each of our stage scripts repairs to, and
 the slow-corner WNS of a stage less that of the next one, so a negative
 loss is a gain.
 
-.. table:: Stage margins and losses (run 32)
+.. table:: Stage margins and losses (run 53)
 
    ================ ============= =============== ============== ==========================
    stage            repaired to   check asks for  next stage     loss
    ================ ============= =============== ============== ==========================
-   placement        1.00 ns       1.0 ns          clock tree     +0.469 ns, covered
-   clock tree       0.60 ns       0.6 ns          global route   +0.108 ns, covered
-   global route     0.30 ns       0.3 ns          detailed route +0.039 ns, covered
+   placement        1.00 ns       1.0 ns          clock tree     -0.091 ns, covered
+   clock tree       0.60 ns       0.6 ns          global route   +0.437 ns, covered
+   global route     0.30 ns       0.3 ns          detailed route -0.204 ns, covered
    ================ ============= =============== ============== ==========================
 
-The slow-corner WNS went from +3.531 ns at placement to +3.062 ns after the
-clock tree, +2.954 ns at global route and +2.915 ns after detailed routing
-(run 32). Each stage repairs to the margin that the check asks for.
+The slow-corner WNS went from +2.749 ns at placement to +2.840 ns after the
+clock tree, +2.403 ns at global route and +2.607 ns after detailed routing
+(run 53). The ECO's power recovery then spends slack down to +1.820 ns on
+purpose, which the check does not count as a loss. Each stage repairs to
+the margin that the check asks for.
 
 Two things made the placement margin hold. Placement times the clock gating
 checks of the tree's gate levels before the tree exists: the clock pins of

@@ -11,11 +11,11 @@ specification (sections Ports, Packets, Registers and Timing at the ports),
 and is not repeated here.
 
 Every figure below names the run it comes from. The views and figures are
-those of run 32, the layout of release 1.2, which a clean clone rebuilt
-equal as run 33 (the views' headers name run 32). Runs 21, 24 and 32 share
-the floorplan, so the outline, pins, supply straps and scan chains that
-name run 21 hold for run 32 too. Run 33's whole sign-off run passed every
-check but one goal: the die is 4.56 mm2 against the goal of at most
+those of run 52, the layout of release 1.3, which a clean clone rebuilt
+equal as run 53 (the views' headers name run 52). Runs 21, 24, 32 and 52
+share the floorplan, so the outline, pins, supply straps and scan chains
+that name run 21 hold for run 52 too. Run 53's whole sign-off run passed
+every check but one goal: the die is 4.56 mm2 against the goal of at most
 3.47 mm2, a listed miss whose cause the specification gives under
 Floorplan. The sign-off command therefore reports the block as open rather
 than signed off. Should the layout change again, the views and these
@@ -34,7 +34,7 @@ ones counted. ``make views-commit`` copies the abstract and the six timing
 models into ``views/`` of the repository, and the sign-off run checks that
 the committed copies equal a fresh build.
 
-.. table:: Views (run 32, rebuilt by run 33)
+.. table:: Views (run 52, rebuilt by run 53)
 
    ================================== ===================================================== =====================
    view                               file                                                  where
@@ -205,26 +205,26 @@ its header. The models' clock tree tables give the earliest and latest
 clock sink, the SRAMs included, against the transition at the port, which
 is what a timer reads. The sign-off run drove the clock ports with
 ``sky130_fd_sc_hd__buf_2`` and extracted the layout itself, and measured
-3.649 ns for ``clk_core`` at the slow corner (run 33; 3.641 ns in run 24).
+3.587 ns for ``clk_core`` at the slow corner (run 53; 3.649 ns in run 33).
 Release 1.0's tree put 5.762 ns there.
 
-.. table:: Clock insertion delay, mean arrival at the registers (ns, run 32)
+.. table:: Clock insertion delay, mean arrival at the registers (ns, run 52)
 
    ============== ============ ============
    corner         ``clk_core`` ``clk_link``
    ============== ============ ============
-   ss, 1.60 V     3.344        2.167
-   tt, 1.80 V     1.835        1.208
-   ff, 1.95 V     1.201        0.796
+   ss, 1.60 V     3.366        2.319
+   tt, 1.80 V     1.845        1.287
+   ff, 1.95 V     1.219        0.839
    ============== ============ ============
 
-Over the registers, ``clk_core`` arrives from 3.155 to 3.519 ns at the slow
-corner and ``clk_link`` from 2.095 to 2.236 ns (run 32, slow-corner timing
-model). The registers at the channel ports lie within 0.180 ns of the mean
-(``clk_core``, limit 0.5 ns, run 33) and those at the link ports within 0.137 ns
-(``clk_link``, limit 0.6 ns, run 24), both at the slow corner. The clock slew at the
-registers is at most 123 ps at the typical corner (run 33, sign-off clocks
-check). The SRAM clock pins are clocked before the registers of their
+Over the registers, ``clk_core`` arrives from 3.392 to 3.744 ns at the slow
+corner and ``clk_link`` from 2.352 to 2.663 ns (run 53, sign-off's
+extraction and port drive). The registers at the channel ports lie within
+0.167 ns of the mean (``clk_core``, limit 0.5 ns) and those at the link
+ports within 0.169 ns (``clk_link``, limit 0.6 ns), both at the slow corner
+(run 53). The clock slew at the registers is at most 136 ps at the typical
+corner (run 53, sign-off clocks check). The SRAM clock pins are clocked before the registers of their
 region on purpose, which the models' clock tree tables include.
 
 Resets
@@ -359,15 +359,15 @@ released by a register on the pin's own clock needs only its input delay,
 and the setup arc times it. A reset from a pad or the tester has no clock,
 and the model leaves it untimed. The top must then keep its route from the
 source to the pin within the block's slack on the bound, which heads each
-model for its mode and corner. At the slow corner of run 32 that slack is:
+model for its mode and corner. At the slow corner of run 52 that slack is:
 
-.. table:: Slack on the reset bound, slow corner (ns, run 32)
+.. table:: Slack on the reset bound, slow corner (ns, run 52)
 
    ============== ======== =========
    pin            ``func`` ``shift``
    ============== ======== =========
-   ``rst_core_n`` 10.645   3.076
-   ``rst_link_n`` 11.364   8.196
+   ``rst_core_n`` 10.679   2.660
+   ``rst_link_n`` 11.035   7.361
    ============== ======== =========
 
 The shift figures are the smaller because the resets reach every register's
@@ -386,16 +386,16 @@ check's list.
 Power
 -----
 
-.. table:: Power (run 33)
+.. table:: Power (run 53)
 
    ================================== ========== ============================================
    figure                             value      source
    ================================== ========== ============================================
-   workload, whole block, tt          106.8 mW   sign-off power check, ``test=workload``
+   workload, whole block, tt          105.3 mW   sign-off power check, ``test=workload``
    of it, the nine SRAMs              79.6 mW    the same, from the SRAMs' stated power
-   standard cells, workload           29.521 mW  ``make idle-power``, first to last shift
-   standard cells, link idle          1.446 mW   ``make idle-power``, 5962 to 25962 ns
-   idle against workload              4.9%       limit 15% (the specification's)
+   standard cells, workload           27.963 mW  ``make idle-power``, first to last shift
+   standard cells, link idle          1.458 mW   ``make idle-power``, 5962 to 25962 ns
+   idle against workload              5.2%       limit 15% (the specification's)
    ================================== ========== ============================================
 
 The workload streams patterns at the full link rate with both clocks at

@@ -44,6 +44,26 @@ that decided something.
    31    release         n/a        n/a       n/a       0 (16,067)  0          n/a        release_3.rst
    32    ECO             +2.922     0         +0.065    0 (16,067)  0          451,228    release_3.rst
    33    release         +3.038     0         +0.050    0 (16,067)  0          451,228    release_3.rst
+   34    ECO             +2.700     0         +0.063    n/a         0          443,913    power_1.rst
+   35    clock tree      +2.088     0         +0.065    n/a         n/a        n/a        power_1.rst
+   36    clock tree      +2.819     0         +0.070    n/a         n/a        n/a        power_1.rst
+   37    clock tree      +2.858     0         +0.070    n/a         n/a        n/a        power_1.rst
+   38    clock tree      +2.967     0         +0.075    n/a         n/a        n/a        power_1.rst
+   39    clock tree      +2.967     0         +0.072    n/a         n/a        n/a        power_1.rst
+   40    clock tree      +2.913     0         +0.072    n/a         n/a        n/a        power_1.rst
+   41    clock tree      +2.849     0         +0.076    n/a         n/a        n/a        power_1.rst
+   42    ECO             +1.860     0         +0.061    n/a         0          439,650    power_1.rst
+   43    ECO             +2.569     0         +0.060    n/a         0          439,832    power_1.rst
+   44    ECO             +2.569     0         +0.060    n/a         0          439,832    power_1.rst
+   45    ECO             +1.855     0         +0.058    n/a         0          437,032    power_1.rst
+   46    ECO             +1.767     0         +0.063    n/a         0          435,660    power_1.rst
+   47    clock tree      +2.734     0         +0.081    n/a         n/a        n/a        power_1.rst
+   48    ECO             +1.641     0         +0.053    n/a         0          435,105    power_1.rst
+   49    clock tree      +2.925     0         +0.080    n/a         n/a        n/a        power_1.rst
+   50    clock tree      +2.840     0         +0.081    n/a         n/a        n/a        power_1.rst
+   51    ECO             +1.730     0         +0.061    n/a         0          434,280    power_1.rst
+   52    ECO             +1.820     0         +0.069    n/a         0          434,429    power_1.rst
+   53    release         +2.192     0         +0.053    n/a         0          434,429    signoff_7.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -87,3 +107,17 @@ from a clean clone with the whole sign-off run and the release run
 (``signoff_6.rst``, ``release_3.rst``). The figures of runs
 25 to 32 are the flow's own extraction, and run 33's the sign-off
 command's. Run 32's area is run 33's sign-off figure, from the same layout.
+
+Runs 34 to 53 recover power and area (``power_1.rst``). Runs 34 to 42
+start from run 33's placement: run 34 took the hold repair with delay cells
+alone to the ECO, runs 35 to 41 tried clock trees at the tree stage, and
+run 42 repeated run 34's ECO with the power recovery. Run 43 placed again
+with the clock budget of the built tree and ran to the ECO, and runs 44 to
+46 repeated its ECO, or its stages from global route, with the recovery
+hook and the removal of spare hold cells. Runs 47, 49 and 50 tried trees
+on run 43's placement, and runs 48 and 51 ran them to the ECO. Run 52 took
+run 51's routed database through the final ECO, and run 53 rebuilt it from
+a clean clone of commit 47607ac with the same layout (``signoff_7.rst``).
+The tree-stage rows give that stage's WNS and hold, the ECO rows the
+flow's own extraction and its cell area without taps, which is how the
+sign-off command counts it, and run 53 the sign-off command's figures.
