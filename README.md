@@ -24,7 +24,10 @@ clean clone of the release rebuilt the layout with `make signoff
 SIGNOFF_FLAGS=--record` (run 53): the sign-off command ended SIGNOFF OPEN,
 all 29 checks passed, DRC, LVS, antennas and electrical limits among them,
 and the one open item is the die-area goal
-([runs/signoff_7.rst](runs/signoff_7.rst)). Releases 1.2 (commit 6b2c01d,
+([runs/signoff_7.rst](runs/signoff_7.rst)). The sign-off command with the
+release bars on the same build ended SIGNOFF FAIL on that open goal alone,
+every other check and the record check passing
+([runs/release_4.rst](runs/release_4.rst)). Releases 1.2 (commit 6b2c01d,
 run 33), 1.1 (commit cf4c06c, run 24) and 1.0 (commit bac7fcb, run 22) stay
 buildable from their own commits.
 
