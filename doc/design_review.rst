@@ -362,3 +362,74 @@ specification alone, by working the cases below through it.
        free-running trees, and the bench's idle and wake sequences pass on
        the routed netlist.
      - sign-off ``bench`` run, ``make xprop-sim``
+
+Fifth review
+------------
+
+The spare cell plan of release 1.4 (specification, Spare cells) was worked
+through the cases below before the first layout with spares was built. The
+last column names the check that must meet each case. Its results are in
+the release 1.4 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - A fix lands in a channel at the die's corner, and the nearest spare
+       NAND is 600 um away, so the patched path misses setup.
+     - serious
+     - Clusters cover every logic cell within 185 um on the plan's layout,
+       and the rule holds each logic cell within 200 um of a complete
+       cluster.
+     - ``make spare-check`` on the placed and routed layouts
+   * - 40
+     - A repair, the power recovery or the hold clean-up resizes or
+       removes a spare, and the cluster is no longer complete.
+     - serious
+     - Spares are FIXED and dont_touch (flip-flops FIXED with tied pins).
+       The check counts every cluster's mix after placement and after the
+       ECO.
+     - ``make spare-check``
+   * - 41
+     - A spare flip-flop on the clock tree takes a sink, shifts the skew
+       and burns clock power while unused.
+     - moderate
+     - Its clock pin is tied low until a fix connects it to a leaf net.
+     - ``make spare-check`` (ties); sign-off clock power
+   * - 42
+     - A spare flip-flop is stitched into a scan chain, so its use by a fix
+       changes the chain.
+     - moderate
+     - Spares are made after scan stitching and are plain ``dfrtp_1``
+       cells.
+     - ``make scan-sim``; ``make spare-check`` (no spare pin off its tie)
+   * - 43
+     - A tie cell beside a spare breaks npc.2.
+     - moderate
+     - The ``conb_1`` keeps an empty site on each side.
+     - sign-off ``drc``
+   * - 44
+     - The metal-only stage moves or adds a cell, or changes li1, so the
+       base masks no longer serve.
+     - serious
+     - The stage adds no cell and routes on met1 to met4 alone. Sign-off's
+       frozen check holds the patched layout to the base's routed database.
+     - sign-off ``frozen`` on the trial patch
+   * - 45
+     - A rerouted net breaks the antenna rule, and the usual repair would
+       add a diode cell.
+     - moderate
+     - Jumpers to a higher layer, or the cluster's spare diode.
+     - sign-off ``antenna`` on the trial patch
+   * - 46
+     - Spares take more than their share of the area, or too little to be
+       of use.
+     - minor
+     - The budget is 1% to 2% of the cell area.
+     - ``make spare-check``

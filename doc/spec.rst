@@ -703,6 +703,128 @@ Three outlines were tried (runs 3, 12 and 18), and utilization and the die
 area are listed misses. Nothing is added to raise them. The floorplan
 records in runs/ give the figures.
 
+Spare cells
+-----------
+
+Once the base layers of the block are made, a late fix to its function or
+timing should need new metal masks only. The block therefore carries spare
+cells in clusters spread over every region that holds logic, and the layout
+flow has a metal-only change stage that connects them (see the flow set-up
+notes, Metal-only changes).
+
+Each cluster holds the same mix, chosen from the fixes that this block is
+likely to need: an inverted or gated control term in the decoder or the
+engine, a changed compare or mask bit in a channel, an extra register for a
+pipeline stage or a flag, a split load and a hold repair.
+
+.. table:: Cluster mix
+
+   ================= ===== =====================================================
+   cell              count use
+   ================= ===== =====================================================
+   ``inv_2``         2     inversion, and a buffer pair with a long wire
+   ``buf_2``         1     isolating a load, a small hold delay
+   ``buf_4``         1     splitting a large load, driving a long wire
+   ``nand2_1``       2     AND and OR terms, and with the inverters any 2-input
+                           function
+   ``nor2_1``        2     the same, for active-low terms
+   ``a21oi_1``       1     AND-OR terms of three inputs, and 3-input AND or OR
+                           with a NAND or NOR
+   ``o21ai_1``       1     OR-AND terms of three inputs
+   ``mux2_1``        1     a select, or a register's hold path
+   ``xor2_1``        1     the channels' compare and compactor, the ring and
+                           phase shifter
+   ``xnor2_1``       1     the same, inverted
+   ``dlygate4sd3_1`` 2     hold repair (up to 0.4 ns at ff)
+   ``dfrtp_1``       1     a register in the design's reset style (asynchronous,
+                           active low); with RESET_B high it serves as a register
+                           without reset
+   ``diode_2``       1     an antenna fix that wiring alone cannot make
+   ``conb_1``        1     the cluster's tie cell
+   ================= ===== =====================================================
+
+Three-input NAND and NOR forms are left out, because the AOI and OAI cells
+with a NAND or NOR make them. A clock buffer or clock gate is left out too.
+The clock tree is balanced by cell sizes that a fix would not change, and a
+new gated branch would need a clock gate placed on its registers' tree,
+which no spare position can give.
+
+A cluster is 18 cells of 125.1 um2 in two or three neighbouring rows. The
+clusters are placed where the logic is, by a greedy cover of the logic cells
+of a placed layout (``scripts/spare_plan.py`` on run 52, which writes
+``flow/spare_clusters.toml``). The cover radius is 185 um, so that a layout
+whose placement differs by a few cells still meets the rule below.
+
+.. table:: Clusters by region (the unit that most of the cells within reach
+   belong to)
+
+   ======================================== ========
+   region                                   clusters
+   ======================================== ========
+   north edge channels (0 to 4)             9
+   east edge channels (5 to 9)              18
+   south edge channels (10 to 13)           8
+   spine (decoder, engine, pattern buffer,  23
+   fail logger) and the row channels
+   west link (link FIFOs, handshakes,       4
+   reset synchronizers, root gate)
+   ======================================== ========
+
+The 62 clusters hold 1,116 cells and 7,757 um2, which is 1.79% of run 53's
+cell area (434,429 um2). The budget is 1% to 2%.
+
+The distance rule is that every logic cell's centre lies within 200 um of
+the centre of a complete cluster, one that still holds its whole mix with
+every spare unused. A straight line of 200 um is at most 283 um of wire, which
+costs about 0.05 ns at ss on met2 or met3, against at least 1.5 ns of setup
+slack. ``make spare-check`` measures the rule, the mix, the budget and the
+ties on the placed and on the routed layout.
+
+Ties and pins
+~~~~~~~~~~~~~
+
+Spare inputs go to the cluster's own ``conb_1``. NAND, NOR, AOI and OAI
+inputs go to HI, every other input to LO, so that neither tie net has more
+than 16 loads. Outputs are left open. The ``conb_1`` keeps an empty site on
+each side, because it breaks the kit's npc.2 rule beside some cells.
+
+The flip-flop's clock, data and reset all go to LO. With RESET_B low it is
+held in reset, so its output is defined in simulation and it never toggles.
+It adds no load to the clock tree, whose balance is left as built, nor to
+the reset nets. A fix that uses it connects CLK to the leaf net of the
+nearest tree buffer of the right clock, which adds one sink and a short
+wire to that leaf, and RESET_B to the domain's synchronized reset or to HI.
+The spare flip-flops are plain ``dfrtp_1`` cells and stay out of the scan
+chains, so a register that a fix adds is not loaded or observed by scan.
+The test program must treat it as a non-scan register, whose state after
+shift follows its own data input, and the faults that only it can observe
+are lost.
+
+How each stage keeps them
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are made at the start of the placement stage, after global
+placement and scan stitching, and placed legally at their cluster's centre
+with the status FIXED, so that neither the legalizer nor a later stage
+moves them. Gates, tie cells and tie nets are dont_touch, which keeps them
+out of every repair, sizing and buffering step, the hold cell clean-up and
+the power recovery. The flip-flops are not dont_touch, because a dont_touch
+flip-flop stops the tree builder. They stay untouched because their clock
+pin is tied and they have no timing path. The filler fills around them.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change may change the signal wires on met1 to met4, the vias
+between them (via1 to via3) and the mcon contacts that join a changed net to
+a cell pin. Such a contact lands on the cell's li1 pin. The li1 wires and
+every layer below them (wells, diffusion, poly, implants, licon) stay as
+they are, and so do met5 and the power grid. No cell is added, moved or
+removed. A changed function uses spares. A hold fix uses a spare delay cell
+or buffer, a drive fix a spare buffer or a clone into a spare gate or
+flip-flop, and an antenna fix a jumper to a higher layer or the cluster's
+diode.
+
 Ports and channel placement
 ---------------------------
 
