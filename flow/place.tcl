@@ -17,6 +17,8 @@ proc dbu {um} { ord::microns_to_dbu $um }
 # conb_1 beside some cells breaks a poly rule: keep a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+source flow/spares.tcl
+
 estimate_parasitics -placement
 repair_port_nets
 write_db $::env(LAYOUT_DIR)/3_3_resized.odb
