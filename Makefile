@@ -67,7 +67,8 @@ $(LAYOUT_DIR)/3_2_scan.odb: $(LAYOUT_DIR)/2_floorplan.odb $(STAMPS)/global_place
 global-place: $(LAYOUT_DIR)/3_2_scan.odb
 
 # Repair and legal placement
-INPUTS_place := $(LAYOUT_DIR)/3_2_scan.odb $(CONSTRAINTS) flow/place.tcl flow/clock_budget.tcl $(LAYOUT_SETUP)
+INPUTS_place := $(LAYOUT_DIR)/3_2_scan.odb $(CONSTRAINTS) flow/place.tcl flow/clock_budget.tcl \
+  flow/spares.tcl flow/spares.toml flow/spare_clusters.toml scripts/spare_cells.py $(LAYOUT_SETUP)
 $(LAYOUT_DIR)/3_4_placed.odb: $(LAYOUT_DIR)/3_2_scan.odb $(STAMPS)/place.hash
 	$(LAYOUT_RUN) flow/place.tcl > $(LAYOUT_DIR)/4_place.log 2>&1 || (tail -20 $(LAYOUT_DIR)/4_place.log; exit 1)
 	$(LOG_CHECK) $(LAYOUT_DIR)/4_place.log
@@ -96,7 +97,7 @@ route: $(LAYOUT_DIR)/final.odb
 
 # Timing on extracted parasitics and a repair round on the routed database.
 # Its result is the layout that is streamed out and signed off.
-INPUTS_eco := $(LAYOUT_DIR)/final.odb $(CONSTRAINTS) flow/eco.tcl flow/port_buffers.tcl $(LAYOUT_SETUP)
+INPUTS_eco := $(LAYOUT_DIR)/final.odb $(CONSTRAINTS) flow/eco.tcl flow/extract.tcl flow/port_buffers.tcl $(LAYOUT_SETUP)
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb $(STAMPS)/eco.hash
 	$(LAYOUT_RUN) flow/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1 || (tail -20 $(LAYOUT_DIR)/8_eco.log; exit 1)
 	$(LOG_CHECK) $(LAYOUT_DIR)/8_eco.log
@@ -130,6 +131,36 @@ $(LAYOUT_DIR)/clocks.png: $(LAYOUT_DIR)/eco.odb scripts/layout_image.tcl
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(LAYOUT_DIR)/clocks_image.log 2>&1
 clock-image: $(LAYOUT_DIR)/clocks.png
 
+# Metal-only change on the signed-off layout, from a patch description under
+# eco/: spares connected, the changed nets routed with every other wire held,
+# then the database, netlist, extraction, GDS and a sign-off configuration
+# with a frozen check against the base, all in the patch's own folder
+ECO_PATCH ?= eco/trial.toml
+ECO_NAME = $(basename $(notdir $(ECO_PATCH)))
+ECO_LAYOUT = $(BUILD)/metal_eco/$(ECO_NAME)
+ECO_SETTINGS = $(ECO_LAYOUT)/sibuyan_scb_$(ECO_NAME).toml
+.PHONY: metal-eco metal-eco-signoff
+metal-eco: $(LAYOUT_DIR)/eco.odb $(ECO_PATCH)
+	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)/reports
+	ECO_BASE=$(SIGNOFF_DEF) ECO_DIR=$(ECO_LAYOUT) ECO_NAME=$(ECO_NAME) ECO_PATCH=$(ECO_PATCH) \
+	  $(LAYOUT_RUN) flow/metal_eco.tcl > $(ECO_LAYOUT)/1_route_changes.log 2>&1 || (tail -20 $(ECO_LAYOUT)/1_route_changes.log; exit 1)
+	$(LOG_CHECK) $(ECO_LAYOUT)/1_route_changes.log
+	python3 scripts/splice_routes.py $(ECO_LAYOUT)/patched.def $(ECO_LAYOUT)/routed_changes.def \
+	  $(ECO_LAYOUT)/changed_nets.txt --out $(ECO_LAYOUT)/spliced.def
+	LAYOUT_DIR=$(ECO_LAYOUT) ECO_DIR=$(ECO_LAYOUT) ECO_PATCH=$(ECO_PATCH) \
+	  $(LAYOUT_RUN) flow/metal_eco_finish.tcl > $(ECO_LAYOUT)/2_finish.log 2>&1 || (tail -20 $(ECO_LAYOUT)/2_finish.log; exit 1)
+	$(LOG_CHECK) $(ECO_LAYOUT)/2_finish.log
+	$(PYTHON_EXE) flow/def2gds.py $(ECO_LAYOUT)/eco.def $(ECO_LAYOUT)/final.gds $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(KIT_GDS),--gds $(gds)) > $(ECO_LAYOUT)/3_gds.log 2>&1 || (tail -20 $(ECO_LAYOUT)/3_gds.log; exit 1)
+	python3 scripts/eco_config.py $(SIGNOFF_SETTINGS) --patch $(ECO_PATCH) --used $(ECO_LAYOUT)/used_spares.txt \
+	  --layout '$$build/metal_eco/$(ECO_NAME)' --out $(ECO_SETTINGS)
+	python3 scripts/spare_check.py --spares flow/spares.toml --clusters flow/spare_clusters.toml \
+	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(ECO_LAYOUT)/eco.def --allow-used --report $(ECO_LAYOUT)/reports/eco_spares.txt
+
+# The whole sign-off on the patched layout, with its own configuration
+metal-eco-signoff:
+	signoff run $(ECO_SETTINGS) -D build=$(BUILD) --out $(BUILD)/signoff/sibuyan_scb_$(ECO_NAME)
+
 # Hand-off views: abstract, netlists and parasitics in one session, then
 # each mode's constraints, and each mode's timing model at each corner, in a
 # session of its own, and the checks of them all last. HANDOFF_RUN names the
@@ -138,7 +169,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_COMMITTED := sibuyan_scb.lef $(foreach corner,$(VIEW_CORNERS),sibuyan_scb__$(corner).lib sibuyan_scb_shift__$(corner).lib)
-HANDOFF_RUN ?= run 52
+HANDOFF_RUN ?= run 54
 .PHONY: views-commit views-check-fault flow-setup rc-parts estimate-fit
 
 # $(call view_session,LOG,VARIABLES)
@@ -231,7 +262,7 @@ flow-setup: $(PLATFORM_DIR)/done $(LAYOUT_DIR)/eco.odb
 # The whole sign-off run, then the project's own checks on the signed-off
 # netlist. Every check runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-OWN_CHECKS := check-floorplan equiv equiv-final scan-sim xprop-sim idle-power rc-correlation stage-margins antenna-check hold-classes clock-levels hold-need
+OWN_CHECKS := check-floorplan spare-check equiv equiv-final scan-sim xprop-sim idle-power rc-correlation stage-margins antenna-check hold-classes clock-levels hold-need
 SIGNOFF_FLAGS ?=
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png views power-sources-check
 	status=0; \
@@ -286,6 +317,43 @@ hold-need: $(LAYOUT_DIR)/eco.odb
 # Hold buffers of the final netlist by path class
 hold-classes: $(LAYOUT_DIR)/eco.v
 	python3 scripts/hold_classes.py $(LAYOUT_DIR)/eco.v | tee $(LAYOUT_DIR)/reports/hold_classes.txt
+
+# Spare cells on the placed and the signed-off layout: the mix and ties of
+# every cluster, their FIXED status and the 200 um rule, and the area budget
+# against the signed-off layout's cell area.
+# SPARE_FLAGS=--allow-used once a metal-only change has connected spares.
+SPARE_FLAGS ?=
+SPARE_CHECK = python3 scripts/spare_check.py --spares flow/spares.toml --clusters flow/spare_clusters.toml \
+  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+.PHONY: spare-check spare-check-fault
+spare-check: $(LAYOUT_DIR)/3_4_placed.odb $(LAYOUT_DIR)/eco.odb
+	status=0; \
+	$(SPARE_CHECK) $(LAYOUT_DIR)/3_4_placed.def --no-budget --report $(LAYOUT_DIR)/reports/placed_spares.txt || status=1; \
+	$(SPARE_CHECK) $(SIGNOFF_DEF) $(SPARE_FLAGS) --report $(LAYOUT_DIR)/reports/eco_spares.txt || status=1; \
+	exit $$status
+
+# The same check must fail on a copy of the placed DEF without cluster c02,
+# whose 773 cells of the south edge no other cluster reaches, and on a copy
+# in which one spare nand2_1 of c12 is a nand2_2
+SPARE_FAULT_DIR = $(CHECKS_DIR)/spare_fault
+spare-check-fault: $(LAYOUT_DIR)/3_4_placed.odb
+	rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
+	awk -v gone=spare_c02_ 'FNR == NR { if ($$1 == "COMPONENTS" || $$1 == "NETS") section = $$1; \
+	    if ($$1 == "-" && index($$2, gone) == 1) removed[section]++; next } \
+	  $$1 == "COMPONENTS" || $$1 == "NETS" { $$2 -= removed[$$1] } \
+	  $$1 == "-" && index($$2, gone) == 1 { drop = 1 } \
+	  drop { if (/;[ \t]*$$/) drop = 0; next } \
+	  { gsub("\\( " gone "[0-9a-z]+ [A-Z_0-9]+ \\)", ""); print }' \
+	  $(LAYOUT_DIR)/3_4_placed.def $(LAYOUT_DIR)/3_4_placed.def > $(SPARE_FAULT_DIR)/gap.def
+	! grep -q 'spare_c02_' $(SPARE_FAULT_DIR)/gap.def
+	! $(SPARE_CHECK) $(SPARE_FAULT_DIR)/gap.def --no-budget > $(SPARE_FAULT_DIR)/gap.log 2>&1
+	grep 'FAIL cluster c02 has no cells' $(SPARE_FAULT_DIR)/gap.log
+	grep 'FAIL distance: [0-9]* logic cells beyond 200 um' $(SPARE_FAULT_DIR)/gap.log
+	sed -E '0,/^( *- spare_c12_[0-9]+ sky130_fd_sc_hd__)nand2_1 / s//\1nand2_2 /' \
+	  $(LAYOUT_DIR)/3_4_placed.def > $(SPARE_FAULT_DIR)/resized.def
+	! cmp -s $(LAYOUT_DIR)/3_4_placed.def $(SPARE_FAULT_DIR)/resized.def
+	! $(SPARE_CHECK) $(SPARE_FAULT_DIR)/resized.def --no-budget > $(SPARE_FAULT_DIR)/resized.log 2>&1
+	grep 'FAIL cluster c12 mix: 1 nand2_2 over, 1 nand2_1 short' $(SPARE_FAULT_DIR)/resized.log
 
 check-floorplan: $(LAYOUT_DIR)/3_4_placed.odb
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/3_4_placed.def --settings flow/floorplan.toml \
@@ -404,11 +472,12 @@ rc-parts:
 	  --layout-run '$(LAYOUT_RUN)' --out $(POWER_RC_DIR)/rc_parts
 
 # The correction of the global-route estimate, fitted on the checked layout
-# against the plain estimate
+# against the plain estimate, with the routed database's extraction before
+# the ECO as the target, as rc-correlation judges it
 FIT_RUN ?= $(HANDOFF_RUN)
 estimate-fit:
-	ESTIMATE_FIT= python3 scripts/rc_parts.py $(CHECKED_LAYOUT)/5_grt.odb $(CHECKED_LAYOUT)/eco.odb \
-	  $(CHECKED_LAYOUT)/eco_slow.spef $(CHECKED_LAYOUT)/eco_fast.spef \
+	ESTIMATE_FIT= python3 scripts/rc_parts.py $(CHECKED_LAYOUT)/5_grt.odb $(CHECKED_LAYOUT)/final.odb \
+	  $(CHECKED_LAYOUT)/routed_slow.spef $(CHECKED_LAYOUT)/routed_fast.spef \
 	  --layout-run '$(LAYOUT_RUN)' --out $(POWER_RC_DIR)/estimate_fit
 	python3 scripts/fit_estimate.py $(POWER_RC_DIR)/estimate_fit --fit-run '$(FIT_RUN)' --write flow/estimate_fit.json
 

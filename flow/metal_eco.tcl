@@ -1,0 +1,219 @@
+# Metal-only change: spares taken off their ties and connected as the patch
+# says, then the changed nets routed on met1 to met4 with every other wire
+# held as it is
+
+source flow/setup.tcl
+read_libraries
+read_def $::env(ECO_BASE)
+set eco_dir $::env(ECO_DIR)
+set patch_name $::env(ECO_NAME)
+set block [ord::get_db_block]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc find_iterm {name} {
+  set split [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} { error "eco: no instance for $name" }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL"} { error "eco: no pin $name" }
+  return $iterm
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "eco: [$inst getName] has no output"
+}
+
+# A spare is unused while its inputs are on its cluster's tie nets and its
+# output is open.
+proc unused_spare {inst} {
+  if {![regexp {^spare_(c\d+)_\d+$} [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} { return 0 }
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_* [$net getName]]} { return 0 }
+  }
+  return 1
+}
+
+proc nearest_spare {master x y} {
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master || ![unused_spare $inst]} continue
+    lassign [center $inst] spare_x spare_y
+    set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+  }
+  if {$best eq ""} { error "eco: no unused spare $master" }
+  puts [format "eco: %s takes %s, %.1f um away" [[lindex $best 0] getName] $master [ord::dbu_to_microns [lindex $best 1]]]
+  return [lindex $best 0]
+}
+
+set changed [dict create]
+proc change {net} {
+  global changed
+  if {$net ne "NULL"} { dict set changed [$net getName] $net }
+}
+
+proc take_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      change [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  lappend ::used_spares [$inst getName]
+}
+
+set new_nets 0
+proc new_net {} {
+  global block patch_name new_nets
+  incr new_nets
+  set net [odb::dbNet_create $block eco_${patch_name}_net$new_nets]
+  change $net
+  return $net
+}
+
+set used_spares {}
+foreach line [split [exec python3 scripts/eco_patch.py $::env(ECO_PATCH)] \n] {
+  set kind [lindex $line 0]
+  switch $kind {
+    delay {
+      # A spare delay cell between a pin and its net
+      lassign $line - pin_name master
+      set load [find_iterm $pin_name]
+      set net [$load getNet]
+      set spare [nearest_spare $master {*}[center [$load getInst]]]
+      take_spare $spare
+      set delayed [new_net]
+      $load disconnect
+      $load connect $delayed
+      [output_iterm $spare] connect $delayed
+      foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $net }
+      }
+      change $net
+    }
+    clone {
+      # A spare of the same function on the original's inputs, taking the
+      # listed loads. An input that the original lacks, a reset of a
+      # register without one, goes to the cluster's HI net.
+      lassign $line - inst_name master
+      set original [$block findInst $inst_name]
+      if {$original eq "NULL"} { error "eco: no instance $inst_name" }
+      set loads [lmap name [lrange $line 3 end] { find_iterm $name }]
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign [center [$load getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set spare [nearest_spare $master [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      regexp {^spare_(c\d+)_} [$spare getName] -> cluster
+      take_spare $spare
+      foreach iterm [$spare getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL" && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set source [$original findITerm [[$iterm getMTerm] getName]]
+        if {$source ne "NULL" && [$source getNet] ne "NULL"} {
+          set net [$source getNet]
+        } else {
+          set net [$block findNet spare_${cluster}_hi]
+        }
+        $iterm connect $net
+        change $net
+      }
+      set driven [[output_iterm $original] getNet]
+      change $driven
+      set split [new_net]
+      [output_iterm $spare] connect $split
+      foreach load $loads {
+        if {[$load getNet] ne $driven} { error "eco: [[$load getInst] getName] is not a load of [$inst_name]" }
+        $load disconnect
+        $load connect $split
+      }
+    }
+    connect {
+      lassign $line - pin_name net_name
+      set iterm [find_iterm $pin_name]
+      set spare [$iterm getInst]
+      if {[lsearch $used_spares [$spare getName]] < 0} {
+        if {![unused_spare $spare]} { error "eco: [$spare getName] is not an unused spare" }
+        take_spare $spare
+      }
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $net_name]
+      }
+      change [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      change $net
+    }
+  }
+}
+
+# Spare inputs that the patch left open go back to LO
+foreach name [lsort -unique $used_spares] {
+  set inst [$block findInst $name]
+  regexp {^spare_(c\d+)_} $name -> cluster
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+      set low [$block findNet spare_${cluster}_lo]
+      $iterm connect $low
+      change $low
+    }
+  }
+}
+
+# Changed nets lose their wires and are routed again whole
+set fh [open $eco_dir/changed_nets.txt w]
+foreach name [lsort [dict keys $changed]] {
+  set net [dict get $changed $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  puts $fh $name
+}
+close $fh
+set fh [open $eco_dir/used_spares.txt w]
+puts $fh [join [lsort -unique $used_spares] \n]
+close $fh
+puts "eco: [llength [lsort -unique $used_spares]] spares used, [dict size $changed] nets changed"
+write_def $eco_dir/patched.def
+
+# Every other routed net becomes a special net with its shapes, so that
+# the router keeps clear of it and leaves it as it is. The router would
+# otherwise move neighbours and clock trunks, whatever their wire type.
+set held 0
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} continue
+  set special_wire [odb::dbSWire_create $net ROUTED]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set via_box [$via getBBox]
+      odb::dbSBox_create $special_wire $via [expr {[$shape xMin] - [$via_box xMin]}] \
+        [expr {[$shape yMin] - [$via_box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  $net setSpecial
+  incr held
+}
+puts "eco: $held nets held as special wiring"
+
+set_routing_layers -signal met1-met4 -clock met1-met4
+global_route -guide_file $eco_dir/eco.guide
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $eco_dir/eco_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+write_def $eco_dir/routed_changes.def
