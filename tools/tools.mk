@@ -70,3 +70,7 @@ define equivalence
 	  "log_file: equiv.log" > $(2)/job.yaml
 	cd $(2) && $(EQUIVALENCE) --config job.yaml
 endef
+
+# Metal-only changes route with the router's own option that keeps the
+# antenna cure to metal
+export ECO_HOOKS := $(abspath tools/eco_hooks.tcl)
