@@ -51,7 +51,7 @@ proc nearest_spare {master x y} {
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
   }
   if {$best eq ""} { error "eco: no unused spare $master" }
-  puts [format "eco: %s takes %s, %.1f um away" [[lindex $best 0] getName] $master [ord::dbu_to_microns [lindex $best 1]]]
+  puts [format "eco: %s takes %s, %.1f um away" [[lindex $best 0] getName] $master [expr {[lindex $best 1] / 1000.0}]]
   return [lindex $best 0]
 }
 
@@ -80,23 +80,44 @@ proc new_net {} {
   return $net
 }
 
+set base_cells [dict create]
+foreach inst [$block getInsts] { dict set base_cells [$inst getName] 1 }
+
 set used_spares {}
 foreach line [split [exec python3 scripts/eco_patch.py $::env(ECO_PATCH)] \n] {
   set kind [lindex $line 0]
   switch $kind {
     delay {
-      # A spare delay cell between a pin and its net
+      # A spare delay cell between a pin and its net. For an output port the
+      # driver moves to a new net instead, so that the port's net keeps the
+      # port's name.
       lassign $line - pin_name master
-      set load [find_iterm $pin_name]
-      set net [$load getNet]
-      set spare [nearest_spare $master {*}[center [$load getInst]]]
-      take_spare $spare
       set delayed [new_net]
-      $load disconnect
-      $load connect $delayed
-      [output_iterm $spare] connect $delayed
+      if {[string first / $pin_name] < 0} {
+        set port [$block findBTerm $pin_name]
+        if {$port eq "NULL"} { error "eco: no port $pin_name" }
+        set net [$port getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { error "eco: port $pin_name has no driver" }
+        set spare [nearest_spare $master {*}[center [$driver getInst]]]
+        take_spare $spare
+        $driver disconnect
+        $driver connect $delayed
+        set input_net $delayed
+        set output_net $net
+      } else {
+        set load [find_iterm $pin_name]
+        set net [$load getNet]
+        set spare [nearest_spare $master {*}[center [$load getInst]]]
+        take_spare $spare
+        $load disconnect
+        $load connect $delayed
+        set input_net $net
+        set output_net $delayed
+      }
+      [output_iterm $spare] connect $output_net
       foreach iterm [$spare getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect $net }
+        if {[$iterm isInputSignal]} { $iterm connect $input_net }
       }
       change $net
     }
@@ -181,7 +202,7 @@ foreach name [lsort [dict keys $changed]] {
 }
 close $fh
 set fh [open $eco_dir/used_spares.txt w]
-puts $fh [join [lsort -unique $used_spares] \n]
+foreach name [lsort -unique $used_spares] { puts $fh "$name [[[$block findInst $name] getMaster] getName]" }
 close $fh
 puts "eco: [llength [lsort -unique $used_spares]] spares used, [dict size $changed] nets changed"
 write_def $eco_dir/patched.def
@@ -189,31 +210,75 @@ write_def $eco_dir/patched.def
 # Every other routed net becomes a special net with its shapes, so that
 # the router keeps clear of it and leaves it as it is. The router would
 # otherwise move neighbours and clock trunks, whatever their wire type.
+# A net whose met1 crosses a used spare is routed again instead,
+# because the base routed over the spares' open pins and such a wire can
+# leave a pin no access.
+set spare_boxes {}
+foreach name [lsort -unique $used_spares] {
+  set box [[$block findInst $name] getBBox]
+  lappend spare_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc over_spare {shape} {
+  foreach box $::spare_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {[$shape xMin] < $x_max && [$shape xMax] > $x_min && [$shape yMin] < $y_max && [$shape yMax] > $y_min} { return 1 }
+  }
+  return 0
+}
 set held 0
+set released {}
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} continue
-  set special_wire [odb::dbSWire_create $net ROUTED]
+  set shapes {}
+  set blocking 0
   $iterator begin [$net getWire]
   while {[$iterator next $shape]} {
     if {[$shape isVia]} {
       set via [$shape getTechVia]
       set via_box [$via getBBox]
-      odb::dbSBox_create $special_wire $via [expr {[$shape xMin] - [$via_box xMin]}] \
-        [expr {[$shape yMin] - [$via_box yMin]}] NONE
+      lappend shapes [list via $via [expr {[$shape xMin] - [$via_box xMin]}] [expr {[$shape yMin] - [$via_box yMin]}]]
+      if {[[$via getBottomLayer] getName] eq "li1" && [over_spare $shape]} { set blocking 1 }
     } else {
-      odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      set layer [$shape getTechLayer]
+      lappend shapes [list rect $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$layer getName] eq "met1" && [over_spare $shape]} { set blocking 1 }
     }
   }
+  if {$blocking} {
+    lappend released [$net getName]
+    change $net
+    odb::dbWire_destroy [$net getWire]
+    continue
+  }
+  set special_wire [odb::dbSWire_create $net ROUTED]
+  foreach item $shapes { odb::dbSBox_create $special_wire {*}[lrange $item 1 end] NONE }
   odb::dbWire_destroy [$net getWire]
   $net setSpecial
   incr held
 }
+puts "eco: [llength $released] nets over the used spares routed again: [join $released]"
+set fh [open $eco_dir/changed_nets.txt w]
+puts $fh [join [lsort [dict keys $changed]] \n]
+close $fh
 puts "eco: $held nets held as special wiring"
 
 set_routing_layers -signal met1-met4 -clock met1-met4
 global_route -guide_file $eco_dir/eco.guide
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $eco_dir/eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+# Routing of the changed nets, unless the tool's hooks give a form that
+# keeps its antenna cure to metal
+proc route_changed_nets {args} {
+  detailed_route {*}$args
+}
+if {[info exists ::env(ECO_HOOKS)]} { source $::env(ECO_HOOKS) }
+route_changed_nets -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $eco_dir/eco_drc.rpt -verbose 1
+set added [lmap inst [$block getInsts] { expr {[dict exists $base_cells [$inst getName]] ? [continue] : [$inst getName]} }]
+if {[llength $added]} { error "eco: the route added cells: $added" }
+# Only the changed nets' wiring is read back, so the held nets' shapes go
+# before the DEF is written (some of their boxes have no DEF path form).
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  foreach special_wire [$net getSWires] { odb::dbSWire_destroy $special_wire }
+}
 write_def $eco_dir/routed_changes.def

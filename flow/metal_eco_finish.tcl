@@ -31,7 +31,8 @@ read_constraints
 set fh [open $reports/eco_patch_pins.txt w]
 foreach line [split [exec python3 scripts/eco_patch.py $::env(ECO_PATCH)] \n] {
   if {[lindex $line 0] ne "delay"} continue
-  set pin [get_pins [lindex $line 1]]
+  set name [lindex $line 1]
+  set pin [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
   puts $fh [format "%s hold %.3f ns setup %.3f ns" [lindex $line 1] \
     [get_property $pin slack_min] [get_property $pin slack_max]]
 }

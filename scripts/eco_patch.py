@@ -5,7 +5,7 @@ import tomllib
 
 patch = tomllib.load(open(sys.argv[1], 'rb'))
 for key in patch:
-    if key not in ('name', 'base', 'function_neutral', 'reason', 'delay', 'clone', 'connect'):
+    if key not in ('name', 'base', 'function_neutral', 'reason', 'delay', 'clone', 'connect', 'frozen_except'):
         sys.exit(f'{sys.argv[1]}: unknown key {key}')
 for item in patch.get('delay', []):
     print('delay', item['pin'], item['cell'])

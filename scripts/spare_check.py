@@ -422,8 +422,11 @@ def check(args, report):
             far = np.argsort(-nearest)[:min(beyond, 5)]
             for index in far:
                 report.say(f'  {nearest[index]:7.1f} um  {logic_names[index]}')
-            report.fail(f'distance: {beyond} logic cells beyond {radius:g} um of a complete cluster, '
-                        f'worst {nearest[worst]:.1f} um')
+            # After a metal-only change the clusters it used are no longer
+            # complete: the rule is the base's, and the figure is a record.
+            (report.say if args.allow_used else report.fail)(
+                f'distance: {beyond} logic cells beyond {radius:g} um of a complete cluster, '
+                f'worst {nearest[worst]:.1f} um')
 
     # Budget
     by_master = defaultdict(lambda: [0, 0.0])
@@ -451,7 +454,7 @@ def main():
     parser.add_argument('--spares', default=str(REPO / 'flow/spares.toml'))
     parser.add_argument('--clusters', default=str(REPO / 'flow/spare_clusters.toml'))
     parser.add_argument('--allow-used', action='store_true',
-                        help='accept spares that a metal-only change has connected')
+                        help='accept spares that a metal-only change has connected, and record the distance rule without judging it')
     parser.add_argument('--no-budget', dest='budget', action='store_false',
                         help='report the budget without judging it (the placed stage, before repair and the tree)')
     parser.add_argument('--report')

@@ -37,11 +37,12 @@ def main():
 
     start, end = nets_section(patched, args.patched_def)
     body = patched[start.end():end]
-    escaped = {name: name for name in routed_nets}
     spliced = 0
     for name in changed:
-        def_name = re.sub(r'([\[\]/])', r'\\\1', name)
-        new = routed_nets.get(def_name) or routed_nets.get(name)
+        # Port nets stand plain in a DEF, hierarchical names escaped
+        escaped_name = re.sub(r'([\[\]/])', r'\\\1', name)
+        def_name = name if name in routed_nets else escaped_name
+        new = routed_nets.get(def_name)
         if new is None:
             sys.exit(f'{args.routed_def}: changed net {name} is not in NETS')
         if '+ ROUTED' not in new and 'ROUTED' not in new:
