@@ -278,7 +278,11 @@ def check_scan(layout, rules, faults, notes):
         if max(values) - min(values) > 1:
             faults.append(f"{domain} chains are unbalanced: {min(values)} to {max(values)} flip-flops")
         notes.append(f"{len(values)} {domain} chains of {min(values)} to {max(values)} flip-flops")
-    swapped = [name for name, (master, *_) in layout.components.items() if re.match(r"sky130_fd_sc_hd__df", master)]
+    # Spare flip-flops stay out of the chains by plan (specification, Spare cells)
+    plain = [name for name, (master, *_) in layout.components.items() if re.match(r"sky130_fd_sc_hd__df", master)]
+    swapped = [name for name in plain if not re.fullmatch(r"spare_c\d+_\d+", name)]
+    if len(plain) > len(swapped):
+        notes.append(f"{len(plain) - len(swapped)} spare flip-flops outside the chains")
     if swapped:
         faults.append(f"{len(swapped)} flip-flops have no scan twin, such as {swapped[0]}")
 
