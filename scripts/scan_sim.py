@@ -122,7 +122,9 @@ def trace_chains(netlist, count, link_chains):
     stray = [name for name in scan_flops if name not in placed]
     if stray:
         faults.append(f"{len(stray)} scan flip-flops are on no chain, such as {stray[0]}")
-    plain = [name for name, master in netlist.master.items() if re.match(r"sky130_fd_sc_hd__df", master)]
+    # Spare flip-flops stay out of the chains by plan (specification, Spare cells)
+    plain = [name for name, master in netlist.master.items()
+             if re.match(r"sky130_fd_sc_hd__df", master) and not re.fullmatch(r"spare_c\d+_\d+", name)]
     if plain:
         faults.append(f"{len(plain)} flip-flops have no scan twin, such as {plain[0]}")
     return chains, faults
