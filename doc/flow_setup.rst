@@ -320,6 +320,56 @@ that the recovery resized or moved. The recovery sits in the ECO because the
 stage margin check judges placement, the tree and global route by the slack
 they hand on, and slack spent on purpose there would read as loss.
 
+The shift mode's gap has one cause, the extraction. The ECO times on the
+router's own extraction and sign-off on OpenRCX's, both with the kit's
+max rules on the same layout. On run 53 the worst shift path (the reset's
+bound to the gate copies' enables in ``g_channel[2]``) read 2.600 ns in the
+ECO and 2.423 ns at sign-off. The router finds 237 pF of coupling in all
+against OpenRCX's 268 pF, and on the reset's long buffered nets up to 30% less
+load, which over the path's 33 stages adds up to 0.177 ns of arrival. With
+OpenRCX's parasitics read in, the ECO's timing gives 2.420 ns, and with every
+timing setting of sign-off instead of the flow's it moves by only 2 to 3 ps.
+The flow keeps its own extraction, and the 2.1 ns margin covers the gap.
+Run 48's 0.29 ns could not be traced, because its layout is not kept.
+
+Metal-only changes
+------------------
+
+A block that may need a late fix carries spare cells (the specification's
+Spare cells section gives the mix, the clusters and the rules), and ``make
+metal-eco ECO_PATCH=eco/NAME.toml`` makes the change on the signed-off
+layout in ``build/metal_eco/NAME``. The patch names, for a timing fix, a
+delay cell ahead of a pin or an output port (``[[delay]]``) or a clone of a
+gate or register that takes some of its loads (``[[clone]]``), and for a
+functional fix the spare pins and the nets they join (``[[connect]]``). The
+stage takes the nearest unused spare of each type, takes its inputs off the
+cluster's ties, connects it, and ties unused inputs back to LO.
+
+Routing follows the only method that held every other wire here. In a
+session from the base's DEF, each routed net that the patch did not change
+becomes a special net with its own shapes, which the router keeps clear of
+and leaves as they are. A net whose met1 crosses a used spare is routed
+again too, because the base routed over the spares' open pins and such a
+wire leaves a pin no access (the first trial failed with no access point
+for a delay cell's output). The changed nets are then routed on met1 to
+met4, and the router's antenna cure is held to metal bridges (its default
+adds diodes and ties open gates, which the stage refuses by checking that
+no cell was added). ``scripts/splice_routes.py`` puts the changed nets'
+wiring into the patched DEF, and a second session writes the database,
+netlist and extraction, times both modes and checks antennas. The GDS
+follows, then ``scripts/eco_config.py`` writes a sign-off configuration
+whose ``[frozen]`` table holds the patched layout to the base's signed-off
+DEF (ports, logic for a function-neutral patch, placement, base layers,
+pins, pin order and outline), and ``make metal-eco-signoff`` runs it.
+
+Two points surprised us on the trial patch (runs/eco_2.rst). The frozen
+logic rule takes delay cells and gate clones, but a cloned register is new
+logic, and so is every register that reads it through a moved load. The
+patch names those registers with a reason. Delay cells are also thin where
+hold endpoints crowd: the trial's eight chain ports in the north-east corner
+took every delay cell of three clusters, and the last two came from 356 and
+373 um away, which cost their outputs 2.8 ns of setup at ss.
+
 Refreshing
 ----------
 

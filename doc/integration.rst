@@ -10,13 +10,14 @@ behaviour at the ports and the registers is specified in the interface
 specification (sections Ports, Packets, Registers and Timing at the ports),
 and is not repeated here.
 
-Every figure below names the run it comes from. The views and figures are
-those of run 52, the layout of release 1.3, which a clean clone rebuilt
-equal as run 53 (the views' headers name run 52). Runs 21, 24, 32 and 52
-share the floorplan, so the outline, pins, supply straps and scan chains
-that name run 21 hold for run 52 too. Run 53's whole sign-off run passed
-every check but one goal: the die is 4.56 mm2 against the goal of at most
-3.47 mm2, a listed miss whose cause the specification gives under
+Every figure below names the run it comes from. The views are those of run
+54, the layout of release 1.4, which adds spare cells to release 1.3 and
+which a clean clone rebuilt equal (the views' headers name run 54). Runs 21,
+24, 32, 52 and 54 share the floorplan, so the outline, pins, supply straps
+and scan chains that name run 21 hold for run 54 too. Figures that name run
+52 or 53 were not measured again on run 54. Run 54's whole sign-off run
+passed every check but one goal: the die is 4.56 mm2 against the goal of at
+most 3.47 mm2, a listed miss whose cause the specification gives under
 Floorplan. The sign-off command therefore reports the block as open rather
 than signed off. Should the layout change again, the views and these
 figures are refreshed as described under Refreshing the figures.
@@ -382,6 +383,28 @@ The views check fails on any other exception with ``-to`` or ``-through``
 in a mode's constraints, since the models would drop it too. A new one must
 be added to the table above, with what the top adds for it, and to the
 check's list.
+
+Spare cells
+-----------
+
+The block carries 62 clusters of spare cells for metal-only fixes, each of
+18 cells (two inverters, two buffers, two NAND2, two NOR2, an AOI21, an
+OAI21, a 2:1 mux, an XOR2, an XNOR2, two delay cells, an asynchronous-reset
+flip-flop, a diode and a tie cell), 1,116 cells and 7,757 um2 in all. They
+lie where the logic is, along the three channel edges, in the row channels,
+on the spine and in the west link strip, within 200 um of every logic cell
+(199.5 um at worst on run 54). The clusters' centres are listed in
+``flow/spare_clusters.toml`` and their cells are named ``spare_cNN_MM``,
+with the tie cell ``spare_cNN_tie``. Their inputs are tied and their outputs
+open, and the flip-flops are held in reset with their clock tied low, so
+they draw leakage only and add nothing to the clock tree or the resets.
+
+Spare cells are inside the block's abstract and do not change its pins, its
+obstructions or its timing models. A metal-only fix changes met1 to met4
+and their vias inside the block, so the top level sees a new GDS and new
+views, and no change to the base layers or the outline. The spare
+flip-flops are not on the scan chains: a register that a fix adds from them
+is a non-scan register to the test program.
 
 Power
 -----
