@@ -7,7 +7,8 @@ function_neutral = true
 reason = "trial of the metal-only stage: hold delay on the ten worst hold endpoints at ff, a register and a gate cloned to split their loads"
 
 # The ten endpoints with the least hold slack at ff in either mode on the
-# base's ECO timing (0.064 to 0.073 ns), each to reach at least 0.10 ns
+# base's ECO timing (0.064 to 0.073 ns), each to reach at least 0.10 ns.
+# On an output port the delay goes ahead of the port's buffer.
 [[delay]]
 pin = "u_fail_logger.work_mismatch[5]$_DFFE_PP_/SCD"
 cell = "sky130_fd_sc_hd__dlygate4sd3_1"
@@ -59,14 +60,15 @@ loads = [
   "u_fail_logger._04850_/B2", "u_fail_logger._04862_/B2", "u_fail_logger._04874_/B2", "u_fail_logger._04834_/B2",
 ]
 
-# The receive FIFO's NAND with 13 loads: six go to a spare NAND on the
-# same inputs
+# A NAND of channel 6 with 15 loads, whose inputs come from two inv_2 and
+# which has a spare NAND 21 um away: the six loads nearest that spare go to
+# it, on the same inputs
 [[clone]]
-instance = "u_link_rx._0122_"
+instance = "g_channel\\[6\\].u_channel._0889_"
 cell = "sky130_fd_sc_hd__nand2_1"
 loads = [
-  "u_link_rx._0168_/A1", "u_link_rx._0179_/A1", "u_link_rx._0176_/A1",
-  "u_link_rx._0182_/A1", "u_link_rx._0187_/A1", "u_link_rx._0184_/A1",
+  "g_channel\\[6\\].u_channel._0916_/B1", "g_channel\\[6\\].u_channel._0890_/B1", "remap9315/B2",
+  "g_channel\\[6\\].u_channel._0972_/B1", "g_channel\\[6\\].u_channel._0957_/B1", "remap9317/B2",
 ]
 
 # The frozen check's logic rule takes cloned gates but not a cloned

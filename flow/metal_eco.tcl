@@ -42,17 +42,36 @@ proc unused_spare {inst} {
   return 1
 }
 
-proc nearest_spare {master x y} {
+# The unused spare of a type with the least summed distance to the given
+# points: for a delay, the net's driver and the delayed pin, so that the
+# detour through the spare stays short
+proc nearest_spare {master points} {
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $master || ![unused_spare $inst]} continue
     lassign [center $inst] spare_x spare_y
-    set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
+    set distance 0
+    foreach point $points {
+      lassign $point x y
+      set distance [expr {$distance + hypot($spare_x - $x, $spare_y - $y)}]
+    }
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
   }
   if {$best eq ""} { error "eco: no unused spare $master" }
-  puts [format "eco: %s takes %s, %.1f um away" [[lindex $best 0] getName] $master [expr {[lindex $best 1] / 1000.0}]]
+  puts [format "eco: %s takes %s, %.1f um summed from %d points" [[lindex $best 0] getName] $master \
+    [expr {[lindex $best 1] / 1000.0}] [llength $points]]
   return [lindex $best 0]
+}
+
+# Where a net is driven from: its driving cell, or its input port
+proc source_point {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} { return [center [$driver getInst]] }
+  foreach port [$net getBTerms] {
+    set box [$port getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "eco: net [$net getName] has no driver"
 }
 
 set changed [dict create]
@@ -83,41 +102,112 @@ proc new_net {} {
 set base_cells [dict create]
 foreach inst [$block getInsts] { dict set base_cells [$inst getName] 1 }
 
+# The pin that a delay goes ahead of. For an output port that is the input
+# of the port's buffer, which keeps driving the port and its load.
+proc delayed_pin {pin_name} {
+  if {[string first / $pin_name] >= 0} { return [find_iterm $pin_name] }
+  set port [[ord::get_db_block] findBTerm $pin_name]
+  if {$port eq "NULL"} { error "eco: no port $pin_name" }
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver eq "NULL"} { error "eco: port $pin_name has no driver" }
+  set inputs [lmap iterm [[$driver getInst] getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+  }]
+  if {[llength $inputs] != 1} { error "eco: the driver of port $pin_name is not a buffer" }
+  return [lindex $inputs 0]
+}
+
+# Delays take their spares all at once: the longest detour (driver to
+# spare to pin) is made as short as it can be by a bottleneck matching,
+# since spares taken in the patch's order left the last ones far away
+proc augment {item limit} {
+  foreach candidate $::delay_candidates($item) {
+    lassign $candidate distance inst
+    if {$distance > $limit} { return 0 }
+    if {[info exists ::visited($inst)]} continue
+    set ::visited($inst) 1
+    if {![info exists ::owner($inst)] || [augment $::owner($inst) $limit]} {
+      set ::owner($inst) $item
+      return 1
+    }
+  }
+  return 0
+}
+proc match_delays {items limit} {
+  array unset ::owner
+  foreach item $items {
+    array unset ::visited
+    if {![augment $item $limit]} { return 0 }
+  }
+  return 1
+}
+proc assign_delays {lines} {
+  set block [ord::get_db_block]
+  set items {}
+  set limits {}
+  foreach line $lines {
+    if {[lindex $line 0] ne "delay"} continue
+    lassign $line - pin_name master
+    set load [delayed_pin $pin_name]
+    set points [list [source_point [$load getNet]] [center [$load getInst]]]
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master || ![unused_spare $inst]} continue
+      lassign [center $inst] spare_x spare_y
+      set distance 0
+      foreach point $points {
+        lassign $point x y
+        set distance [expr {$distance + hypot($spare_x - $x, $spare_y - $y)}]
+      }
+      lappend candidates [list $distance $inst]
+      lappend limits $distance
+    }
+    set ::delay_candidates($pin_name) [lsort -real -index 0 $candidates]
+    lappend items $pin_name
+  }
+  if {![llength $items]} return
+  set limits [lsort -real -unique $limits]
+  set low 0
+  set high [expr {[llength $limits] - 1}]
+  if {![match_delays $items [lindex $limits $high]]} { error "eco: too few unused spares for the delays" }
+  while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    if {[match_delays $items [lindex $limits $middle]]} { set high $middle } else { set low [expr {$middle + 1}] }
+  }
+  match_delays $items [lindex $limits $low]
+  foreach inst [array names ::owner] {
+    set pin_name $::owner($inst)
+    set ::delay_spare($pin_name) $inst
+    foreach candidate $::delay_candidates($pin_name) {
+      if {[lindex $candidate 1] eq $inst} {
+        puts [format "eco: %s takes the delay of %s, %.1f um from driver to spare to pin" \
+          [$inst getName] $pin_name [expr {[lindex $candidate 0] / 1000.0}]]
+      }
+    }
+  }
+  puts [format "eco: longest delay detour %.1f um" [expr {[lindex $limits $low] / 1000.0}]]
+}
+
+set patch_lines [split [exec python3 scripts/eco_patch.py $::env(ECO_PATCH)] \n]
+assign_delays $patch_lines
+
 set used_spares {}
-foreach line [split [exec python3 scripts/eco_patch.py $::env(ECO_PATCH)] \n] {
+foreach line $patch_lines {
   set kind [lindex $line 0]
   switch $kind {
     delay {
-      # A spare delay cell between a pin and its net. For an output port the
-      # driver moves to a new net instead, so that the port's net keeps the
-      # port's name.
+      # A spare delay cell between a pin and its net, as matched above
       lassign $line - pin_name master
+      set load [delayed_pin $pin_name]
+      set net [$load getNet]
+      set spare $::delay_spare($pin_name)
+      take_spare $spare
       set delayed [new_net]
-      if {[string first / $pin_name] < 0} {
-        set port [$block findBTerm $pin_name]
-        if {$port eq "NULL"} { error "eco: no port $pin_name" }
-        set net [$port getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { error "eco: port $pin_name has no driver" }
-        set spare [nearest_spare $master {*}[center [$driver getInst]]]
-        take_spare $spare
-        $driver disconnect
-        $driver connect $delayed
-        set input_net $delayed
-        set output_net $net
-      } else {
-        set load [find_iterm $pin_name]
-        set net [$load getNet]
-        set spare [nearest_spare $master {*}[center [$load getInst]]]
-        take_spare $spare
-        $load disconnect
-        $load connect $delayed
-        set input_net $net
-        set output_net $delayed
-      }
-      [output_iterm $spare] connect $output_net
+      $load disconnect
+      $load connect $delayed
+      [output_iterm $spare] connect $delayed
       foreach iterm [$spare getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect $input_net }
+        if {[$iterm isInputSignal]} { $iterm connect $net }
       }
       change $net
     }
@@ -136,7 +226,9 @@ foreach line [split [exec python3 scripts/eco_patch.py $::env(ECO_PATCH)] \n] {
         incr sum_x $x
         incr sum_y $y
       }
-      set spare [nearest_spare $master [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      # Nearest to the original, whose inputs it shares, and to the loads
+      set spare [nearest_spare $master [list [center $original] \
+        [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]]]
       regexp {^spare_(c\d+)_} [$spare getName] -> cluster
       take_spare $spare
       foreach iterm [$spare getITerms] {

@@ -39,4 +39,12 @@ foreach line [split [exec python3 scripts/eco_patch.py $::env(ECO_PATCH)] \n] {
 close $fh
 puts [exec cat $reports/eco_patch_pins.txt]
 
+# The base meets every slew, capacitance and fanout limit, so a patch must too
+set limit_misses 0
+foreach stage {eco eco_shift} {
+  set fh [open $reports/${stage}_limits.txt]
+  incr limit_misses [regexp -all VIOLATED [read $fh]]
+  close $fh
+}
 if {$antennas} { error "$antennas nets break the antenna rules" }
+if {$limit_misses} { error "$limit_misses pins break a slew, capacitance or fanout limit ($reports/eco_limits.txt)" }
