@@ -26,9 +26,13 @@ REGISTER = re.compile(r"sky130_fd_sc_hd__(s?e?df|dl[xr])")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp")
 BUFFER = re.compile(r"sky130_fd_sc_hd__(clk)?(buf|inv|bufbuf|bufinv|dlygate|dlymetal)")
 CLASSES = ("registers", "combinational logic from synthesis", "cells added by repair", "hold cells",
-           "clock network", "tie cells", "antenna diodes", "tap cells", "fill cells", "decap cells")
+           "clock network", "spare cells", "tie cells", "antenna diodes", "tap cells", "fill cells", "decap cells")
 LEVELS = ("root buffer", "root gate and copies", "branch buffers", "tap buffers", "balance buffers", "delay buffers",
           "unit clock gates and copies", "leaf drivers", "tree builder buffers", "other clock cells", "link clock")
+
+
+# Spare cells and their tie cells (doc/spec.rst, Spare cells)
+SPARE = re.compile(r"spare_c\d+_(\d+|tie)")
 
 
 class CheckError(Exception):
@@ -364,6 +368,8 @@ def build_report(args, reference_report):
     for name, master in masters.items():
         if master.startswith("sky130_sram"):
             klass[name] = "SRAM macros"
+        elif SPARE.fullmatch(name):
+            klass[name] = "spare cells"
         elif name.startswith("FILLER_"):
             klass[name] = "decap cells" if "decap" in master else "fill cells"
         elif "__decap" in master:
