@@ -342,8 +342,14 @@ layout in ``build/metal_eco/NAME``. The patch names, for a timing fix, a
 delay cell ahead of a pin or an output port (``[[delay]]``) or a clone of a
 gate or register that takes some of its loads (``[[clone]]``), and for a
 functional fix the spare pins and the nets they join (``[[connect]]``). The
-stage takes the nearest unused spare of each type, takes its inputs off the
-cluster's ties, connects it, and ties unused inputs back to LO.
+stage takes its inputs off the cluster's ties, connects it, and ties unused
+inputs back to LO. A clone takes the unused spare of its type nearest to the
+original and the moved loads together. The delays take their spares all at
+once: the longest detour from a net's driver through the spare to the
+delayed pin is made as short as it can be (a bottleneck matching), because
+spares taken in the patch's order left the last delays the farthest spares.
+On an output port the delay goes ahead of the port's buffer, which keeps
+driving the port and its load.
 
 Routing follows the only method that held every other wire here. In a
 session from the base's DEF, each routed net that the patch did not change
@@ -357,18 +363,23 @@ adds diodes and ties open gates, which the stage refuses by checking that
 no cell was added). ``scripts/splice_routes.py`` puts the changed nets'
 wiring into the patched DEF, and a second session writes the database,
 netlist and extraction, times both modes and checks antennas. The GDS
-follows, then ``scripts/eco_config.py`` writes a sign-off configuration
+follows; the stage fails on any pin over a slew, capacitance or fanout
+limit in either mode, which the base meets. Then ``scripts/eco_config.py`` writes a sign-off configuration
 whose ``[frozen]`` table holds the patched layout to the base's signed-off
 DEF (ports, logic for a function-neutral patch, placement, base layers,
 pins, pin order and outline), and ``make metal-eco-signoff`` runs it.
 
-Two points surprised us on the trial patch (runs/eco_2.rst). The frozen
+Three points surprised us on the trial patch (runs/eco_2.rst). The frozen
 logic rule takes delay cells and gate clones, but a cloned register is new
 logic, and so is every register that reads it through a moved load. The
-patch names those registers with a reason. Delay cells are also thin where
-hold endpoints crowd: the trial's eight chain ports in the north-east corner
-took every delay cell of three clusters, and the last two came from 356 and
-373 um away, which cost their outputs 2.8 ns of setup at ss.
+patch names those registers with a reason. Delay cells are thin where hold
+endpoints crowd: the trial's eight chain ports in the north-east corner took their
+delay cells from five clusters, and the matched detours still reach 701 um, so the delay on a long detour must drive only the port's buffer, not
+the port. The first build of the trial, with the spares taken in order and
+the delays after the ports' buffers, broke the slew and capacitance limits
+on two far delays and on the inputs of a cloned NAND whose nearest spare
+was 110 um away. Choose a gate to clone where a spare of its type lies
+close and its inputs come from strong drivers.
 
 Refreshing
 ----------

@@ -17,3 +17,21 @@ sibuyan_scb,setup_slack_ns,2.01007
 sibuyan_scb,synth_cells,24822
 sibuyan_scb,timed_endpoints,45113
 sibuyan_scb,wire_length_um,3.22672e+06
+sibuyan_scb_trial,bench_buffer_clocks_per_shift,1
+sibuyan_scb_trial,bench_cycles,3856
+sibuyan_scb_trial,bench_idle_end_ns,25962
+sibuyan_scb_trial,bench_idle_start_ns,5962
+sibuyan_scb_trial,bench_stream_clocks_per_shift,7
+sibuyan_scb_trial,cell_area_um2,442636
+sibuyan_scb_trial,core_area_um2,4.46838e+06
+sibuyan_scb_trial,die_area_um2,4.56152e+06
+sibuyan_scb_trial,excepted_endpoints,5244
+sibuyan_scb_trial,exceptions,10
+sibuyan_scb_trial,hold_slack_ns,0.062766
+sibuyan_scb_trial,max_delays_ns,12.5
+sibuyan_scb_trial,period_ns,12.5
+sibuyan_scb_trial,power_mw,105.342
+sibuyan_scb_trial,setup_slack_ns,0.452043
+sibuyan_scb_trial,synth_cells,24822
+sibuyan_scb_trial,timed_endpoints,45117
+sibuyan_scb_trial,wire_length_um,3.23177e+06
