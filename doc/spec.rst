@@ -735,7 +735,8 @@ pipeline stage or a flag, a split load and a hold repair.
    ``xor2_1``        1     the channels' compare and compactor, the ring and
                            phase shifter
    ``xnor2_1``       1     the same, inverted
-   ``dlygate4sd3_1`` 2     hold repair (up to 0.4 ns at ff)
+   ``dlygate4sd3_1`` 2     hold repair (0.5 to 0.9 ns at ff with the wire to
+                           it, in the trial patch of run 55)
    ``dfrtp_1``       1     a register in the design's reset style (asynchronous,
                            active low); with RESET_B high it serves as a register
                            without reset
@@ -770,15 +771,18 @@ whose placement differs by a few cells still meets the rule below.
    reset synchronizers, root gate)
    ======================================== ========
 
-The 62 clusters hold 1,116 cells and 7,757 um2, which is 1.79% of run 53's
-cell area (434,429 um2). The budget is 1% to 2%.
+The 62 clusters hold 1,116 cells and 7,757 um2, which is 1.78% of the cell
+area of release 1.4's layout without them (434,878 um2, run 54). The
+budget is 1% to 2%.
 
 The distance rule is that every logic cell's centre lies within 200 um of
 the centre of a complete cluster, one that still holds its whole mix with
 every spare unused. A straight line of 200 um is at most 283 um of wire, which
 costs about 0.05 ns at ss on met2 or met3, against at least 1.5 ns of setup
 slack. ``make spare-check`` measures the rule, the mix, the budget and the
-ties on the placed and on the routed layout.
+ties on the placed and on the routed layout. In run 54 the worst logic cell
+lies 190.3 um from a complete cluster after placement and 199.5 um after
+routing, so the rule holds with 0.5 um to spare.
 
 Ties and pins
 ~~~~~~~~~~~~~

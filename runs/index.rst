@@ -64,6 +64,8 @@ that decided something.
    51    ECO             +1.730     0         +0.061    n/a         0          434,280    power_1.rst
    52    ECO             +1.820     0         +0.069    n/a         0          434,429    power_1.rst
    53    release         +2.192     0         +0.053    n/a         0          434,429    signoff_7.rst
+   54    ECO, sign-off   +2.010     0         +0.049    n/a         0          442,636    spares_1.rst
+   55    metal-only ECO  +0.452     0         +0.063    n/a         0          442,636    eco_2.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -121,3 +123,12 @@ a clean clone of commit 47607ac with the same layout (``signoff_7.rst``).
 The tree-stage rows give that stage's WNS and hold, the ECO rows the
 flow's own extraction and its cell area without taps, which is how the
 sign-off command counts it, and run 53 the sign-off command's figures.
+
+Run 54 is release 1.4's base with the spare cells, built first in the
+working build folder and then from an empty folder in a clean clone of
+commit e02ff79 with ``make signoff SIGNOFF_FLAGS=--record``, with the same
+layout (``spares_1.rst``). Its area includes the 7,757 um2 of spares.
+Run 55 is the metal-only trial patch on run 54's routed layout, built with
+``make metal-eco`` in the working build folder and judged by a whole
+sign-off run with its own configuration and ``--record`` (``eco_2.rst``).
+Both rows give the sign-off command's figures.

@@ -11,86 +11,105 @@ eight 512 x 32 pattern macros, one 256 x 32 fail macro and about 29,500
 standard cells as placed, the decoder, engine and fail logger on a spine
 between the two macro columns.
 
-![Routed layout, run 52](runs/final.png)
+![Routed layout, run 54](runs/final.png)
 
-**The design is not signed off.** Release 1.3 is commit 47607ac. It keeps
-release 1.2's RTL, constraints and floorplan, and recovers power and area:
-hold repair is offered delay cells alone, so each chain input takes one
-cell where it took four to seven buffers; the clock tree balances groups of
-registers by smaller buffers and single delay cells, drops trunk parts
-without sinks and sizes its small drivers; and the ECO sizes down cells on
-slack that routing did not use ([runs/power_1.rst](runs/power_1.rst)). A
-clean clone of the release rebuilt the layout with `make signoff
-SIGNOFF_FLAGS=--record` (run 53): the sign-off command ended SIGNOFF OPEN,
-all 29 checks passed, DRC, LVS, antennas and electrical limits among them,
-and the one open item is the die-area goal
-([runs/signoff_7.rst](runs/signoff_7.rst)). The sign-off command with the
-release bars on the same build ended SIGNOFF FAIL on that open goal alone,
-every other check and the record check passing
-([runs/release_4.rst](runs/release_4.rst)). Releases 1.2 (commit 6b2c01d,
-run 33), 1.1 (commit cf4c06c, run 24) and 1.0 (commit bac7fcb, run 22) stay
-buildable from their own commits.
+**The design is not signed off.** Release 1.4 keeps
+release 1.3's RTL, constraints, floorplan and limits, and adds 62 clusters
+of spare cells (1,116 cells, 1.78% of the cell area) spread over the
+channels, the spine and the link, so that a late fix needs new metal masks
+alone, and a metal-only change stage, `make metal-eco`, which connects
+spares from a patch description under `eco/`, routes only the changed nets
+and writes a sign-off configuration that holds the patched layout to the
+base ([runs/spares_1.rst](runs/spares_1.rst)). A clean clone of e02ff79,
+the same layout, rebuilt it with `make signoff SIGNOFF_FLAGS=--record` (run
+54): the sign-off command ended SIGNOFF OPEN, all 29 checks passed, DRC, LVS,
+antennas and electrical limits among them, and the one open item is the
+die-area goal. A function-neutral trial patch (ten
+hold delays, a cloned register and a cloned gate) passed its own whole
+sign-off run with the frozen check and equivalence (run 55,
+[runs/eco_2.rst](runs/eco_2.rst)); the trial is not a release. Releases 1.3
+(commit 47607ac, run 53), 1.2 (commit 6b2c01d, run 33), 1.1 (commit
+cf4c06c, run 24) and 1.0 (commit bac7fcb, run 22) stay buildable from their
+own commits.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on run 53 unless another source is
+Figures are from the whole sign-off run on run 54 unless another source is
 named. The project's own checks ran on the same layout, in the same make
 call.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns | +2.192 ns of slack | sign-off, run 53 |
-| hold at ff | 0 ns or better | +0.053 ns of slack | sign-off, run 53 |
-| link clock | 20 ns | met (same run) | sign-off, run 53 |
-| scan shift mode | 40 ns | met, +2.423 ns setup | sign-off, run 53 |
+| core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns | +2.010 ns of slack | sign-off, run 54 |
+| hold at ff | 0 ns or better | +0.049 ns of slack | sign-off, run 54 |
+| link clock | 20 ns | met (same run) | sign-off, run 54 |
+| scan shift mode | 40 ns | met, +2.344 ns setup | sign-off, run 54 |
 | uncertainty | 0.4 ns setup, 50 ps hold | in the constraints | sign-off sdc check |
-| port budgets | 8.0 ns link, 6.9 ns chain | met; chain-port registers 0.167 ns from the mean | sign-off, run 53 |
+| port budgets | 8.0 ns link, 6.9 ns chain | met; chain-port registers 0.178 ns from the mean | sign-off, run 54 |
 | buffer mode clocks per shift | at most 1.0 | 1.0 | bench `test=workload` |
 | stream mode clocks per shift | at most 7.0 | 7.0 | bench `test=workload` |
-| static IR drop | 3% per rail | 0.17% (3.1 mV) | sign-off, run 53 |
-| idle power | at most 15% of the workload's | 5.2% (1.458 of 27.963 mW) | `make idle-power`, run 53 |
-| utilization | 46% | 21.0% (miss) | floorplan check, run 53 |
-| die area | at most 3,470,000 um2 | 4,561,500 um2 (miss) | sign-off goal, run 53 |
-| aspect ratio | at most 1.2 | 1.013 (2150.0 x 2121.6 um) | run 53 |
-| placed cells | about 30,000 planned (the specification's Size section) | 29,491 before the clock tree, 35,318 routed | run 53 |
-| RC correlation, capacitance | 90% of nets over 200 um within 10% | 73.5% at ss and at ff (miss) | `make rc-correlation`, run 53 |
-| RC correlation, WNS | within 0.3 ns | 0.204 ns apart | `make rc-correlation`, run 53 |
-| stage margins | 1.0, 0.6, 0.3 ns, each covering the next loss | -0.091, +0.437, -0.204 ns lost, all covered | `make stage-margins`, run 53 |
-| DRC, LVS | clean | no DRC marker, LVS pass | sign-off, run 53 |
-| antenna | no violation | none | sign-off, run 53; `make antenna-check` |
-| slew and capacitance | Liberty's and the SDC's limits | no pin over | sign-off, run 53 |
-| scan chains | 16, shift through every chain | 16 pass | `make scan-sim`, run 53 |
-| no unknown control output after reset | none | none, RTL and routed netlist | `make xprop-sim`, run 53 |
+| static IR drop | 3% per rail | 0.17% (3.1 mV) | sign-off, run 54 |
+| idle power | at most 15% of the workload's | 5.2% | `make idle-power`, run 54 |
+| utilization | 46% | 21.4% (miss) | floorplan check, run 54 |
+| die area | at most 3,470,000 um2 | 4,561,500 um2 (miss) | sign-off goal, run 54 |
+| aspect ratio | at most 1.2 | 1.013 (2150.0 x 2121.6 um) | run 54 |
+| placed cells | about 30,000 planned (the specification's Size section) | 29,500 logic cells before the clock tree, 36,473 routed with 1,116 spares | run 54 |
+| RC correlation, capacitance | 90% of nets over 200 um within 10% | 76.9% at ss, 76.7% at ff (miss) | `make rc-correlation`, run 54 |
+| RC correlation, WNS | within 0.3 ns | 0.130 ns apart | `make rc-correlation`, run 54 |
+| stage margins | 1.0, 0.6, 0.3 ns, each covering the next loss | -1.618, +0.496, -0.129 ns lost, all covered | `make stage-margins`, run 54 |
+| DRC, LVS | clean | no DRC marker, LVS pass | sign-off, run 54 |
+| antenna | no violation | none | sign-off, run 54; `make antenna-check` |
+| slew and capacitance | Liberty's and the SDC's limits | no pin over | sign-off, run 54 |
+| scan chains | 16, shift through every chain | 16 pass | `make scan-sim`, run 54 |
+| no unknown control output after reset | none | none, RTL and routed netlist | `make xprop-sim`, run 54 |
+| spare cells | 1% to 2% of the cell area | 1.78% (7,757 of 434,878 um2) | `make spare-check`, run 54 |
+| spare distance | every logic cell within 200 um of a complete cluster | 190.3 um placed, 199.5 um routed | `make spare-check`, run 54 |
 
-Release 1.3's own targets, against run 33 of release 1.2
-([runs/power_1.rst](runs/power_1.rst)):
+Release 1.4 against release 1.3 (run 53); the figures by class and the
+sources are in [runs/spares_1.rst](runs/spares_1.rst):
 
-| figure | target | run 33 | run 53 |
+| figure | target | run 53 | run 54 |
 | --- | --- | --- | --- |
-| hold cells, and on average a chain input | at most 1,500, and 1 | 4,340, 4.64 | 966, 0.94 |
-| workload clock power (`make idle-power`) | at most 11.20 mW | 12.71 mW | 11.17 mW |
-| `clk_core` insertion at ss | at most 3.5 ns | 3.649 ns | 3.587 ns (miss) |
-| clock skew, port-register spread at ss | no worse than run 33 | 0.396, 0.180 ns | 0.352, 0.169 ns |
-| cell area | at most 440,000 um2 | 451,228 um2 | 434,429 um2 |
-| workload standard-cell power | at most 28.0 mW | 29.52 mW | 27.96 mW |
-| setup at ss, func and shift | at least 1.5 ns | +3.038, +2.897 ns | +2.192, +2.423 ns |
-| capacitance correlation | no lower than run 33 | 76.8%, 77.1% | 73.5%, 73.5% (miss) |
-| idle against workload power | under 15% | 4.9% | 5.2% |
-| whole block power at sign-off (clock) | | 106.8 mW (11.77 mW) | 105.3 mW (10.30 mW) |
+| spare cells | 1% to 2% of the cell area | none | 1,116 in 62 clusters, 7,757 um2 (1.78%) |
+| worst distance to a complete cluster | at most 200 um | n/a | 190.3 um placed, 199.5 um routed |
+| cell area without the spares (with them) | at most 440,000 um2 | 434,429 um2 | 434,878 um2 (442,636 um2) |
+| area: registers, synthesis logic, repair, hold, clock | | 255,673, 99,643, 42,979, 9,500, 25,622 um2 | 255,675, 99,295, 43,666, 9,538, 25,686 um2 |
+| hold cells | at most 1,500 | 966 | 971 |
+| workload standard-cell power, clock power | at most 28.0 mW, 11.20 mW | 27.96, 11.17 mW | 27.96, 11.18 mW |
+| sign-off power (clock) | | 105.3 mW (10.30 mW) | 105.3 mW (10.30 mW) |
+| `clk_core` insertion at ss | at most 3.5 ns | 3.587 ns | 3.550 ns (miss) |
+| clock skew, port-register spread at ss | at most 0.396, 0.180 ns | 0.352, 0.169 ns | 0.360, 0.178 ns |
+| setup at ss, func and shift | at least 1.5 ns | +2.192, +2.423 ns | +2.010, +2.344 ns |
+| hold at ff | not negative | +0.053 ns | +0.049 ns |
+| stage losses, placed to tree, tree to global route, global route to routed | within 1.0, 0.6, 0.3 ns | -0.091, +0.437, -0.204 ns | -1.618, +0.496, -0.129 ns |
+| capacitance correlation, ss and ff | 90% | 73.5%, 73.5% (miss) | 76.9%, 76.7% (miss) |
+| WNS correlation | within 0.3 ns | 0.204 ns | 0.130 ns |
+| cells in the final netlist | | 35,318 | 36,473 |
+| idle against workload power | under 15% | 5.2% | 5.2% |
+
+The WNS correlation is judged against the routed database's own extraction,
+before the ECO, since commit 2dc83e7. A build of release 1.3's commit
+47607ac judges it against the extraction after the ECO and reads the WNS
+0.583 ns apart (capacitance 72.9% and 73.4%); the 0.204 ns above is run 53's
+layout read the present way ([runs/signoff_7.rst](runs/signoff_7.rst)).
 
 Closed: function (testbench, coverage 99.7% of lines and 99.3% of branches,
 mutants 29 of 30 and 19 of 20 with the two survivors shown equivalent in the
 test plan, gate-level runs), equivalence of the synthesized, placed and
 routed netlists, crossings, timing in both modes at all corners, antennas,
 electrical limits, power and IR drop, placement, routing, DRC, LVS, the
-WNS correlation and the stage margins. Open, each with its figure and cause
-in [signoff/pending](signoff/pending): utilization and the die area, which
-the nine macros and the aspect limit rule out (at most 43.8% in any
+WNS correlation, the stage margins and the spare cell plan's rule and
+budget. Open, each with its figure and cause in
+[signoff/pending](signoff/pending): utilization and the die area, which the
+nine macros and the aspect limit rule out (at most 43.8% in any
 arrangement, after three outlines); the capacitance correlation, whose
-correction was fitted on an earlier placement and fell to 73.5% on this
-one; and the insertion target. The design is flat, so flat timing
+correction was fitted again on run 53 and reads 76.9% on run 54; and the
+insertion target. The spare distance rule holds with 0.5 um to spare on the
+routed layout, and after the trial patch the north-east corner is beyond
+200 um of a complete cluster, since the trial used the delay cells there
+([runs/eco_2.rst](runs/eco_2.rst)). The design is flat, so flat timing
 across a hierarchy does not apply. The four-state, scan, idle power,
-correlation, stage margin, antenna, clock level, hold need and power
+correlation, stage margin, antenna, clock level, hold need, spare and power
 breakdown figures come from the project's own scripts (`make signoff` runs
 all but the breakdown after the sign-off command; `make power-breakdown`
 follows `make idle-power`).
@@ -127,6 +146,8 @@ equivalence, and which one runs each step, are listed in
     make gds views      # clock tree, routing, ECO, GDS and the hand-off views
     make views-commit   # the LEF and Liberty views into views/
     make signoff        # every stage to GDS, the whole sign-off run and the own checks
+    make metal-eco ECO_PATCH=eco/trial.toml   # a metal-only patch on the routed layout
+    make metal-eco-signoff                    # its whole sign-off run
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
 content of its inputs changes, not their dates.
