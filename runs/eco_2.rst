@@ -88,7 +88,10 @@ base, and a later fix on a patched layout has fewer clusters to draw on.
    ============================================ ========== ==========
 
 Every one of the ten endpoints rose above the aim of +0.10 ns, by 0.5 to
-0.9 ns. The worst hold moved to ``ch1_si[1]`` (+0.075 ns), which the patch
+0.9 ns. In the sign-off run's own timing (``timing/MODE/ff_n40C_1v95/sta.tsv``,
+the worst pin of each register) the ten read +0.285 ns
+(``work_mismatch[5]``, whose data pin now binds) to +1.146 ns
+(``ch5_si[23]``) in both modes. The worst hold moved to ``ch1_si[1]`` (+0.075 ns), which the patch
 did not touch. The cost is setup on the delayed chain ports: a
 ``dlygate4sd3_1`` behind a detour of up to 701 um takes 3.2 to 3.5 ns at ss
 from ports whose budget left 4.0 ns. The hold need was 0.03 ns, which a
@@ -119,7 +122,8 @@ Sign-off of the trial (run 55)
 
 The frozen check held the patched layout to run 54's routed DEF with
 ports, logic, placement, base layers, pins, pin order and outline kept.
-Its items each read 0 changes (ports, logic, placement, base layers, pins,
+The worst path of each mode and corner is in ``eco_2_paths.txt``.
+The frozen check's items each read 0 changes (ports, logic, placement, base layers, pins,
 pin order, outline) and no except name went unmatched, with 0 cells added,
 removed, resized or moved and 55 nets rerouted. Equivalence with the
 synthesized netlist was proven for all 990 outputs, 9,292 registers' next
