@@ -206,7 +206,8 @@ its header. The models' clock tree tables give the earliest and latest
 clock sink, the SRAMs included, against the transition at the port, which
 is what a timer reads. The sign-off run drove the clock ports with
 ``sky130_fd_sc_hd__buf_2`` and extracted the layout itself, and measured
-3.587 ns for ``clk_core`` at the slow corner (run 53; 3.649 ns in run 33).
+3.550 ns for ``clk_core`` at the slow corner (run 54; 3.587 ns in run 53,
+3.649 ns in run 33).
 Release 1.0's tree put 5.762 ns there.
 
 .. table:: Clock insertion delay, mean arrival at the registers (ns, run 52)
@@ -224,8 +225,9 @@ corner and ``clk_link`` from 2.352 to 2.663 ns (run 53, sign-off's
 extraction and port drive). The registers at the channel ports lie within
 0.167 ns of the mean (``clk_core``, limit 0.5 ns) and those at the link
 ports within 0.169 ns (``clk_link``, limit 0.6 ns), both at the slow corner
-(run 53). The clock slew at the registers is at most 136 ps at the typical
-corner (run 53, sign-off clocks check). The SRAM clock pins are clocked before the registers of their
+(run 53; in run 54 the channel ports' registers lie within 0.178 ns). The
+clock slew at the registers is at most 140.5 ps (run 54, sign-off clocks
+check; 136 ps in run 53). The SRAM clock pins are clocked before the registers of their
 region on purpose, which the models' clock tree tables include.
 
 Resets
