@@ -183,4 +183,8 @@ sign-off run failed the electrical check: the NAND's input driver
 104.9 fF against 100.7 fF). The stage now matches delays to spares by the
 shortest longest detour, puts a port's delay ahead of its buffer, fails on
 any slew or capacitance miss, and the patch clones a gate with a spare
-close by and strong input drivers.
+close by and strong input drivers. The new limit check was seen to fail
+once: with the port delays ahead of the buffers but the spares still taken
+in order, the last two delays came from 701 and 746 um of detour, and the
+stage stopped on 6 pins over a limit (``spare_c51_14/X`` at 1.54 ns of slew
+and 0.10 pF).
