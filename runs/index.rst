@@ -66,6 +66,7 @@ that decided something.
    53    release         +2.192     0         +0.053    n/a         0          434,429    signoff_7.rst
    54    ECO, sign-off   +2.010     0         +0.049    n/a         0          442,636    spares_1.rst
    55    metal-only ECO  +0.452     0         +0.063    n/a         0          442,636    eco_2.rst
+   56    release         +2.010     0         +0.049    n/a         0          442,636    signoff_8.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -131,4 +132,7 @@ layout (``spares_1.rst``). Its area includes the 7,757 um2 of spares.
 Run 55 is the metal-only trial patch on run 54's routed layout, built with
 ``make metal-eco`` in the working build folder and judged by a whole
 sign-off run with its own configuration and ``--record`` (``eco_2.rst``).
-Both rows give the sign-off command's figures.
+Run 56 rebuilt run 54's layout from a clean clone of release 1.4 (commit
+a172f41) with ``make signoff SIGNOFF_FLAGS=--record``, followed by the
+release run (``signoff_8.rst``, ``release_5.rst``). The three rows give the
+sign-off command's figures.

@@ -13,30 +13,34 @@ between the two macro columns.
 
 ![Routed layout, run 54](runs/final.png)
 
-**The design is not signed off.** Release 1.4 keeps
+**The design is not signed off.** Release 1.4 is commit a172f41. It keeps
 release 1.3's RTL, constraints, floorplan and limits, and adds 62 clusters
 of spare cells (1,116 cells, 1.78% of the cell area) spread over the
 channels, the spine and the link, so that a late fix needs new metal masks
 alone, and a metal-only change stage, `make metal-eco`, which connects
 spares from a patch description under `eco/`, routes only the changed nets
 and writes a sign-off configuration that holds the patched layout to the
-base ([runs/spares_1.rst](runs/spares_1.rst)). A clean clone of e02ff79,
-the same layout, rebuilt it with `make signoff SIGNOFF_FLAGS=--record` (run
-54): the sign-off command ended SIGNOFF OPEN, all 29 checks passed, DRC, LVS,
+base ([runs/spares_1.rst](runs/spares_1.rst)). The layout was built as run
+54 from a clean clone of e02ff79, and a clean clone of the release rebuilt
+it unchanged with `make signoff SIGNOFF_FLAGS=--record` (run 56): the
+sign-off command ended SIGNOFF OPEN, all 29 checks passed, DRC, LVS,
 antennas and electrical limits among them, and the one open item is the
-die-area goal. A function-neutral trial patch (ten
-hold delays, a cloned register and a cloned gate) passed its own whole
-sign-off run with the frozen check and equivalence (run 55,
-[runs/eco_2.rst](runs/eco_2.rst)); the trial is not a release. Releases 1.3
-(commit 47607ac, run 53), 1.2 (commit 6b2c01d, run 33), 1.1 (commit
-cf4c06c, run 24) and 1.0 (commit bac7fcb, run 22) stay buildable from their
-own commits.
+die-area goal ([runs/signoff_8.rst](runs/signoff_8.rst)). The sign-off
+command with the release bars on the same build ended SIGNOFF FAIL on that
+open goal alone, every other check and the record check passing
+([runs/release_5.rst](runs/release_5.rst)). A function-neutral trial patch
+(ten hold delays, a cloned register and a cloned gate) passed its own whole
+sign-off run as SIGNOFF OPEN with the same open goal, the frozen check and
+equivalence among the passes (run 55, [runs/eco_2.rst](runs/eco_2.rst));
+the trial is not a release. Releases 1.3 (commit 47607ac, run 53), 1.2
+(commit 6b2c01d, run 33), 1.1 (commit cf4c06c, run 24) and 1.0 (commit
+bac7fcb, run 22) stay buildable from their own commits.
 
 ## Targets and results
 
 Figures are from the whole sign-off run on run 54 unless another source is
-named. The project's own checks ran on the same layout, in the same make
-call.
+named; run 56 rebuilt the same layout and gave the same figures. The
+project's own checks ran on the same layout, in the same make call.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
