@@ -137,14 +137,17 @@ back. The stage keeps its final estimate as ``5_grt_slow.spef`` and
 ``5_grt_fast.spef``, so ``make rc-correlation`` and ``make stage-margins``
 judge the figures that the stage repaired with.
 
-.. table:: Correction of the forecast (``flow/estimate_fit.json``, fitted on run 24), in fF
+.. table:: Correction of the forecast (``flow/estimate_fit.json``, fitted on run 53's routed layout), in fF
 
    ============ ============ ============ ======= ======= ======= =======
    corner       a            per pin      met1/um met2/um met3/um met4/um
    ============ ============ ============ ======= ======= ======= =======
-   slow (max)   0.821        -0.135       0.0263  0.0306  0.0160  0.0261
-   fast (min)   0.775        -0.135       0.0262  0.0321  0.0195  0.0263
+   slow (max)   0.829        -0.253       0.0325  0.0340  0.0162  0.0292
+   fast (min)   0.795        -0.231       0.0299  0.0342  0.0176  0.0273
    ============ ============ ============ ======= ======= ======= =======
+
+Until release 1.3 the correction was the one fitted on run 24: a 0.821 and
+0.775, per pin -0.135 fF, and 0.016 to 0.032 fF/um by layer.
 
 The fit is Sibuyan-SCB's own. A new block refits it on its first routed
 layout. With ``ESTIMATE_FIT`` empty, the flow uses the plain forecast, and
@@ -167,7 +170,16 @@ the new clock budget changed, the same fit put 73.5% of the 4,058 long nets
 within 10% at both corners, and the WNS 0.204 ns under the extracted one.
 The check now reads the routed database's extraction before the ECO,
 because the ECO's power recovery resizes about 1,500 cells and spends setup
-slack on purpose. Coupling, which depends on
+slack on purpose. For release 1.4 the correction was fitted again on run
+53's routed layout against that extraction (``make estimate-fit``), which
+put 75.9% and 76.6% of run 53's long nets within 10% in sample. Judged on
+run 54, release 1.4's layout, which shares run 53's floorplan and most of
+its placement (of the cells that both placed layouts name, 87.8% stand
+where they stood in run 53 and 95.0% within 5 um; of those that both
+routed layouts name, 77.3% and 87.6%), it gives 76.9%
+and 76.7% of 4,036 nets, and the WNS 0.130 ns above the extracted one. A
+fit against the extraction after the ECO gave 68.1% and 68.6%, since the
+ECO splits nets that the global route saw whole. Coupling, which depends on
 the neighbours that the detailed route places, sets half of what spread is
 left, and route length a third (``runs/rc_2.rst``).
 
@@ -182,19 +194,20 @@ sets the margin that each of our stage scripts repairs to, and
 the slow-corner WNS of a stage less that of the next one, so a negative
 loss is a gain.
 
-.. table:: Stage margins and losses (run 53)
+.. table:: Stage margins and losses (run 54)
 
    ================ ============= =============== ============== ==========================
    stage            repaired to   check asks for  next stage     loss
    ================ ============= =============== ============== ==========================
-   placement        1.00 ns       1.0 ns          clock tree     -0.091 ns, covered
-   clock tree       0.60 ns       0.6 ns          global route   +0.437 ns, covered
-   global route     0.30 ns       0.3 ns          detailed route -0.204 ns, covered
+   placement        1.00 ns       1.0 ns          clock tree     -1.618 ns, covered
+   clock tree       0.60 ns       0.6 ns          global route   +0.496 ns, covered
+   global route     0.30 ns       0.3 ns          detailed route -0.129 ns, covered
    ================ ============= =============== ============== ==========================
 
-The slow-corner WNS went from +2.749 ns at placement to +2.840 ns after the
-clock tree, +2.403 ns at global route and +2.607 ns after detailed routing
-(run 53). The ECO's power recovery then spends slack down to +1.820 ns on
+The slow-corner WNS went from +1.340 ns at placement to +2.958 ns after the
+clock tree, +2.462 ns at global route and +2.591 ns after detailed routing
+(run 54; run 53 read +2.749, +2.840, +2.403 and +2.607 ns). The ECO's power
+recovery then spends slack down to +1.809 ns on
 purpose, which the check does not count as a loss. Each stage repairs to
 the margin that the check asks for.
 
