@@ -159,8 +159,8 @@ in sample on run 53 it gives 75.9% and 76.6% within 10% (73.5% with run 24's
 fit). Run 54 shares run 53's floorplan and most of its placement: of the 29,342
 cells that both placed layouts name, 87.8% stand where they stood in run 53
 and 95.0% within 5 um, and of the 31,526 that both routed layouts name,
-77.3% and 87.6% (a comparison of the two DEF files' component positions,
-fill and taps left out). Judged on run 54, it gives 76.9% and 76.7% of 4,036 nets over 200 um, and the WNS
+77.3% and 87.6% (``scripts/compare_placement.py`` on run 53's and run 54's
+``3_4_placed.def`` and ``eco.def``). Judged on run 54, it gives 76.9% and 76.7% of 4,036 nets over 200 um, and the WNS
 0.130 ns apart. A fit against the extraction after the ECO gave 68.1% and
 68.6%, because the ECO splits nets that the global route saw whole. The
 capacitance part stays a listed miss. Coupling, which the detailed route
