@@ -369,7 +369,8 @@ Fifth review
 The spare cell plan of release 1.4 (specification, Spare cells) was worked
 through the cases below before the first layout with spares was built. The
 last column names the check that must meet each case. Its results are in
-the release 1.4 record.
+the release 1.4 record (``runs/release_5.rst``, The spare cell plan's
+cases): all eight were met on runs 54 and 55.
 
 .. list-table::
    :header-rows: 1
