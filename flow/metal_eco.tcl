@@ -42,11 +42,11 @@ proc unused_spare {inst} {
   return 1
 }
 
-# The unused spare of a type with the least summed distance to the given
-# points: for a delay, the net's driver and the delayed pin, so that the
-# detour through the spare stays short
-proc nearest_spare {master points} {
-  set best ""
+# The unused spares of a type, each with its summed distance to the given
+# points, nearest first: for a delay the points are the net's driver and
+# the delayed pin, so that the detour through the spare stays short
+proc spare_candidates {master points} {
+  set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $master || ![unused_spare $inst]} continue
     lassign [center $inst] spare_x spare_y
@@ -55,12 +55,18 @@ proc nearest_spare {master points} {
       lassign $point x y
       set distance [expr {$distance + hypot($spare_x - $x, $spare_y - $y)}]
     }
-    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+    lappend candidates [list $distance $inst]
   }
-  if {$best eq ""} { error "eco: no unused spare $master" }
-  puts [format "eco: %s takes %s, %.1f um summed from %d points" [[lindex $best 0] getName] $master \
-    [expr {[lindex $best 1] / 1000.0}] [llength $points]]
-  return [lindex $best 0]
+  return [lsort -real -index 0 $candidates]
+}
+
+proc nearest_spare {master points} {
+  set candidates [spare_candidates $master $points]
+  if {![llength $candidates]} { error "eco: no unused spare $master" }
+  lassign [lindex $candidates 0] distance inst
+  puts [format "eco: %s takes %s, %.1f um summed from %d points" [$inst getName] $master \
+    [expr {$distance / 1000.0}] [llength $points]]
+  return $inst
 }
 
 # Where a net is driven from: its driving cell, or its input port
@@ -142,7 +148,6 @@ proc match_delays {items limit} {
   return 1
 }
 proc assign_delays {lines} {
-  set block [ord::get_db_block]
   set items {}
   set limits {}
   foreach line $lines {
@@ -150,19 +155,8 @@ proc assign_delays {lines} {
     lassign $line - pin_name master
     set load [delayed_pin $pin_name]
     set points [list [source_point [$load getNet]] [center [$load getInst]]]
-    set candidates {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $master || ![unused_spare $inst]} continue
-      lassign [center $inst] spare_x spare_y
-      set distance 0
-      foreach point $points {
-        lassign $point x y
-        set distance [expr {$distance + hypot($spare_x - $x, $spare_y - $y)}]
-      }
-      lappend candidates [list $distance $inst]
-      lappend limits $distance
-    }
-    set ::delay_candidates($pin_name) [lsort -real -index 0 $candidates]
+    set ::delay_candidates($pin_name) [spare_candidates $master $points]
+    foreach candidate $::delay_candidates($pin_name) { lappend limits [lindex $candidate 0] }
     lappend items $pin_name
   }
   if {![llength $items]} return
