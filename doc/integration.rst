@@ -35,7 +35,7 @@ ones counted. ``make views-commit`` copies the abstract and the six timing
 models into ``views/`` of the repository, and the sign-off run checks that
 the committed copies equal a fresh build.
 
-.. table:: Views (run 52, rebuilt by run 53)
+.. table:: Views (run 54, rebuilt by run 56)
 
    ================================== ===================================================== =====================
    view                               file                                                  where
@@ -210,14 +210,15 @@ is what a timer reads. The sign-off run drove the clock ports with
 3.649 ns in run 33).
 Release 1.0's tree put 5.762 ns there.
 
-.. table:: Clock insertion delay, mean arrival at the registers (ns, run 52)
+.. table:: Clock insertion delay, mean arrival at the registers from a sharp
+   edge at the port (ns, run 54, the models' headers)
 
    ============== ============ ============
    corner         ``clk_core`` ``clk_link``
    ============== ============ ============
-   ss, 1.60 V     3.366        2.319
-   tt, 1.80 V     1.845        1.287
-   ff, 1.95 V     1.219        0.839
+   ss, 1.60 V     3.358        2.329
+   tt, 1.80 V     1.839        1.296
+   ff, 1.95 V     1.216        0.846
    ============== ============ ============
 
 Over the registers, ``clk_core`` arrives from 3.392 to 3.744 ns at the slow
@@ -362,15 +363,16 @@ released by a register on the pin's own clock needs only its input delay,
 and the setup arc times it. A reset from a pad or the tester has no clock,
 and the model leaves it untimed. The top must then keep its route from the
 source to the pin within the block's slack on the bound, which heads each
-model for its mode and corner. At the slow corner of run 52 that slack is:
+model for its mode and corner. At the slow corner of run 54 (the committed
+models' headers) that slack is:
 
-.. table:: Slack on the reset bound, slow corner (ns, run 52)
+.. table:: Slack on the reset bound, slow corner (ns, run 54)
 
    ============== ======== =========
    pin            ``func`` ``shift``
    ============== ======== =========
-   ``rst_core_n`` 10.679   2.660
-   ``rst_link_n`` 11.035   7.361
+   ``rst_core_n`` 10.631   2.452
+   ``rst_link_n`` 10.617   7.009
    ============== ======== =========
 
 The shift figures are the smaller because the resets reach every register's
@@ -411,15 +413,15 @@ is a non-scan register to the test program.
 Power
 -----
 
-.. table:: Power (run 53)
+.. table:: Power (run 54; run 56 gave the same)
 
    ================================== ========== ============================================
    figure                             value      source
    ================================== ========== ============================================
    workload, whole block, tt          105.3 mW   sign-off power check, ``test=workload``
    of it, the nine SRAMs              79.6 mW    the same, from the SRAMs' stated power
-   standard cells, workload           27.963 mW  ``make idle-power``, first to last shift
-   standard cells, link idle          1.458 mW   ``make idle-power``, 5962 to 25962 ns
+   standard cells, workload           27.962 mW  ``make idle-power``, first to last shift
+   standard cells, link idle          1.440 mW   ``make idle-power``, 5962 to 25962 ns
    idle against workload              5.2%       limit 15% (the specification's)
    ================================== ========== ============================================
 
