@@ -84,4 +84,8 @@ check that must meet it. Their results:
 CI
 --
 
-CI_PLACEHOLDER
+``.ci/run`` passed with an empty home folder on a clean clone of commit
+a172f41 (6 min 7 s), and again on clean clones of commits 9a22fe5 and
+9d24c43 (5 min 5 s and 4 min 55 s), which change records, notes, the
+metal-only stage's code without changing its result, and a comparison
+script. The later commits change no layout.
