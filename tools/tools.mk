@@ -8,6 +8,10 @@ SIMULATOR := poppy
 # Synthesis: tools/synth.tcl PLATFORM_DIR OUT_DIR THREADS RTL_FILES..
 SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
 
+# Logic of a functional metal-only patch mapped onto the spare types:
+# tools/eco_cone.tcl CONE_V OUT_V LIBERTY CELLS..
+ECO_CONE_RUN = $(SYNTHESIS) tools/eco_cone.tcl
+
 # Layout: one script a step, with a fixed thread count so runs repeat. The
 # hooks give the layout scripts' procedures that use the router's own options.
 LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_splash -exit
