@@ -153,13 +153,61 @@ metal-eco: $(LAYOUT_DIR)/eco.odb $(ECO_PATCH)
 	$(PYTHON_EXE) flow/def2gds.py $(ECO_LAYOUT)/eco.def $(ECO_LAYOUT)/final.gds $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(KIT_GDS),--gds $(gds)) > $(ECO_LAYOUT)/3_gds.log 2>&1 || (tail -20 $(ECO_LAYOUT)/3_gds.log; exit 1)
 	python3 scripts/eco_config.py $(SIGNOFF_SETTINGS) --patch $(ECO_PATCH) --used $(ECO_LAYOUT)/used_spares.txt \
-	  --layout '$$build/metal_eco/$(ECO_NAME)' --out $(ECO_SETTINGS)
+	  --layout '$$build/metal_eco/$(ECO_NAME)' --out $(ECO_SETTINGS) $(ECO_CONFIG_FLAGS)
 	python3 scripts/spare_check.py --spares flow/spares.toml --clusters flow/spare_clusters.toml \
 	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(ECO_LAYOUT)/eco.def --allow-used --report $(ECO_LAYOUT)/reports/eco_spares.txt
 
 # The whole sign-off on the patched layout, with its own configuration
 metal-eco-signoff:
-	signoff run $(ECO_SETTINGS) -D build=$(BUILD) --out $(BUILD)/signoff/sibuyan_scb_$(ECO_NAME)
+	signoff run $(ECO_SETTINGS) -D build=$(BUILD) --out $(BUILD)/signoff/sibuyan_scb_$(ECO_NAME) $(SIGNOFF_FLAGS)
+
+# A functional patch names a change of the RTL (rtl_patch, a unified diff
+# from the project's root). The changed RTL is synthesized as the release
+# was, the logic that differs is found against the base layout and mapped
+# onto the spares' types, and the stage above connects it. The patched
+# netlist is then proven equal to the changed RTL.
+ECO_FUNCTION = $(BUILD)/metal_eco/function_$(ECO_NAME)
+ECO_RTL_PATCH = $(shell python3 -c "import tomllib; print(tomllib.load(open('$(ECO_PATCH)', 'rb')).get('rtl_patch', ''))")
+ECO_RTL_FILES = $(addprefix $(ECO_FUNCTION)/,$(RTL_FILES))
+SPARE_LOGIC_CELLS = $(shell python3 -c "import tomllib; print(' '.join(cell for cell in tomllib.load(open('flow/spares.toml', 'rb'))['mix'] \
+  if not any(kind in cell for kind in ('dfrtp', 'diode', 'dlygate'))))")
+ECO_LEFS = $(foreach lef,$(filter %.lef,$(LAYOUT_LEFS)),--lef $(lef))
+.PHONY: metal-eco-function metal-eco-equiv metal-eco-equiv-fault
+metal-eco-function: $(LAYOUT_DIR)/eco.odb $(ECO_PATCH)
+	test -n "$(ECO_RTL_PATCH)" || { echo "$(ECO_PATCH) names no rtl_patch"; exit 1; }
+	rm -rf $(ECO_FUNCTION) && mkdir -p $(ECO_FUNCTION)/synth
+	cp -r rtl $(ECO_FUNCTION)/rtl
+	patch -d $(ECO_FUNCTION) -p1 --no-backup-if-mismatch -r - < $(ECO_RTL_PATCH)
+	$(SYNTH_RUN) $(PLATFORM_DIR) $(ECO_FUNCTION)/synth $(THREADS) $(ECO_RTL_FILES) > $(ECO_FUNCTION)/synth/synth.log 2>&1 \
+	  || (tail -20 $(ECO_FUNCTION)/synth/synth.log; exit 1)
+	$(LOG_CHECK) $(ECO_FUNCTION)/synth/synth.log
+	python3 scripts/eco_function.py cones --base $(SIGNOFF_DEF) --netlist $(ECO_FUNCTION)/synth/sibuyan_scb.synth.v \
+	  --lib $(SLOW_LIB) $(ECO_LEFS) --out $(ECO_FUNCTION) | tee $(ECO_FUNCTION)/cones.log
+	$(ECO_CONE_RUN) $(ECO_FUNCTION)/cone.v $(ECO_FUNCTION)/mapped.v $(SLOW_LIB) $(SPARE_LOGIC_CELLS) > $(ECO_FUNCTION)/mapped.log 2>&1 \
+	  || (tail -20 $(ECO_FUNCTION)/mapped.log; exit 1)
+	$(LOG_CHECK) $(ECO_FUNCTION)/mapped.log
+	python3 scripts/eco_function.py spares --base $(SIGNOFF_DEF) $(ECO_LEFS) --cone $(ECO_FUNCTION)/cone.json \
+	  --mapped $(ECO_FUNCTION)/mapped.v --patch $(ECO_PATCH) --out $(ECO_FUNCTION)/$(ECO_NAME).toml | tee $(ECO_FUNCTION)/spares.log
+	python3 -c "import json; design = json.load(open('design.json')); design['files'] = '$(ECO_RTL_FILES)'.split(); \
+	  json.dump(design, open('$(ECO_FUNCTION)/design.json', 'w'), indent=1)"
+	$(MAKE) metal-eco ECO_PATCH=$(ECO_FUNCTION)/$(ECO_NAME).toml \
+	  ECO_CONFIG_FLAGS="--design $(ECO_FUNCTION)/design.json --synth $(ECO_FUNCTION)/synth/sibuyan_scb.synth.v"
+	$(MAKE) metal-eco-equiv ECO_PATCH=$(ECO_PATCH) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_FUNCTION)/synth
+
+ECO_EQUIV_NETLIST = $(ECO_LAYOUT)/eco.v
+ECO_EQUIV_DIR = $(realpath $(BUILD))/metal_eco/equiv_$(ECO_NAME)
+metal-eco-equiv:
+	$(call equivalence,$(ECO_EQUIV_NETLIST),$(ECO_EQUIV_DIR),$(EQUIV_AFTER_RESET))
+
+# The same check must find the base's own netlist unequal to the changed RTL
+ECO_EQUIV_FAULT_DIR = $(realpath $(BUILD))/metal_eco/equiv_$(ECO_NAME)_fault
+metal-eco-equiv-fault:
+	test -d $(ECO_FUNCTION)/synth || { echo "run make metal-eco-function ECO_PATCH=$(ECO_PATCH) first"; exit 1; }
+	! $(MAKE) metal-eco-equiv ECO_PATCH=$(ECO_PATCH) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_FUNCTION)/synth \
+	  ECO_EQUIV_NETLIST=$(LAYOUT_DIR)/eco.v ECO_EQUIV_DIR=$(ECO_EQUIV_FAULT_DIR) THREADS=$(THREADS)
+	python3 -c "import json, sys; report = json.load(open('$(ECO_EQUIV_FAULT_DIR)/report.json')); \
+	  print('equivalence on the base netlist:', report['verdict'], report['exit_code']); \
+	  sys.exit(0 if report['exit_code'] == 1 else 1)"
 
 # Hand-off views: abstract, netlists and parasitics in one session, then
 # each mode's constraints, and each mode's timing model at each corner, in a

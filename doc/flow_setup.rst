@@ -354,7 +354,9 @@ metal-eco ECO_PATCH=eco/NAME.toml`` makes the change on the signed-off
 layout in ``build/metal_eco/NAME``. The patch names, for a timing fix, a
 delay cell ahead of a pin or an output port (``[[delay]]``) or a clone of a
 gate or register that takes some of its loads (``[[clone]]``), and for a
-functional fix the spare pins and the nets they join (``[[connect]]``). The
+functional fix the spare pins and the nets they join (``[[connect]]``) and
+the base pins that move to new nets (``[[reconnect]]``), which
+``scripts/eco_function.py`` writes from a changed RTL as described below. The
 stage takes its inputs off the cluster's ties, connects it, and ties unused
 inputs back to LO. A clone takes the unused spare of its type nearest to the
 original and the moved loads together. The delays take their spares all at
@@ -381,6 +383,36 @@ limit in either mode, which the base meets. Then ``scripts/eco_config.py`` write
 whose ``[frozen]`` table holds the patched layout to the base's signed-off
 DEF (ports, logic for a function-neutral patch, placement, base layers,
 pins, pin order and outline), and ``make metal-eco-signoff`` runs it.
+
+A functional fix starts from the changed RTL. Its patch names a unified
+diff from the project's root (``rtl_patch``), and ``make metal-eco-function
+ECO_PATCH=eco/NAME.toml`` applies it to a copy of the RTL in
+``build/metal_eco/function_NAME`` and synthesizes that copy with the
+release's own script. ``scripts/eco_function.py`` then simulates the new
+netlist and the base layout side by side on 2,048 random vectors, from the
+registers, input ports and macro outputs, which both name alike, with the
+scan enable low. Every register input, macro input or output port whose
+function differs is rebuilt. Its logic is traced back through the new
+netlist until a net whose function, or its complement, some base net
+already carries, and the base net nearest the changed pin is reused. What
+is left is written as a small module, synthesis maps it onto the spares'
+logic types alone (``inv_2`` to ``xnor2_1`` of the mix), and each gate goes
+to the nearest unused spare of its type. The patch that results connects
+the spare pins and moves each changed pin to its new net, and the stage
+above routes it. A base net that the patch leaves without a load is
+removed, so its driver stays in place as dead logic with an open output.
+
+Simulation only chooses what to rebuild. ``make metal-eco-function`` ends
+with the equivalence check of the patched netlist against the changed RTL
+(``make metal-eco-equiv``), and ``make metal-eco-equiv-fault`` runs the
+same check on the base's own netlist, which must come out unequal. The
+sign-off configuration of a functional patch judges the changed RTL and its
+netlist, and its frozen check keeps every item but the logic. The locked
+testbench checks the release's function, so a functional fix also needs
+its bench and the reference model brought up to date before its sign-off
+can pass. A change that adds a register stops the script with a message,
+because a spare flip-flop needs its clock from a leaf of the right tree,
+which the script does not choose.
 
 Three points surprised us on the trial patch (runs/eco_2.rst). The frozen
 logic rule takes delay cells and gate clones, but a cloned register is new

@@ -263,6 +263,19 @@ foreach line $patch_lines {
       $iterm connect $net
       change $net
     }
+    reconnect {
+      # A pin of the base moved to another net, as a functional patch needs
+      # for a register whose logic changed
+      lassign $line - pin_name net_name
+      set iterm [delayed_pin $pin_name]
+      if {[string match spare_* [[$iterm getInst] getName]]} { error "eco: $pin_name is a spare's pin, which connect takes" }
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} { error "eco: no net $net_name for $pin_name" }
+      change [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      change $net
+    }
   }
 }
 
@@ -277,6 +290,20 @@ foreach name [lsort -unique $used_spares] {
       change $low
     }
   }
+}
+
+# A net that the patch left without loads is removed, and its driver's
+# output stays open: the cell is dead logic, as unused spares are
+foreach name [dict keys $changed] {
+  set net [dict get $changed $name]
+  if {[string match spare_* $name] || [llength [$net getBTerms]]} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads]} continue
+  foreach iterm [$net getITerms] { $iterm disconnect }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  odb::dbNet_destroy $net
+  dict unset changed $name
+  puts "eco: $name has no load left and is removed"
 }
 
 # Changed nets lose their wires and are routed again whole

@@ -17,7 +17,8 @@ def line(*fields):
 
 patch = tomllib.load(open(sys.argv[1], 'rb'))
 for key in patch:
-    if key not in ('name', 'base', 'function_neutral', 'reason', 'delay', 'clone', 'connect', 'frozen_except'):
+    if key not in ('name', 'base', 'function_neutral', 'reason', 'rtl_patch', 'delay', 'clone', 'connect', 'reconnect',
+                   'frozen_except'):
         sys.exit(f'{sys.argv[1]}: unknown key {key}')
 for item in patch.get('delay', []):
     line('delay', item['pin'], item['cell'])
@@ -27,3 +28,7 @@ for item in patch.get('clone', []):
     line('clone', item['instance'], item['cell'], *item['loads'])
 for item in patch.get('connect', []):
     line('connect', item['spare_pin'], item['net'])
+for item in patch.get('reconnect', []):
+    line('reconnect', item['pin'], item['net'])
+if 'rtl_patch' in patch and not patch.get('connect'):
+    sys.exit(f'{sys.argv[1]}: an RTL change goes through scripts/eco_function.py first')
