@@ -143,11 +143,44 @@ antenna diodes of the design (about 1,000 um2), so they do not add up to
 the cell area. Negative losses are gains.
 
 Setup read +1.340 ns at the placed stage against +2.749 ns in run 53, and
-+2.958 ns after the tree (+2.840 ns); the cause of the lower placed figure
-was not traced. The ECO's power recovery spent slack down to
++2.958 ns after the tree (+2.840 ns). The ECO's power recovery spent slack down to
 +1.809 ns in the flow's extraction, as in run 53 (+1.820 ns), and sign-off
 reads +2.010 ns. The spares cost 449 um2 of other cells and no power: their
 inputs are tied and their outputs open.
+
+Why the placed stage read lower
+-------------------------------
+
+The loss was traced after the release (run 58). Run 53's placement stage
+was rebuilt from commit 47607ac at six threads and gave +2.749 ns again.
+Both runs hand the same scan database to the stage (``3_2_scan.def`` is
+byte for byte the same), and after the design repair the core reset's
+buffer tree is the same in both (129 buffers, 14 levels, WNS +0.414 ns).
+The two part in the setup repair, which works to its 1.0 ns margin:
+
+.. code-block:: text
+
+                              run 53          run 54
+   reset tree, buffers/levels 185 / 19        193 / 26     (2,210 sinks)
+   repair: removed/added/sized 1439/494/4739  1436/505/4268
+   repair's last row          +2.794 ns       +1.402 ns
+   after legalizing           +2.749 ns       +1.340 ns
+
+The worst path is the same in both, from the core reset synchronizer to the
+enable of ``g_channel[7]``'s mask clock gate, along the same route. In run
+54 it passes 25 buffers against 19, ten of them ``clkbuf_1`` or ``buf_2``,
+some stacked within 9 um of each other. Scratch placement stages from run
+53's scan database, at four threads, split the cause. Spares without ties
+or without the tie cell's padding gave +1.340 ns, and hard blockages on the
+spares' sites with no cells gave +1.340 ns, while spares added and removed
+again before the repair gave +2.749 ns. The occupied sites are the cause,
+not the ties or the netlist. Cluster c20 alone (at 2065, 575 um, over
+three ``mask_hi`` registers of ``g_channel[8]`` that the reset tree loads)
+gives the whole loss (+1.343 ns), and other single clusters give +2.805
+ns. Why the repair then builds a deeper tree is inside the repair and was
+not found. The repair stops at its margin, the tree stage rebuilds the path
+(+2.958 ns), and the stage margins cover the loss, so nothing was changed.
+Whether the tree stage rebuilds the same tree was not checked.
 
 The estimate correction
 -----------------------
