@@ -67,6 +67,8 @@ that decided something.
    54    ECO, sign-off   +2.010     0         +0.049    n/a         0          442,636    spares_1.rst
    55    metal-only ECO  +0.452     0         +0.063    n/a         0          442,636    eco_2.rst
    56    release         +2.010     0         +0.049    n/a         0          442,636    signoff_8.rst
+   57    metal-only ECO  +2.010     0         +0.049    n/a         0          442,636    eco_3.rst
+   58    placed          +2.749     0         n/a       n/a         n/a        n/a        spares_1.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -135,4 +137,9 @@ sign-off run with its own configuration and ``--record`` (``eco_2.rst``).
 Run 56 rebuilt run 54's layout from a clean clone of release 1.4 (commit
 a172f41) with ``make signoff SIGNOFF_FLAGS=--record``, followed by the
 release run (``signoff_8.rst``, ``release_5.rst``). The three rows give the
-sign-off command's figures.
+sign-off command's figures. Run 57 is the functional trial patch, a changed
+RTL put on the same base by metal alone (``eco_3.rst``); its whole sign-off
+run failed on the bench, which checks the release's function, and passed
+every check of the layout. Run 58 rebuilt run 53's placement stage from
+commit 47607ac to trace run 54's lower placed-stage slack, with scratch
+placement stages from the same scan database beside it (``spares_1.rst``).

@@ -17,6 +17,24 @@ sibuyan_scb,setup_slack_ns,2.01007
 sibuyan_scb,synth_cells,24822
 sibuyan_scb,timed_endpoints,45113
 sibuyan_scb,wire_length_um,3.22672e+06
+sibuyan_scb_notice,bench_buffer_clocks_per_shift,1
+sibuyan_scb_notice,bench_cycles,3856
+sibuyan_scb_notice,bench_idle_end_ns,25962
+sibuyan_scb_notice,bench_idle_start_ns,5962
+sibuyan_scb_notice,bench_stream_clocks_per_shift,7
+sibuyan_scb_notice,cell_area_um2,442636
+sibuyan_scb_notice,core_area_um2,4.46838e+06
+sibuyan_scb_notice,die_area_um2,4.56152e+06
+sibuyan_scb_notice,excepted_endpoints,5242
+sibuyan_scb_notice,exceptions,10
+sibuyan_scb_notice,hold_slack_ns,0.049295
+sibuyan_scb_notice,max_delays_ns,12.5
+sibuyan_scb_notice,period_ns,12.5
+sibuyan_scb_notice,power_mw,105.319
+sibuyan_scb_notice,setup_slack_ns,2.01007
+sibuyan_scb_notice,synth_cells,24613
+sibuyan_scb_notice,timed_endpoints,45113
+sibuyan_scb_notice,wire_length_um,3.22761e+06
 sibuyan_scb_trial,bench_buffer_clocks_per_shift,1
 sibuyan_scb_trial,bench_cycles,3856
 sibuyan_scb_trial,bench_idle_end_ns,25962

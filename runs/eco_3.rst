@@ -1,0 +1,127 @@
+Functional metal-only trial patch
+=================================
+
+The metal-only stage took its trial timing patch from a hand-written
+description (``eco_2.rst``). A late fix to the function starts from the
+RTL instead, so the stage now derives the patch from a changed RTL (the
+flow set-up notes, Metal-only changes). This record proves that path on one
+change, ``eco/notice.toml``, on release 1.4's base (run 54's layout, in the
+working build folder). The release's RTL is not changed, and the trial is
+not a release.
+
+The change
+----------
+
+The link side's NOTICE flag (``u_link_tx.notice_link``) marks the first
+word that leaves after a link reset. The trial sets it again while the link
+domain is cleared by a flush, so that the first word after a flush carries
+it too (``eco/notice.diff``, four lines of ``scb_link_tx.sv``). It changes
+the next state of one register and nothing else.
+
+``make metal-eco-function ECO_PATCH=eco/notice.toml`` ran it (run 57):
+
+.. code-block:: text
+
+   eco_function: 13262 register, macro and port inputs compared, 1 changed
+   eco_function: 3 base nets reused, 1 gates of the new netlist rebuilt
+   eco_function: u_link_tx.notice_link$_DFFE_PP1P_/D: n0
+   (mapping onto the spare types: 2 cells, a21oi_1 and inv_2)
+   eco_function: spare_c28_08 (a21oi_1) 139.6 um from the pin it serves
+   eco_function: spare_c28_01 (inv_2) 146.0 um from the pin it serves
+   eco_function: u_link_tx.notice_link$_DFFE_PP1P_/D moves to eco_notice_r0
+   eco: u_link_tx._0585_ has no load left and is removed
+   eco: 2 spares used, 7 nets changed
+   eco: 7 nets over the used spares routed again
+
+The new next state is the flag held while no word leaves, or the flush's
+clear. Its three inputs already existed in the base as nets of the same
+function (the flag itself, ``net8991`` and ``net1999``, both repair
+buffers' outputs), so one ``a21o`` of the new netlist was rebuilt, and
+synthesis mapped it onto the spares as an ``a21oi_1`` and an ``inv_2`` of
+cluster c28. The old next-state net lost its only load and was removed, so
+its driver stays in place with an open output. The router ended with no
+violation and no antenna, and no cell was added, moved or resized. The
+spare check of the patched layout, with used spares allowed, passed with 61
+of 62 clusters complete. With c28 no longer complete, 704 logic cells of
+the link region lie beyond 200 um of a complete cluster (worst 305.4 um,
+``u_link_tx.g_entry[6].word[62]``): the west link has four clusters, and a
+second fix there would draw on clusters further away.
+
+The whole target took 13 min 50 s: synthesis of the changed RTL 10 s, the
+simulation and the mapping under half a minute, the layout stage under two
+minutes, and the equivalence of the patched netlist with the changed RTL
+the rest. That check ended ``EQUIVALENT (exit 0)`` from the reset, as for
+the routed netlist of the release. ``make metal-eco-equiv-fault`` ran the
+same check on the base's own netlist against the changed RTL, and it ended
+``NOT-EQUIVALENT (exit 1)`` in 1 min 50 s, as it must.
+
+Sign-off of the trial (run 57)
+------------------------------
+
+The patch's configuration judges the changed RTL and its netlist, and its
+frozen check keeps ports, placement, base layers, pins, pin order and
+outline against run 54's routed DEF. The whole run took 38 min 43 s:
+
+.. code-block:: text
+
+   signoff run build/metal_eco/notice/sibuyan_scb_notice.toml -D build=build --record
+     --out build/signoff/sibuyan_scb_notice                          (run 57)
+   PASS  lock, size, structure, design, grid, crossings, antenna, rebuilt,
+         placement, macros, parasitics, electrical, slack, corners, power,
+         routing, exceptions, clocks, constrained, sdc, ir, rtl
+   PASS  frozen       6 of 6 items passed (each 0 changes)
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  bench        11 of 16 items passed
+           fail run/test=resets: BENCH FAIL at 1730.000 ns: NOTICE: expected
+           c000000000000001, seen c000000000000003
+   FAIL  gatesim      14 of 24 items passed (the same five tests, synthesized
+                      and routed netlists)
+   FAIL  coverage, mutants   the bench does not pass on the changed RTL
+   OPEN  goals        die_area_um2, as on the base
+   SIGNOFF FAIL sibuyan_scb_notice (not signed off): 26 passed; failed: bench,
+   coverage, mutants, gatesim; open: goals
+
+The bench fails, as it should. Its reference model expects the release's
+NOTICE word after the flushes of the reset tests (``c000000000000001``) and
+reads the flag set as well (``...03``), in the RTL, in the synthesized
+netlist and in the patched routed netlist alike. The bench is locked to the
+release's function, so a real fix of this kind also changes the model and
+the bench, which this trial does not. Every check that judges the layout
+passed on the patched layout: the frozen check with 0 cells added, removed,
+resized or moved and 15 nets rerouted, equivalence of the routed netlist
+with the changed RTL's netlist, DRC, LVS, antennas and the electrical
+limits.
+
+.. table:: Run 54 (base) and run 57 (functional trial) at sign-off
+
+   ============================== ============ ============
+   figure                         run 54       run 57
+   ============================== ============ ============
+   setup, func, ss                +2.010 ns    +2.010 ns
+   setup, shift, ss               +2.344 ns    +2.361 ns
+   hold, ff                       +0.049 ns    +0.049 ns
+   ``notice_link`` D, setup, ss   +8.686 ns    +8.122 ns
+   power (clock)                  105.32 mW    105.32 mW
+                                  (10.30 mW)   (10.31 mW)
+   cell area                      442,636 um2  442,636 um2
+   cells                          36,473       36,473
+   wire length                    3.227 m      3.228 m
+   ============================== ============ ============
+
+The changed path runs in the link clock (20 ns) and lost 0.56 ns to the
+140 um to the spares. The worst shift path moved by 17 ps, which was not
+traced to one of the rerouted nets.
+
+What the path does not do
+-------------------------
+
+A change that adds a register stops the script with a message, because a
+spare flip-flop needs its clock from a leaf of the right tree and a place
+in the scan plan, which the script does not choose. A changed clock gate
+enable would need its copies from the tree stage changed too, and is not
+handled. Simulation on 2,048 random vectors chooses what to rebuild and
+which base nets to reuse. It can take a net for equal where the function
+differs in a state the vectors missed, and then the equivalence check at
+the end fails; it never passes a wrong patch. Only one change was tried.
