@@ -370,7 +370,9 @@ The spare cell plan of release 1.4 (specification, Spare cells) was worked
 through the cases below before the first layout with spares was built. The
 last column names the check that must meet each case. Its results are in
 the release 1.4 record (``runs/release_5.rst``, The spare cell plan's
-cases): all eight were met on runs 54 and 55.
+cases): all eight were met on runs 54 and 55. Case 47 was added after the
+release, with the functional path of the metal-only stage, and was met on
+run 57 (``runs/eco_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +436,12 @@ cases): all eight were met on runs 54 and 55.
      - minor
      - The budget is 1% to 2% of the cell area.
      - ``make spare-check``
+   * - 47
+     - A functional fix is wired onto spares by hand from the changed RTL,
+       and a wrong or missing connection is found only in silicon.
+     - serious
+     - The stage derives the patch from the changed RTL and proves the
+       patched netlist equal to it. The same proof must fail on the base's
+       own netlist.
+     - ``make metal-eco-function`` (equivalence), ``make
+       metal-eco-equiv-fault``

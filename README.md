@@ -32,7 +32,14 @@ open goal alone, every other check and the record check passing
 (ten hold delays, a cloned register and a cloned gate) passed its own whole
 sign-off run as SIGNOFF OPEN with the same open goal, the frozen check and
 equivalence among the passes (run 55, [runs/eco_2.rst](runs/eco_2.rst));
-the trial is not a release. Releases 1.3 (commit 47607ac, run 53), 1.2
+the trial is not a release. The stage also takes a change of the RTL
+(`make metal-eco-function`): it synthesizes the changed RTL, finds the
+logic that differs from the base, rebuilds it on spares with the base's own
+nets reused, and proves the patched netlist equal to the changed RTL. A
+functional trial (run 57, [runs/eco_3.rst](runs/eco_3.rst)) put a changed
+NOTICE rule on two spares; its whole sign-off run passed the frozen check,
+equivalence, DRC, LVS and every other check of the layout, and failed on
+the bench, which is locked to the release's function. Releases 1.3 (commit 47607ac, run 53), 1.2
 (commit 6b2c01d, run 33), 1.1 (commit cf4c06c, run 24) and 1.0 (commit
 bac7fcb, run 22) stay buildable from their own commits.
 
@@ -111,7 +118,9 @@ correction was fitted again on run 53 and reads 76.9% on run 54; and the
 insertion target. The spare distance rule holds with 0.5 um to spare on the
 routed layout, and after the trial patch the north-east corner is beyond
 200 um of a complete cluster, since the trial used the delay cells there
-([runs/eco_2.rst](runs/eco_2.rst)). The design is flat, so flat timing
+([runs/eco_2.rst](runs/eco_2.rst)); after the functional trial the same
+holds for 704 cells of the link region. The functional path does not yet
+place a new register on a spare flip-flop. The design is flat, so flat timing
 across a hierarchy does not apply. The four-state, scan, idle power,
 correlation, stage margin, antenna, clock level, hold need, spare and power
 breakdown figures come from the project's own scripts (`make signoff` runs
@@ -152,6 +161,7 @@ equivalence, and which one runs each step, are listed in
     make signoff        # every stage to GDS, the whole sign-off run and the own checks
     make metal-eco ECO_PATCH=eco/trial.toml   # a metal-only patch on the routed layout
     make metal-eco-signoff                    # its whole sign-off run
+    make metal-eco-function ECO_PATCH=eco/notice.toml   # a change of the RTL on metal alone
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
 content of its inputs changes, not their dates.
