@@ -410,9 +410,13 @@ sign-off configuration of a functional patch judges the changed RTL and its
 netlist, and its frozen check keeps every item but the logic. The locked
 testbench checks the release's function, so a functional fix also needs
 its bench and the reference model brought up to date before its sign-off
-can pass. A change that adds a register stops the script with a message,
-because a spare flip-flop needs its clock from a leaf of the right tree,
-which the script does not choose.
+can pass. A register that the changed RTL adds goes on the nearest unused
+spare flip-flop, near the base registers that it feeds. Its clock comes
+from the leaf net of the nearest base register that shares its clock in the
+new netlist, its reset and data are rebuilt like any other logic, and it
+stays out of the scan chains (the specification, Spare cells). A register
+of another kind than a rising-edge flip-flop with an active-low reset or
+none, or a new macro, stops the script with a message.
 
 Three points surprised us on the trial patch (runs/eco_2.rst). The frozen
 logic rule takes delay cells and gate clones, but a cloned register is new

@@ -340,6 +340,29 @@ def port_buffer_input(base, port, liberty):
     return instance, inputs[0]
 
 
+def registers_read_by(design, liberty, net):
+    """The registers and macros that a net reaches through logic alone."""
+    loads = defaultdict(list)
+    for instance, pins in design.pins.items():
+        for pin, name in pins.items():
+            if design.driver.get(name) != (instance, pin):
+                loads[name].append(instance)
+    found = set()
+    seen = {net}
+    queue = [net]
+    while queue:
+        for instance in loads[queue.pop()]:
+            cell = liberty.get(design.masters[instance])
+            if cell is None or cell['sequential']:
+                found.add(instance)
+                continue
+            for pin, name in design.pins[instance].items():
+                if design.driver.get(name) == (instance, pin) and name not in seen:
+                    seen.add(name)
+                    queue.append(name)
+    return found
+
+
 def cones(args):
     lefs = read_lefs(args.lef)
     liberty = read_liberty(args.lib)
@@ -349,12 +372,19 @@ def cones(args):
     new_sim = Simulation(new, liberty)
 
     all_roots, missing = roots(new, base, liberty)
-    if missing:
-        raise InputError(f'{len(missing)} registers or macros of the new netlist are not in the base, '
-                         f'such as {missing[0]}: a new register needs a spare flip-flop, which this script does not place')
+    added = {}
+    for instance in missing:
+        master = new.masters[instance]
+        functions = liberty.get(master, {}).get('functions', {})
+        pins = new.pins[instance]
+        if functions.get('Q') != 'IQ' or set(pins) - {'CLK', 'D', 'Q', 'RESET_B'}:
+            raise InputError(f'{instance} ({master}) of the new netlist is not in the base, and only a rising-edge '
+                             'flip-flop with D, Q and an active-low reset can go on a spare flip-flop')
+        added[instance] = f'q{len(added)}'
     changed = [root for root in all_roots if new_sim.value(root[3]) != base_sim.value(root[4])]
-    print(f'eco_function: {len(all_roots)} register, macro and port inputs compared, {len(changed)} changed')
-    if not changed:
+    print(f'eco_function: {len(all_roots)} register, macro and port inputs compared, {len(changed)} changed, '
+          f'{len(added)} registers added')
+    if not changed and not added:
         raise InputError('the new netlist changes no register, macro or output port')
 
     # Base nets by function, for reuse. Clock nets, spare tie nets and
@@ -367,6 +397,23 @@ def cones(args):
     for port, net in base.inputs.items():
         if port not in CONSTANTS and not port.startswith('clk'):
             by_word[base_sim.value(net)].append(net)
+
+    # An added register goes near the base cells that share its clock or
+    # read it in the new netlist, and takes its clock from the leaf net of
+    # the nearest base register on the same clock
+    registers = []
+    for instance, leaf_name in added.items():
+        clock = new.pins[instance]['CLK']
+        peers = [name for name, pins in new.pins.items()
+                 if name in base.masters and pins.get('CLK') == clock and 'CLK' in base.pins[name]]
+        if not peers:
+            raise InputError(f'no base register shares the clock of {instance}')
+        readers = registers_read_by(new, liberty, new.pins[instance]['Q'])
+        placed = [base.places[name] for name in (readers & set(base.places) or peers) if name in base.places]
+        anchor = [sum(place[axis] for place in placed) / len(placed) for axis in (0, 1)]
+        clocks = sorted((math.hypot(base.places[name][0] - anchor[0], base.places[name][1] - anchor[1]),
+                         base.pins[name]['CLK']) for name in peers if name in base.places)
+        registers.append({'name': instance, 'q': leaf_name, 'anchor': anchor, 'clock': base.raw[clocks[0][1]]})
 
     def distance(net, anchor):
         instance = base.driver[net][0]
@@ -381,14 +428,30 @@ def cones(args):
     outputs = []
     report = []
 
+    for register in registers:
+        for pin in ('D', 'RESET_B'):
+            if pin in new.pins[register['name']]:
+                changed.append(('added', register['name'], pin, new.pins[register['name']][pin], None))
+
     for index, (kind, name, pin, new_net, base_net) in enumerate(changed):
+        if kind == 'added':
+            register = next(item for item in registers if item['name'] == name)
+            expression = resolve(new_net, new, new_sim, liberty, by_word, register['anchor'], distance, leaves, nodes,
+                                 lines, added)
+            root_name = f'r{index}'
+            lines.append(f'  assign {root_name} = {expression};')
+            register[pin] = root_name
+            outputs.append({'name': root_name, 'instance': None, 'pin': pin, 'anchor': register['anchor'],
+                            'register': name})
+            report.append(f'{name}/{pin} (added): {expression}')
+            continue
         if kind == 'port':
             instance, pin = port_buffer_input(base, name, liberty)
         else:
             instance = name
         anchor = base.places[instance]
         root_name = f'r{index}'
-        expression = resolve(new_net, new, new_sim, liberty, by_word, anchor, distance, leaves, nodes, lines)
+        expression = resolve(new_net, new, new_sim, liberty, by_word, anchor, distance, leaves, nodes, lines, added)
         lines.append(f'  assign {root_name} = {expression};')
         outputs.append({'name': root_name, 'instance': base.raw[instance], 'pin': pin, 'anchor': anchor,
                         'was': base.raw[base.pins[instance][pin]]})
@@ -398,7 +461,8 @@ def cones(args):
     print(f'eco_function: {len(leaves)} base nets reused, {gates} gates of the new netlist rebuilt')
     for line in report:
         print(f'eco_function: {line}')
-    leaf_names = sorted(leaves.values(), key=lambda item: int(item[1:]))
+    leaf_names = sorted(leaves.values(), key=lambda item: int(item[1:])) + \
+        sorted(set(added.values()) & set(' '.join(lines).replace('(', ' ').replace(')', ' ').replace('~', ' ').split()))
     ports = leaf_names + [item['name'] for item in outputs]
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -412,12 +476,16 @@ def cones(args):
         for name in sorted(nodes.values(), key=lambda item: int(item[1:])):
             cone.write(f'  wire {name};\n')
         cone.write('\n'.join(lines) + '\nendmodule\n')
-    json.dump({'leaves': {name: base.raw[net] for net, name in leaves.items()}, 'roots': outputs},
+    json.dump({'leaves': {name: base.raw[net] for net, name in leaves.items()}, 'roots': outputs,
+               'registers': registers},
               open(out / 'cone.json', 'w'), indent=1)
 
 
-def resolve(net, new, new_sim, liberty, by_word, anchor, distance, leaves, nodes, lines):
+def resolve(net, new, new_sim, liberty, by_word, anchor, distance, leaves, nodes, lines, added):
     """A Verilog expression for a net of the new netlist over base nets and rebuilt gates."""
+    driver = new.driver.get(net)
+    if driver and driver[0] in added:
+        return added[driver[0]]
     value = new_sim.value(net)
     if value == 0:
         return "1'b0"
@@ -439,7 +507,7 @@ def resolve(net, new, new_sim, liberty, by_word, anchor, distance, leaves, nodes
     operands = {}
     for name in re.findall(r'[A-Za-z_][A-Za-z0-9_]*', function):
         operands[name] = resolve(new.pins[instance][name], new, new_sim, liberty, by_word, anchor, distance,
-                                 leaves, nodes, lines)
+                                 leaves, nodes, lines, added)
     nodes[net] = f'n{len(nodes)}'
     lines.append(f'  assign {nodes[net]} = {verilog_expression(function, lambda name: "(" + operands[name] + ")")};')
     return nodes[net]
@@ -525,8 +593,28 @@ def spares(args):
         for pin, signal in sorted(pins.items()):
             connects.append((f'{spare}/{pin}', net_of(signal)))
 
+    # Added registers on the nearest spare flip-flops, clocked from the leaf
+    # net chosen beside them; a register without reset has RESET_B high
+    for register in cone.get('registers', []):
+        master = 'sky130_fd_sc_hd__dfrtp_1'
+        anchor = register['anchor']
+        if not unused[master]:
+            raise InputError(f'no unused spare flip-flop for {register["name"]}')
+        choice = min(unused[master], key=lambda item: (math.hypot(item[2] - anchor[0], item[3] - anchor[1]), item[0]))
+        unused[master].remove(choice)
+        spare, cluster, x, y = choice
+        used.append((spare, master, math.hypot(x - anchor[0], y - anchor[1])))
+        connects.append((f'{spare}/CLK', register['clock']))
+        connects.append((f'{spare}/D', net_of(assigns.get(register['D'], register['D']))))
+        reset = register.get('RESET_B')
+        connects.append((f'{spare}/RESET_B', net_of(assigns.get(reset, reset)) if reset else f'spare_{cluster}_hi'))
+        connects.append((f'{spare}/Q', net_of(register['q'])))
+        print(f'eco_function: {spare} holds the added register {register["name"]}')
+
     reconnects = []
     for item in cone['roots']:
+        if item.get('register'):
+            continue
         signal = assigns.get(item['name'], item['name'])
         if signal in roots or signal in cone['leaves'] or any(signal in pins.values() for _, _, pins in gates):
             pass

@@ -119,8 +119,7 @@ insertion target. The spare distance rule holds with 0.5 um to spare on the
 routed layout, and after the trial patch the north-east corner is beyond
 200 um of a complete cluster, since the trial used the delay cells there
 ([runs/eco_2.rst](runs/eco_2.rst)); after the functional trial the same
-holds for 704 cells of the link region. The functional path does not yet
-place a new register on a spare flip-flop. The design is flat, so flat timing
+holds for 704 cells of the link region. The design is flat, so flat timing
 across a hierarchy does not apply. The four-state, scan, idle power,
 correlation, stage margin, antenna, clock level, hold need, spare and power
 breakdown figures come from the project's own scripts (`make signoff` runs
