@@ -28,6 +28,10 @@ if not used:
 # and each register that reads it through a moved load differs too: the
 # patch names those, with its reason.
 excepted = [name for name, master in used if master.split('__')[-1].startswith('df')]
+# Without the logic item nothing counts a spare flip-flop as changed, and
+# an except name that matches no change fails the check
+if 'logic' not in KEEP:
+    excepted = []
 extra = patch.get('frozen_except', {})
 excepted += extra.get('names', [])
 reasons = [f'spare flip-flops connected by the patch ({patch.get("reason", patch["name"])})']
