@@ -824,7 +824,8 @@ between them (via1 to via3) and the mcon contacts that join a changed net to
 a cell pin. Such a contact lands on the cell's li1 pin. The li1 wires and
 every layer below them (wells, diffusion, poly, implants, licon) stay as
 they are, and so do met5 and the power grid. No cell is added, moved or
-removed. A changed function uses spares. A hold fix uses a spare delay cell
+removed. A changed function uses spares, and the stage derives it from the
+changed RTL and proves it equal to that RTL. A hold fix uses a spare delay cell
 or buffer, a drive fix a spare buffer or a clone into a spare gate or
 flip-flop, and an antenna fix a jumper to a higher layer or the cluster's
 diode.

@@ -114,14 +114,68 @@ The changed path runs in the link clock (20 ns) and lost 0.56 ns to the
 140 um to the spares. The worst shift path moved by 17 ps, which was not
 traced to one of the rerouted nets.
 
+An added register (run 59)
+--------------------------
+
+The first version of the script stopped on a change that adds a register.
+It now puts such a register on the nearest unused spare flip-flop and
+clocks it from the leaf net of the nearest base register that shares its
+clock in the new netlist. The second trial, ``eco/notice_flop.toml``,
+registers the flush's clear in a new flip-flop beside the flag, which then
+sets it:
+
+.. code-block:: text
+
+   make metal-eco-function ECO_PATCH=eco/notice_flop.toml           (run 59)
+   eco_function: 13262 register, macro and port inputs compared, 1 changed, 1 registers added
+   eco_function: 4 base nets reused, 1 gates of the new netlist rebuilt
+   eco_function: u_link_tx.flushed$_DFF_PP0_/D (added): l2
+   eco_function: u_link_tx.flushed$_DFF_PP0_/RESET_B (added): l3
+   eco_function: spare_c28_15 holds the added register u_link_tx.flushed$_DFF_PP0_
+   eco: 3 spares used, 10 nets changed
+   eco: 13 nets over the used spares routed again
+   eqcheck verdict on the patched netlist: EQUIVALENT (exit 0)
+
+The new register takes the link domain's clear and reset from base nets of
+the same function, and its clock from ``clknet_leaf_0_clock_link_leaf_net``.
+The target took 11 min 38 s. The whole sign-off run (38 min 59 s) ended
+like run 57, with one more failure: the frozen check failed on its own
+configuration, ``frozen.except names that match no change: spare_c28_15``.
+The configuration script excepted the spare flip-flop as for the timing
+trial, but a functional patch keeps no logic item, so nothing counted the
+flip-flop as changed. The script now leaves that entry out when the logic
+item is not kept, and the frozen check alone was run again on the
+corrected configuration (``--only frozen``, its own output folder):
+``PASS frozen 6 of 6 items passed``, each item 0 changes, with 0 cells
+added, removed, resized or moved and 24 nets rerouted (2 min 36 s). Every other check of the layout passed in the whole run.
+
+.. table:: Run 54 (base) and run 59 (added register) at sign-off
+
+   =============================== ============ ============
+   figure                          run 54       run 59
+   =============================== ============ ============
+   setup, func, ss                 +2.010 ns    +2.013 ns
+   setup, shift, ss                +2.344 ns    +2.357 ns
+   hold, ff                        +0.049 ns    +0.046 ns
+   link port-register spread, ss   0.163 ns     0.155 ns
+   power (clock)                   105.32 mW    105.33 mW
+                                   (10.30 mW)   (10.31 mW)
+   nets rerouted                   n/a          24
+   =============================== ============ ============
+
+The new flip-flop's clock arrives at 2.456 ns at ss against the link
+registers' mean of 2.515 ns, its data has 16.2 ns of setup slack at ss, and
+the flag's data holds by 0.391 ns at ff from it. The base's link spread in
+the table is from run 56, which rebuilt run 54's layout unchanged.
+
 What the path does not do
 -------------------------
 
-A change that adds a register stops the script with a message, because a
-spare flip-flop needs its clock from a leaf of the right tree and a place
-in the scan plan, which the script does not choose. A changed clock gate
+A register that is not a rising-edge flip-flop with an active-low reset or
+none, or a new macro, stops the script with a message. A changed clock gate
 enable would need its copies from the tree stage changed too, and is not
 handled. Simulation on 2,048 random vectors chooses what to rebuild and
 which base nets to reuse. It can take a net for equal where the function
 differs in a state the vectors missed, and then the equivalence check at
-the end fails; it never passes a wrong patch. Only one change was tried.
+the end fails; it never passes a wrong patch. Two changes were tried, both
+in the link region, and both drew on cluster c28.

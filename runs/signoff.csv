@@ -35,6 +35,24 @@ sibuyan_scb_notice,setup_slack_ns,2.01007
 sibuyan_scb_notice,synth_cells,24613
 sibuyan_scb_notice,timed_endpoints,45113
 sibuyan_scb_notice,wire_length_um,3.22761e+06
+sibuyan_scb_notice_flop,bench_buffer_clocks_per_shift,1
+sibuyan_scb_notice_flop,bench_cycles,3856
+sibuyan_scb_notice_flop,bench_idle_end_ns,25962
+sibuyan_scb_notice_flop,bench_idle_start_ns,5962
+sibuyan_scb_notice_flop,bench_stream_clocks_per_shift,7
+sibuyan_scb_notice_flop,cell_area_um2,442636
+sibuyan_scb_notice_flop,core_area_um2,4.46838e+06
+sibuyan_scb_notice_flop,die_area_um2,4.56152e+06
+sibuyan_scb_notice_flop,excepted_endpoints,5244
+sibuyan_scb_notice_flop,exceptions,10
+sibuyan_scb_notice_flop,hold_slack_ns,0.046389
+sibuyan_scb_notice_flop,max_delays_ns,12.5
+sibuyan_scb_notice_flop,period_ns,12.5
+sibuyan_scb_notice_flop,power_mw,105.332
+sibuyan_scb_notice_flop,setup_slack_ns,2.0134
+sibuyan_scb_notice_flop,synth_cells,24539
+sibuyan_scb_notice_flop,timed_endpoints,45117
+sibuyan_scb_notice_flop,wire_length_um,3.22779e+06
 sibuyan_scb_trial,bench_buffer_clocks_per_shift,1
 sibuyan_scb_trial,bench_cycles,3856
 sibuyan_scb_trial,bench_idle_end_ns,25962
