@@ -134,7 +134,7 @@ sets it:
    eco_function: spare_c28_15 holds the added register u_link_tx.flushed$_DFF_PP0_
    eco: 3 spares used, 10 nets changed
    eco: 13 nets over the used spares routed again
-   eqcheck verdict on the patched netlist: EQUIVALENT (exit 0)
+   equivalence of the patched netlist: EQUIVALENT (exit 0)
 
 The new register takes the link domain's clear and reset from base nets of
 the same function, and its clock from ``clknet_leaf_0_clock_link_leaf_net``.
