@@ -88,4 +88,6 @@ CI
 a172f41 (6 min 7 s), and again on clean clones of commits 9a22fe5 and
 9d24c43 (5 min 5 s and 4 min 55 s), which change records, notes, the
 metal-only stage's code without changing its result, and a comparison
-script. The later commits change no layout.
+script. The later commits change no layout. It passed again on a clean
+clone of commit b67911a (5 min 29 s), which adds the functional path of the
+metal-only stage and its trials (``eco_3.rst``) on the same base.
