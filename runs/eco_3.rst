@@ -136,7 +136,8 @@ sets it:
    eco: 13 nets over the used spares routed again
    equivalence of the patched netlist: EQUIVALENT (exit 0)
 
-The new register takes the link domain's clear and reset from base nets of
+The script with this change still writes run 57's cone and patch line for
+line. The new register takes the link domain's clear and reset from base nets of
 the same function, and its clock from ``clknet_leaf_0_clock_link_leaf_net``.
 The target took 11 min 38 s. The whole sign-off run (38 min 59 s) ended
 like run 57, with one more failure: the frozen check failed on its own
