@@ -391,7 +391,9 @@ ECO_PATCH=eco/NAME.toml`` applies it to a copy of the RTL in
 release's own script. ``scripts/eco_function.py`` then simulates the new
 netlist and the base layout side by side on 2,048 random vectors, from the
 registers, input ports and macro outputs, which both name alike, with the
-scan enable low. Every register input, macro input or output port whose
+scan enable low. Each block of 64 vectors has its own density of ones
+(1/32 to 31/32), because with even odds the OR of the fail logger's 14
+valid bits read as constant 1 on every vector. Every register input, macro input or output port whose
 function differs is rebuilt. Its logic is traced back through the new
 netlist until a net whose function, or its complement, some base net
 already carries, and the base net nearest the changed pin is reused. What

@@ -20,7 +20,9 @@ patch = tomllib.load(open(args.patch, 'rb'))
 if not patch.get('function_neutral'):
     KEEP.remove('logic')
 used = [line.split() for line in open(args.used) if line.strip()]
-if not used:
+# A functional change can be wiring alone, where the base already holds
+# the new logic; a timing patch always takes spares
+if not used and patch.get('function_neutral'):
     sys.exit(f'{args.used}: the patch used no spare')
 
 # The frozen logic check takes sizes, buffers and cloned gates, so delay

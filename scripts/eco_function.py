@@ -41,14 +41,32 @@ def plain(name):
     return name.replace('\\', '')
 
 
-def word(key):
-    seed = hashlib.sha256(key.encode()).digest()
+# Each 64-bit block of a source's random word has its own density of ones,
+# so that wide AND and OR terms also see their rare values. With even
+# odds alone, the OR of 14 valid bits read as constant 1 on every vector.
+DENSITIES = [(1, 'and'), (2, 'and'), (2, 'or'), (3, 'and'), (3, 'or'), (5, 'and'), (5, 'or'), (1, 'and')]
+
+
+def uniform_bits(seed, count):
     words = bytearray()
     counter = 0
-    while len(words) * 8 < WIDTH:
+    while len(words) * 8 < count:
         words += hashlib.sha256(seed + counter.to_bytes(4, 'little')).digest()
         counter += 1
-    return int.from_bytes(words[:WIDTH // 8], 'little')
+    return int.from_bytes(words[:count // 8], 'little')
+
+
+def word(key):
+    seed = hashlib.sha256(key.encode()).digest()
+    value = 0
+    for block in range(WIDTH // 64):
+        terms, kind = DENSITIES[block % len(DENSITIES)]
+        bits = uniform_bits(seed + block.to_bytes(4, 'little') + b'0', 64)
+        for term in range(1, terms):
+            other = uniform_bits(seed + block.to_bytes(4, 'little') + bytes([term]), 64)
+            bits = bits & other if kind == 'and' else bits | other
+        value |= bits << (64 * block)
+    return value
 
 
 # Liberty functions
