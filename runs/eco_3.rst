@@ -169,6 +169,66 @@ registers' mean of 2.515 ns, its data has 16.2 ns of setup slack at ss, and
 the flag's data holds by 0.391 ns at ff from it. The base's link spread in
 the table is from run 56, which rebuilt run 54's layout unchanged.
 
+Wiring alone (run 60)
+---------------------
+
+The third trial, ``eco/credit.toml``, lets the fail logger return a
+result's credit whether or not the link is open, so the register's new
+next state is the OR of the 14 channels' valid bits, which the base already
+computes for its staging queue. Its first build stopped in the mapping:
+
+.. code-block:: text
+
+   eco_function: u_fail_logger.credit_return$_DFF_PP0_/D: 1'b1
+   ERROR: [OUT-002] no library cell that may be used gives the constant 1
+
+With even odds on every source, a 14-input OR is 0 on one vector in 16,384,
+so all 2,048 vectors read it as constant 1. Had the mapping not stopped,
+the final equivalence would have. The sources' random words now hold
+blocks of 64 vectors with densities of ones from 1/32 to 31/32, and the
+notice trials' cones and patches came out as before. The second build:
+
+.. code-block:: text
+
+   make metal-eco-function ECO_PATCH=eco/credit.toml                (run 60)
+   eco_function: 1 base nets reused, 0 gates of the new netlist rebuilt
+   eco_function: u_fail_logger.credit_return$_DFF_PP0_/D moves to net4377
+   eco: u_fail_logger._03255_ has no load left and is removed
+   eco: 0 spares used, 1 nets changed
+   equivalence of the patched netlist: EQUIVALENT (exit 0)
+
+The fix is one wire. The register's D pin moved to ``net4377`` and only
+that net was routed again. The configuration script refused a patch without
+a spare, as a timing patch must use one, and now takes it for a functional
+patch. The target took 13 min 52 s.
+
+The change is one the locked bench does not observe, since the engine
+clears its credit count whenever the link is closed, so this patch went
+through the whole sign-off like a release (40 min 43 s):
+
+.. code-block:: text
+
+   signoff run build/metal_eco/credit/sibuyan_scb_credit.toml -D build=build --record
+     --out build/signoff/sibuyan_scb_credit                         (run 60)
+   PASS  lock, size, design, structure, bench, rebuilt, crossings, grid,
+         placement, antenna, parasitics, electrical, corners, slack, macros,
+         coverage, mutants, gatesim, power, routing, exceptions, clocks,
+         constrained, sdc, ir, rtl
+   PASS  frozen       6 of 6 items passed (0 cells added, removed, resized
+                      or moved, 2 nets rerouted)
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  goals        die_area_um2, as on the base
+   SIGNOFF OPEN sibuyan_scb_credit (not signed off): 30 passed; open: goals
+
+Setup at ss read +2.008 ns (func) and +2.344 ns (shift), hold at ff
++0.049 ns, against +2.010, +2.344 and +0.049 ns on the base. The credit
+register's data has +7.752 ns of setup at ss (+7.665 ns on the base, run
+56). The sign-off counts two rerouted nets where the stage routed one. The
+second is likely the removed net, whose wires are gone, but this was not
+checked.
+
 What the path does not do
 -------------------------
 
@@ -178,5 +238,6 @@ enable would need its copies from the tree stage changed too, and is not
 handled. Simulation on 2,048 random vectors chooses what to rebuild and
 which base nets to reuse. It can take a net for equal where the function
 differs in a state the vectors missed, and then the equivalence check at
-the end fails; it never passes a wrong patch. Two changes were tried, both
-in the link region, and both drew on cluster c28.
+the end fails; it never passes a wrong patch. Three changes were tried,
+two in the link region, which both drew on cluster c28, and one in the
+spine, which needed no spare.

@@ -70,6 +70,7 @@ that decided something.
    57    metal-only ECO  +2.010     0         +0.049    n/a         0          442,636    eco_3.rst
    58    placed          +2.749     0         n/a       n/a         n/a        n/a        spares_1.rst
    59    metal-only ECO  +2.013     0         +0.046    n/a         0          442,636    eco_3.rst
+   60    metal-only ECO  +2.008     0         +0.049    n/a         0          442,636    eco_3.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -145,4 +146,5 @@ every check of the layout. Run 58 rebuilt run 53's placement stage from
 commit 47607ac to trace run 54's lower placed-stage slack, with scratch
 placement stages from the same scan database beside it (``spares_1.rst``).
 Run 59 is a second functional trial that adds a register on a spare
-flip-flop (``eco_3.rst``).
+flip-flop, and run 60 a third that is wiring alone and passed its whole
+sign-off with only the die-area goal open (``eco_3.rst``).

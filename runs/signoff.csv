@@ -17,6 +17,24 @@ sibuyan_scb,setup_slack_ns,2.01007
 sibuyan_scb,synth_cells,24822
 sibuyan_scb,timed_endpoints,45113
 sibuyan_scb,wire_length_um,3.22672e+06
+sibuyan_scb_credit,bench_buffer_clocks_per_shift,1
+sibuyan_scb_credit,bench_cycles,3856
+sibuyan_scb_credit,bench_idle_end_ns,25962
+sibuyan_scb_credit,bench_idle_start_ns,5962
+sibuyan_scb_credit,bench_stream_clocks_per_shift,7
+sibuyan_scb_credit,cell_area_um2,442636
+sibuyan_scb_credit,core_area_um2,4.46838e+06
+sibuyan_scb_credit,die_area_um2,4.56152e+06
+sibuyan_scb_credit,excepted_endpoints,5242
+sibuyan_scb_credit,exceptions,10
+sibuyan_scb_credit,hold_slack_ns,0.049257
+sibuyan_scb_credit,max_delays_ns,12.5
+sibuyan_scb_credit,period_ns,12.5
+sibuyan_scb_credit,power_mw,105.316
+sibuyan_scb_credit,setup_slack_ns,2.00848
+sibuyan_scb_credit,synth_cells,24709
+sibuyan_scb_credit,timed_endpoints,45113
+sibuyan_scb_credit,wire_length_um,3.22662e+06
 sibuyan_scb_notice,bench_buffer_clocks_per_shift,1
 sibuyan_scb_notice,bench_cycles,3856
 sibuyan_scb_notice,bench_idle_end_ns,25962

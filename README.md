@@ -42,7 +42,9 @@ equivalence, DRC, LVS and every other check of the layout, and failed on
 the bench, which is locked to the release's function. A second trial (run
 59) added a register on a spare flip-flop; its frozen check first failed on
 an except entry that the configuration script wrote, and passed once that
-was corrected. Releases 1.3 (commit 47607ac, run 53), 1.2
+was corrected. A third (run 60), one wire in the fail logger that the
+locked bench does not observe, passed its whole sign-off run as SIGNOFF
+OPEN with only the die-area goal open, like the base. Releases 1.3 (commit 47607ac, run 53), 1.2
 (commit 6b2c01d, run 33), 1.1 (commit cf4c06c, run 24) and 1.0 (commit
 bac7fcb, run 22) stay buildable from their own commits.
 
