@@ -372,7 +372,7 @@ last column names the check that must meet each case. Its results are in
 the release 1.4 record (``runs/release_5.rst``, The spare cell plan's
 cases): all eight were met on runs 54 and 55. Case 47 was added after the
 release, with the functional path of the metal-only stage, and was met on
-run 57 (``runs/eco_3.rst``).
+runs 57, 59 and 60 (``runs/eco_3.rst``).
 
 .. list-table::
    :header-rows: 1
