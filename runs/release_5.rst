@@ -90,4 +90,5 @@ a172f41 (6 min 7 s), and again on clean clones of commits 9a22fe5 and
 metal-only stage's code without changing its result, and a comparison
 script. The later commits change no layout. It passed again on a clean
 clone of commit b67911a (5 min 29 s), which adds the functional path of the
-metal-only stage and its trials (``eco_3.rst``) on the same base.
+metal-only stage and its trials (``eco_3.rst``) on the same base, and on a
+clean clone of commit 7ee2eb6 (5 min 32 s), after the third trial.
