@@ -225,9 +225,11 @@ through the whole sign-off like a release (40 min 43 s):
 Setup at ss read +2.008 ns (func) and +2.344 ns (shift), hold at ff
 +0.049 ns, against +2.010, +2.344 and +0.049 ns on the base. The credit
 register's data has +7.752 ns of setup at ss (+7.665 ns on the base, run
-56). The sign-off counts two rerouted nets where the stage routed one. The
-second is likely the removed net, whose wires are gone, but this was not
-checked.
+56). The sign-off counts two rerouted nets where the stage routed one. A
+comparison of the NETS sections of the base's and the patch's DEF (base
+``build/layout/eco.def``, patch ``build/metal_eco/credit/eco.def``) finds
+the second: the removed net ``u_fail_logger._03255_``, whose wires are gone.
+``net4377`` is the only net present in both whose routing differs.
 
 What the path does not do
 -------------------------
