@@ -174,10 +174,11 @@ themselves, each 1.6 um wide and running the whole width of the block.
 
 The sign-off run fed the grid at both ends of every met5 strap, on the west
 and the east edge (154 points on each net), so the top should feed it the
-same way. With that feed the static drop at the workload's power was 0.173% on
-``VDD`` (3.12 mV) and 0.164% on ``VSS`` (2.96 mV), both worst at the fail
-macro at the spine's south end (run 21, sign-off ir check). The block thus
-uses 5.8% of the specification's 3% per rail. Where the same limit holds from
+same way. With that feed the static drop at the workload's power was 0.171% on
+``VDD`` (3.07 mV, worst at the fail macro at the spine's south end) and
+0.167% on ``VSS`` (3.01 mV, worst at a clock branch buffer at the spine's
+centre), in run 56 (sign-off ir check). The block thus
+uses 5.7% of the specification's 3% per rail. Where the same limit holds from
 the pads, 2.83% (51 mV at 1.80 V) remains for the top's grid up to the strap
 ends.
 
@@ -221,12 +222,13 @@ Release 1.0's tree put 5.762 ns there.
    ff, 1.95 V     1.216        0.846
    ============== ============ ============
 
-Over the registers, ``clk_core`` arrives from 3.392 to 3.744 ns at the slow
-corner and ``clk_link`` from 2.352 to 2.663 ns (run 53, sign-off's
+Over the registers, ``clk_core`` arrives from 3.340 to 3.700 ns at the slow
+corner and ``clk_link`` from 2.349 to 2.610 ns (run 56, the clean-clone
+rebuild of run 54, from the sign-off timing's clock sinks with its own
 extraction and port drive). The registers at the channel ports lie within
-0.167 ns of the mean (``clk_core``, limit 0.5 ns) and those at the link
-ports within 0.169 ns (``clk_link``, limit 0.6 ns), both at the slow corner
-(run 53; in run 54 the channel ports' registers lie within 0.178 ns). The
+0.178 ns of the mean (``clk_core``, limit 0.5 ns) and those at the link
+ports within 0.163 ns (``clk_link``, limit 0.6 ns), both at the slow corner
+(run 56, sign-off clocks check). The
 clock slew at the registers is at most 140.5 ps (run 54, sign-off clocks
 check; 136 ps in run 53). The SRAM clock pins are clocked before the registers of their
 region on purpose, which the models' clock tree tables include.
@@ -315,9 +317,9 @@ pins too.
 ``dft_si[15]`` and ``dft_so[15]`` belong to ``clk_link`` and the other scan
 ports to ``clk_core``. The resets have no budget against a clock, only the
 12.5 ns bound inside the block. At the
-worst output, run 21 kept 2.57 ns of setup slack (``ch12_ce``, slow corner)
-and 0.229 ns of hold slack (``ch10_si[25]``, fast corner) beyond these
-budgets (sign-off slack check).
+worst output, run 56 kept 2.499 ns of setup slack (``ch13_se``, slow corner)
+and 0.193 ns of hold slack (``ch1_si[1]``, fast corner) beyond these
+budgets, in ``func`` (the sign-off timing's output checks).
 
 Exceptions in the timing models
 -------------------------------
@@ -347,8 +349,9 @@ related to its own clock alone (``make views`` checks this), the slow models
 came out the same with and without the crossing exceptions, and OpenSTA
 found no path from one clock to the other through the model. The crossings
 were closed by the block's own sign-off, so the top adds nothing for them.
-The models' minimum periods are those of the routed block (9.84 ns for
-``clk_core`` and 10.10 ns for ``clk_link`` at the slow corner in ``func``).
+The models' minimum periods are those of the routed block (10.69 ns for
+``clk_core`` and 9.49 ns for ``clk_link`` at the slow corner in ``func``,
+run 54's committed models).
 
 The reset bound has no form in Liberty. Each reset pin gets a setup arc
 against its own clock instead (``rst_core_n`` against ``clk_core`` and
@@ -356,7 +359,8 @@ against its own clock instead (``rst_core_n`` against ``clk_core`` and
 registers behind it with their clock latency counted. The slow models' arcs
 came out the same with and without the bound. The hold cut is carried.
 Without it the models gain hold arcs on both pins, 5.05 ns on
-``rst_core_n`` and 2.06 ns on ``rst_link_n`` in the slow ``func`` model.
+``rst_core_n`` and 2.06 ns on ``rst_link_n`` in the slow ``func`` model
+(run 21).
 
 What the top adds for the resets depends on how it releases them. A reset
 released by a register on the pin's own clock needs only its input delay,

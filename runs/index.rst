@@ -124,7 +124,8 @@ with the clock budget of the built tree and ran to the ECO, and runs 44 to
 hook and the removal of spare hold cells. Runs 47, 49 and 50 tried trees
 on run 43's placement, and runs 48 and 51 ran them to the ECO. Run 52 took
 run 51's routed database through the final ECO, and run 53 rebuilt it from
-a clean clone of commit 47607ac with the same layout (``signoff_7.rst``).
+a clean clone of release 1.3 (commit 47607ac) with the same layout
+(``signoff_7.rst``).
 The tree-stage rows give that stage's WNS and hold, the ECO rows the
 flow's own extraction and its cell area without taps, which is how the
 sign-off command counts it, and run 53 the sign-off command's figures.

@@ -24,7 +24,9 @@ capacitance part (76.9% and 76.7%, a listed miss).
 The release run
 ---------------
 
-The sign-off command was then run again on the same build folder with the
+Once run 56's sign-off run had ended, the sign-off command was run again
+on the same build folder, while the make call's own checks were still
+running (they ended at 16:45 and write only reports of their own), with the
 release bars (``signoff run signoff/sibuyan_scb.toml -D build=build
 --release --out build/signoff_release``, 16:40 to 17:17):
 

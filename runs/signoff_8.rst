@@ -4,7 +4,8 @@ Sign-off of run 56
 Run 56 is a clean clone of commit a172f41, release 1.4, built from an empty
 folder with ``make signoff SIGNOFF_FLAGS=--record`` (15:41 to 16:45). Make
 rebuilt every stage from synthesis to GDS, and the layout came out equal to
-run 54's (DEF hash ``39840fdf9eef...``). The whole sign-off run judged it
+run 54's (MD5 of ``eco.def`` ``39840fdf9eef...``, sha256
+``7e320cde4616...``). The whole sign-off run judged it
 with ``--record``, and the record it wrote equals the committed one, so
 ``runs/signoff.csv`` did not change in the clone. The project's own checks
 followed in the same make call.

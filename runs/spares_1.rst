@@ -12,8 +12,9 @@ dont_touch, and the rest of the flow is release 1.3's.
 
 The layout was built first in the working build folder. Run 54 rebuilt it
 from an empty build folder in a clean clone of commit e02ff79 with ``make
-signoff SIGNOFF_FLAGS=--record``, and the layout came out the same (DEF hash
-``39840fdf9eef...`` in both folders).
+signoff SIGNOFF_FLAGS=--record``, and the layout came out the same (MD5 of ``eco.def``
+``39840fdf9eef...`` in both folders, sha256 ``7e320cde4616...`` as the
+views' headers give it).
 
 Sign-off of run 54
 ------------------
@@ -94,6 +95,15 @@ The routed worst distance, 199.5 um, leaves 0.5 um to the rule: the plan's
 cover of 185 um was set on run 52's placement, and run 54's repair cells
 fall a little further out. A future placement may break the rule, which
 ``make spare-check`` would then show.
+
+The check was seen to fail on two bad inputs made from run 54's placed DEF
+(``make spare-check-fault``, run in the working build folder after release
+1.4). Without cluster c02 it reported ``FAIL cluster c02 has no cells`` and
+``FAIL distance: 776 logic cells beyond 200 um of a complete cluster, worst
+304.0 um`` (a cell of channel 13 on the south edge, nearest complete
+cluster c03). With one spare ``nand2_1`` of c12 made a ``nand2_2`` it
+reported ``FAIL cluster c12 mix: 1 nand2_2 over, 1 nand2_1 short``. The
+target passes only when both copies fail with these lines.
 
 Figures against run 53
 ----------------------

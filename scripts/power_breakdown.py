@@ -31,7 +31,7 @@ LEVELS = ("root buffer", "root gate and copies", "branch buffers", "tap buffers"
           "unit clock gates and copies", "leaf drivers", "tree builder buffers", "other clock cells", "link clock")
 
 
-# Spare cells and their tie cells (doc/spec.rst, Spare cells)
+# Spare cells and their tie cells (the specification, Spare cells)
 SPARE = re.compile(r"spare_c\d+_(\d+|tie)")
 
 

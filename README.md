@@ -46,7 +46,9 @@ was corrected. A third (run 60), one wire in the fail logger that the
 locked bench does not observe, passed its whole sign-off run as SIGNOFF
 OPEN with only the die-area goal open, like the base. Releases 1.3 (commit 47607ac, run 53), 1.2
 (commit 6b2c01d, run 33), 1.1 (commit cf4c06c, run 24) and 1.0 (commit
-bac7fcb, run 22) stay buildable from their own commits.
+bac7fcb, run 22) build from their own commits: each of those runs rebuilt
+its release from a clean clone of its commit, when it was released, and
+was not repeated for release 1.4.
 
 ## Targets and results
 
@@ -69,7 +71,7 @@ project's own checks ran on the same layout, in the same make call.
 | utilization | 46% | 21.4% (miss) | floorplan check, run 54 |
 | die area | at most 3,470,000 um2 | 4,561,500 um2 (miss) | sign-off goal, run 54 |
 | aspect ratio | at most 1.2 | 1.013 (2150.0 x 2121.6 um) | run 54 |
-| placed cells | about 30,000 planned (the specification's Size section) | 29,500 logic cells before the clock tree, 36,473 routed with 1,116 spares | run 54 |
+| placed cells | about 29,500 planned (the specification's Size section) | 29,500 logic cells before the clock tree, 36,473 routed with 1,116 spares | run 54 |
 | RC correlation, capacitance | 90% of nets over 200 um within 10% | 76.9% at ss, 76.7% at ff (miss) | `make rc-correlation`, run 54 |
 | RC correlation, WNS | within 0.3 ns | 0.130 ns apart | `make rc-correlation`, run 54 |
 | stage margins | 1.0, 0.6, 0.3 ns, each covering the next loss | -1.618, +0.496, -0.129 ns lost, all covered | `make stage-margins`, run 54 |
