@@ -94,3 +94,25 @@ script. The later commits change no layout. It passed again on a clean
 clone of commit b67911a (5 min 29 s), which adds the functional path of the
 metal-only stage and its trials (``eco_3.rst``) on the same base, and on a
 clean clone of commit 7ee2eb6 (5 min 32 s), after the third trial.
+
+The earlier releases
+--------------------
+
+Each earlier release was rebuilt from a clean clone of its commit when it
+was released (runs 22, 24, 33 and 53). After release 1.4, ``.ci/run`` was
+run with an empty home folder on a clean clone of each of their commits,
+with the present tools. Each commit's ``make ci`` runs the model tests,
+the RTL testbench, synthesis through placement, the floorplan check,
+equivalence and the early sign-off, so it shows that each commit still builds its placed design, not
+that it still gives its release's routed figures.
+
+.. table:: CI on the earlier releases' commits
+
+   ======= ======== ========= ===========
+   release commit   result    time
+   ======= ======== ========= ===========
+   1.0     bac7fcb  passed    6 min 53 s
+   1.1     cf4c06c  passed    5 min 34 s
+   1.2     6b2c01d  passed    5 min 13 s
+   1.3     47607ac  passed    5 min 21 s
+   ======= ======== ========= ===========

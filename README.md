@@ -47,8 +47,10 @@ locked bench does not observe, passed its whole sign-off run as SIGNOFF
 OPEN with only the die-area goal open, like the base. Releases 1.3 (commit 47607ac, run 53), 1.2
 (commit 6b2c01d, run 33), 1.1 (commit cf4c06c, run 24) and 1.0 (commit
 bac7fcb, run 22) build from their own commits: each of those runs rebuilt
-its release from a clean clone of its commit, when it was released, and
-was not repeated for release 1.4.
+its release from a clean clone of its commit when it was released. After
+release 1.4, `.ci/run` (tests, synthesis, placement, equivalence and the
+early sign-off) passed on a clean clone of each of the four commits with
+the present tools; the whole flows were not run again.
 
 ## Targets and results
 
