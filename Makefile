@@ -156,6 +156,28 @@ metal-eco: $(LAYOUT_DIR)/eco.odb $(ECO_PATCH)
 	  --layout '$$build/metal_eco/$(ECO_NAME)' --out $(ECO_SETTINGS) $(ECO_CONFIG_FLAGS)
 	python3 scripts/spare_check.py --spares flow/spares.toml --clusters flow/spare_clusters.toml \
 	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(ECO_LAYOUT)/eco.def --allow-used --report $(ECO_LAYOUT)/reports/eco_spares.txt
+	$(CONTACT_CHECK) $(SIGNOFF_DEF) $(ECO_LAYOUT)/eco.def > $(ECO_LAYOUT)/reports/eco_contacts.txt || \
+	  (tail -5 $(ECO_LAYOUT)/reports/eco_contacts.txt; exit 1)
+	tail -2 $(ECO_LAYOUT)/reports/eco_contacts.txt
+
+# The frozen check cannot hold li1 (the specification, Spare cells), so the
+# stage checks that every contact it adds or removes lies on an li1 pin of
+# its net and that no li1 wire changed. The check must fail on a copy of the
+# patched DEF with one contact of a new net moved 1 um east, off its pin.
+CONTACT_CHECK = python3 scripts/contact_check.py $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+CONTACT_FAULT_DIR = $(ECO_LAYOUT)/contact_fault
+.PHONY: metal-eco-contacts-fault
+metal-eco-contacts-fault:
+	rm -rf $(CONTACT_FAULT_DIR) && mkdir -p $(CONTACT_FAULT_DIR)
+	awk '/^ *- / { in_new = ($$2 ~ /^eco_/) } \
+	  in_new && !moved && match($$0, /\( [0-9]+ [0-9]+ \) L1M1_PR/) { \
+	    split(substr($$0, RSTART, RLENGTH), word, " "); \
+	    $$0 = substr($$0, 1, RSTART - 1) "( " word[2] + 1000 " " word[3] " ) " word[5] substr($$0, RSTART + RLENGTH); \
+	    moved = 1 } \
+	  { print }' $(ECO_LAYOUT)/eco.def > $(CONTACT_FAULT_DIR)/moved.def
+	! cmp -s $(ECO_LAYOUT)/eco.def $(CONTACT_FAULT_DIR)/moved.def
+	! $(CONTACT_CHECK) $(SIGNOFF_DEF) $(CONTACT_FAULT_DIR)/moved.def > $(CONTACT_FAULT_DIR)/moved.log 2>&1
+	grep 'FAIL new contact L1M1_PR.* is not on an li1 pin of its net' $(CONTACT_FAULT_DIR)/moved.log
 
 # The whole sign-off on the patched layout, with its own configuration
 metal-eco-signoff:

@@ -415,10 +415,14 @@ the fast-corner insertion plus the capture register's offset from the
 reference, the 0.05 ns hold uncertainty and the hold time, in delay cells
 ahead of its C0 register. The chain outputs need the same less the R4
 register's clock-to-output. Hold repair pads only the ends that miss its
-margin, and uses the two smallest delay cells (``dlygate4sd1``,
-``dlymetal6s2s``) beside buffers. The larger ones are too
-coarse a step, and the setup that they cost on the chain inputs broke the
-stage margins (runs 19 and 20).
+margin, and it uses delay cells alone, since buffers cost more power for
+the same delay. The tree stage may use ``dlygate4sd3_1``, where one cell
+covers a chain input that the small cells need two or three for. The later
+stages use only the small ones (``dlygate4sd1_1``, ``dlymetal6s2s_1``),
+because the setup that a coarse step costs on the chain inputs broke the
+stage margins (runs 19 and 20). Of run 54's 971 hold cells, 832 are
+``dlygate4sd3_1``, 137 ``dlygate4sd1_1`` and two ``clkbuf_2``
+(``make power-breakdown``).
 
 Modes
 ~~~~~
@@ -589,10 +593,11 @@ earlier estimate.
    placed before the clock tree    29,508              taps aside (run 21)
    =============================== ======== ========== =====================================================
 
-The clock tree (1,555 clock buffers and 161 gate copies) and hold repair
-(4,212 buffers) come after placement, so the routed netlist has 37,581
-cells, taps and fill aside (run 24), within the specification's limit of
-68,000.
+The clock tree and hold repair come after placement. In run 54, release
+1.4's layout, the clock network has 1,563 cells (buffers, gate copies and
+the link clock's tree), hold repair added 971 cells and the spare cells
+are 1,116, so the routed netlist has 36,473 cells, taps and fill aside,
+within the specification's limit of 68,000 (``make power-breakdown``).
 
 Floorplan
 ---------
@@ -685,8 +690,8 @@ With the present netlist (runs 18 to 21 of the runs table) the row channels are
 60.0, 82.4 and 60.0 um, the strips 124.5 um (north), 105.2 um (south),
 79.6 um (east) and 55.7 um (west), the spine 626.5 um, and the die
 2150.0 x 2121.6 um (aspect 1.013, 4.56 mm2). The standard cells and taps then
-fill 21.0% of the core less the macros at the placed stage, against the
-46% target.
+filled 21.0% of the core less the macros at the placed stage (runs 21 to
+53), and with the spare cells 21.4% (run 54), against the 46% target.
 
 The macros themselves rule 46% out. With the present cell area, 46% needs a
 core of 3.36 mm2. The pattern macros alone span 1,366 x 1,666 um, and the
@@ -735,8 +740,8 @@ pipeline stage or a flag, a split load and a hold repair.
    ``xor2_1``        1     the channels' compare and compactor, the ring and
                            phase shifter
    ``xnor2_1``       1     the same, inverted
-   ``dlygate4sd3_1`` 2     hold repair (0.5 to 0.9 ns at ff with the wire to
-                           it, in the trial patch of run 55)
+   ``dlygate4sd3_1`` 2     hold repair (0.5 to 0.7 ns at ff with the wire to
+                           it, in the trial patch of run 61)
    ``dfrtp_1``       1     a register in the design's reset style (asynchronous,
                            active low); with RESET_B high it serves as a register
                            without reset
@@ -829,6 +834,15 @@ changed RTL and proves it equal to that RTL. A hold fix uses a spare delay cell
 or buffer, a drive fix a spare buffer or a clone into a spare gate or
 flip-flop, and an antenna fix a jumper to a higher layer or the cluster's
 diode.
+
+The sign-off configuration of a patch holds the cells, their places and
+the fill to the base (``base_layers``), and met5 and the via4 cuts under it
+(``layers``). It cannot hold li1 as a layer, because each new contact
+brings the li1 enclosure of its via, which the frozen check counts as a
+change of li1 even where it lies on the pin. The stage therefore checks li1
+itself (``scripts/contact_check.py``): every contact that it adds or
+removes must lie wholly on an li1 pin shape of its own net, so the li1
+mask does not change, and no li1 wire may differ from the base's.
 
 Ports and channel placement
 ---------------------------

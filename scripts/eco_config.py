@@ -69,9 +69,13 @@ else:
 # cells, their places, the pins and the outline stay. Its logic is that of
 # the changed RTL, which the equivalence check judges.
 """
+# The grid's met5 straps and the vias under them stay too. The local
+# interconnect cannot be named: each new contact to a cell's pin brings its
+# own li1 enclosure, which the check counts as a change of li1.
 body += f"""[frozen]
 start = "$build/layout/eco.def"
 keep = [{keep}]
+layers = ["via4", "met5"]
 """
 if excepted:
     names = ', '.join(f'"{name}"' for name in excepted)
