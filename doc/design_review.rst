@@ -370,7 +370,8 @@ The spare cell plan of release 1.4 (specification, Spare cells) was worked
 through the cases below before the first layout with spares was built. The
 last column names the check that must meet each case. Its results are in
 the release 1.4 record (``runs/release_5.rst``, The spare cell plan's
-cases): all eight were met on runs 54 and 55. Case 47 was added after the
+cases): all eight were met on runs 54 and 55, and again on run 61, the
+trial as it now stands, where case 44's contact check was added. Case 47 was added after the
 release, with the functional path of the metal-only stage, and was met on
 runs 57, 59 and 60 (``runs/eco_3.rst``).
 
@@ -422,8 +423,12 @@ runs 57, 59 and 60 (``runs/eco_3.rst``).
        base masks no longer serve.
      - serious
      - The stage adds no cell and routes on met1 to met4 alone. Sign-off's
-       frozen check holds the patched layout to the base's routed database.
-     - sign-off ``frozen`` on the trial patch
+       frozen check holds the patched layout's cells, places, met5 and via4
+       to the base's routed database. It cannot hold li1, since each new
+       contact brings its via's li1 enclosure, so the stage checks that
+       every contact added or removed lies on an li1 pin of its net.
+     - sign-off ``frozen`` on the trial patch; the stage's contact check
+       and ``make metal-eco-contacts-fault``
    * - 45
      - A rerouted net breaks the antenna rule, and the usual repair would
        add a diode cell.

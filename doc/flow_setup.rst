@@ -177,7 +177,7 @@ run 54, release 1.4's layout, which shares run 53's floorplan and most of
 its placement (of the cells that both placed layouts name, 87.8% stand
 where they stood in run 53 and 95.0% within 5 um; of those that both
 routed layouts name, 77.3% and 87.6%), it gives 76.9%
-and 76.7% of 4,036 nets, and the WNS 0.130 ns above the extracted one. A
+and 76.7% of 4,036 nets, and the WNS 0.130 ns under the extracted one. A
 fit against the extraction after the ECO gave 68.1% and 68.6%, since the
 ECO splits nets that the global route saw whole. Coupling, which depends on
 the neighbours that the detailed route places, sets half of what spread is
@@ -382,7 +382,16 @@ follows; the stage fails on any pin over a slew, capacitance or fanout
 limit in either mode, which the base meets. Then ``scripts/eco_config.py`` writes a sign-off configuration
 whose ``[frozen]`` table holds the patched layout to the base's signed-off
 DEF (ports, logic for a function-neutral patch, placement, base layers,
-pins, pin order and outline), and ``make metal-eco-signoff`` runs it.
+pins, pin order and outline, and the layers met5 and via4), and ``make
+metal-eco-signoff`` runs it. li1 cannot be named there, since each new
+contact to a pin brings its via's li1 enclosure, which the check counts
+as a change of li1 (the frozen check alone on run 61's layout, with li1
+named, failed on 44 changes of li1, each a new contact). The stage checks li1 itself instead:
+``scripts/contact_check.py`` compares the contacts of the base's DEF and
+the patched one and fails on any contact added or removed off an li1 pin
+of its net, or on a changed li1 wire (``reports/eco_contacts.txt``). ``make
+metal-eco-contacts-fault`` moves one contact of a new net 1 um east and
+must see it fail.
 
 A functional fix starts from the changed RTL. Its patch names a unified
 diff from the project's root (``rtl_patch``), and ``make metal-eco-function
@@ -420,11 +429,11 @@ stays out of the scan chains (the specification, Spare cells). A register
 of another kind than a rising-edge flip-flop with an active-low reset or
 none, or a new macro, stops the script with a message.
 
-Three points surprised us on the trial patch (runs/eco_2.rst). The frozen
+Four points surprised us on the trial patch (runs/eco_2.rst). The frozen
 logic rule takes delay cells and gate clones, but a cloned register is new
 logic, and so is every register that reads it through a moved load. The
 patch names those registers with a reason. Delay cells are thin where hold
-endpoints crowd: the trial's eight chain ports in the north-east corner took their
+endpoints crowd: the first trial's eight chain ports in the north-east corner (run 55) took their
 delay cells from five clusters, and the matched detours still reach 701 um, so the delay on a long detour must drive only the port's buffer, not
 the port. The first build of the trial, with the spares taken in order and
 the delays after the ports' buffers, broke the slew and capacitance limits
@@ -432,6 +441,16 @@ on two far delays and on the inputs of a cloned NAND whose nearest spare
 was 110 um away. Choose a gate to clone where a spare of its type lies
 close and its inputs come from strong drivers.
 
+Take the endpoints of a hold patch from the sign-off run's timing of the
+base (``timing/MODE/ff_n40C_1v95/sta.tsv`` in its output folder), not from
+the flow's reports. The first trial (run 55) took them from the routed
+stage's report, which comes before the ECO's hold repair and times the
+ports with the flow's own extraction. Sign-off read eight of those ten
+endpoints, all chain output ports, at about +0.20 ns, and the flow's
+extraction reads such a port about 0.1 ns lower than sign-off's at the
+fast corner (``ch1_si[1]``: +0.089 against +0.193 ns on run 54), so the
+trial delayed ports that needed nothing and left eight of sign-off's ten
+worst endpoints as they were.
 Refreshing
 ----------
 

@@ -6,19 +6,12 @@ base = "run 54"
 function_neutral = true
 reason = "trial of the metal-only stage: hold delay on the ten worst hold endpoints at ff, a register and a gate cloned to split their loads"
 
-# The ten endpoints with the least hold slack at ff in either mode on the
-# base's ECO timing (0.064 to 0.073 ns), each to reach at least 0.10 ns.
-# On an output port the delay goes ahead of the port's buffer.
+# The ten endpoints with the least hold slack at ff in the sign-off run on
+# the base (run 56, 0.049 to 0.076 ns, the same ten in both modes), each to
+# reach at least 0.10 ns. All ten are scan data inputs fed by the next
+# register of a chain.
 [[delay]]
 pin = "u_fail_logger.work_mismatch[5]$_DFFE_PP_/SCD"
-cell = "sky130_fd_sc_hd__dlygate4sd3_1"
-
-[[delay]]
-pin = "ch5_si[7]"
-cell = "sky130_fd_sc_hd__dlygate4sd3_1"
-
-[[delay]]
-pin = "ch5_si[18]"
 cell = "sky130_fd_sc_hd__dlygate4sd3_1"
 
 [[delay]]
@@ -26,27 +19,35 @@ pin = "u_link_tx.g_entry[7].word[52]$_DFF_P_/SCD"
 cell = "sky130_fd_sc_hd__dlygate4sd3_1"
 
 [[delay]]
-pin = "ch4_si[14]"
+pin = "g_channel\\[11\\].u_channel.chain_mask\\[44\\]$_DFF_P_/SCD"
 cell = "sky130_fd_sc_hd__dlygate4sd3_1"
 
 [[delay]]
-pin = "ch4_si[52]"
+pin = "u_decoder.rows_open$_DFFE_PP0P_/SCD"
 cell = "sky130_fd_sc_hd__dlygate4sd3_1"
 
 [[delay]]
-pin = "ch4_si[51]"
+pin = "u_link_tx.g_entry[5].word[50]$_DFF_P_/SCD"
 cell = "sky130_fd_sc_hd__dlygate4sd3_1"
 
 [[delay]]
-pin = "ch4_si[6]"
+pin = "u_decoder.row_in_pattern[1]$_DFFE_PP0P_/SCD"
 cell = "sky130_fd_sc_hd__dlygate4sd3_1"
 
 [[delay]]
-pin = "ch5_si[23]"
+pin = "g_channel\\[9\\].u_channel.chain_mask\\[11\\]$_DFF_P_/SCD"
 cell = "sky130_fd_sc_hd__dlygate4sd3_1"
 
 [[delay]]
-pin = "ch5_si[11]"
+pin = "u_fail_logger.stage_mismatch[4][66]$_DFFE_PP_/SCD"
+cell = "sky130_fd_sc_hd__dlygate4sd3_1"
+
+[[delay]]
+pin = "u_link_tx.g_entry[6].word[18]$_DFF_P_/SCD"
+cell = "sky130_fd_sc_hd__dlygate4sd3_1"
+
+[[delay]]
+pin = "u_fail_logger.result_shift[0]$_DFFE_PP0P_/SCD"
 cell = "sky130_fd_sc_hd__dlygate4sd3_1"
 
 # A register of the fail logger with 15 functional loads and the next scan

@@ -4,18 +4,23 @@ Metal-only trial patch
 The metal-only stage (the flow set-up notes, Metal-only changes) was proven
 on one function-neutral patch, ``eco/trial.toml``, on release 1.4's base
 (run 54's layout, in the working build folder, the same DEF as the clean
-clone's). ``make metal-eco`` built it in ``build/metal_eco/trial`` in 1 min
-31 s, and ``make metal-eco-signoff`` with ``--record`` judged it with its own
-configuration, ``build/metal_eco/trial/sibuyan_scb_trial.toml``, in its own
-folder (run 55). The trial is not a release.
+clone's). The trial of record is run 61: ``make metal-eco`` built it in
+``build/metal_eco/trial`` in 1 min 27 s, and ``make metal-eco-signoff``
+with ``--record`` judged it with its own configuration,
+``build/metal_eco/trial/sibuyan_scb_trial.toml``, in its own folder in
+39 min 30 s. It replaces run 55, whose hold endpoints came from the wrong
+report (below). The trial is not a release.
 
 The patch
 ---------
 
-- (a) A spare ``dlygate4sd3_1`` on each of the ten endpoints with the least
-  hold slack at ff on the base (0.064 to 0.073 ns): two scan inputs of
-  registers and eight chain output ports in the north-east corner. On a
-  port the delay goes ahead of the port's buffer.
+- (a) A spare ``dlygate4sd3_1`` ahead of each of the ten endpoints with the
+  least hold slack at ff in the sign-off run on the base (run 56, the
+  clean-clone rebuild of run 54, ``timing/MODE/ff_n40C_1v95/sta.tsv``:
+  +0.049 to +0.076 ns, the same ten in both modes). All ten are scan data
+  inputs (``SCD``) fed by the next register of a chain: three in the link's
+  transmit FIFO, three in the fail logger, two in the decoder and two in
+  channels 9 and 11.
 - (b) The fail logger's ``result_shift[0]`` register, with 15 functional
   loads and the next scan cell, cloned into the spare ``dfrtp_1`` of
   cluster c29 on the same data, clock leaf and reset; the eight farthest
@@ -24,96 +29,82 @@ The patch
   ``inv_2`` cells) cloned into the spare ``nand2_1`` of cluster c50, 21 um
   away; the six loads nearest that spare moved to it.
 
-.. table:: Spares used (``used_spares.txt``; um: the detour from the net's driver
-   through the spare to the pin, or * the distance to the original plus the
-   distance to its moved loads' centre)
+.. table:: Spares used in run 61 (``used_spares.txt``; um: the detour from the
+   net's driver through the spare to the pin, or * the distance to the
+   original plus the distance to its moved loads' centre)
 
-   ================ ================= ========================================== ======
-   spare            cell              use                                        um
-   ================ ================= ========================================== ======
-   ``spare_c29_14`` ``dlygate4sd3_1`` ``u_fail_logger.work_mismatch[5]`` SCD     279.5
-   ``spare_c28_14`` ``dlygate4sd3_1`` ``u_link_tx.g_entry[7].word[52]`` SCD      259.7
-   ``spare_c59_13`` ``dlygate4sd3_1`` ``ch5_si[7]``                              333.5
-   ``spare_c60_14`` ``dlygate4sd3_1`` ``ch5_si[18]``                             310.7
-   ``spare_c58_13`` ``dlygate4sd3_1`` ``ch4_si[14]``                             124.2
-   ``spare_c58_14`` ``dlygate4sd3_1`` ``ch4_si[52]``                             372.5
-   ``spare_c60_13`` ``dlygate4sd3_1`` ``ch4_si[51]``                             612.9
-   ``spare_c57_14`` ``dlygate4sd3_1`` ``ch4_si[6]``                              701.2
-   ``spare_c51_14`` ``dlygate4sd3_1`` ``ch5_si[23]``                             671.0
-   ``spare_c59_14`` ``dlygate4sd3_1`` ``ch5_si[11]``                             329.2
-   ``spare_c29_15`` ``dfrtp_1``       clone of ``u_fail_logger.result_shift[0]`` 88.9 *
-   ``spare_c50_05`` ``nand2_1``       clone of ``g_channel[6].u_channel._0889_`` 34.2 *
-   ================ ================= ========================================== ======
+   ================ ================= ============================================== ======
+   spare            cell              use                                            um
+   ================ ================= ============================================== ======
+   ``spare_c30_13`` ``dlygate4sd3_1`` ``u_fail_logger.work_mismatch[5]`` SCD         340.2
+   ``spare_c28_13`` ``dlygate4sd3_1`` ``u_link_tx.g_entry[7].word[52]`` SCD          266.4
+   ``spare_c05_13`` ``dlygate4sd3_1`` ``g_channel[11].u_channel.chain_mask[44]`` SCD 237.6
+   ``spare_c36_13`` ``dlygate4sd3_1`` ``u_decoder.rows_open`` SCD                    243.9
+   ``spare_c28_14`` ``dlygate4sd3_1`` ``u_link_tx.g_entry[5].word[50]`` SCD          240.8
+   ``spare_c36_14`` ``dlygate4sd3_1`` ``u_decoder.row_in_pattern[1]`` SCD            350.4
+   ``spare_c09_14`` ``dlygate4sd3_1`` ``g_channel[9].u_channel.chain_mask[11]`` SCD  141.8
+   ``spare_c31_14`` ``dlygate4sd3_1`` ``u_fail_logger.stage_mismatch[4][66]`` SCD    172.4
+   ``spare_c29_13`` ``dlygate4sd3_1`` ``u_link_tx.g_entry[6].word[18]`` SCD          341.0
+   ``spare_c29_14`` ``dlygate4sd3_1`` ``u_fail_logger.result_shift[0]`` SCD          134.2
+   ``spare_c29_15`` ``dfrtp_1``       clone of ``u_fail_logger.result_shift[0]``     88.9 *
+   ``spare_c50_05`` ``nand2_1``       clone of ``g_channel[6].u_channel._0889_``     34.2 *
+   ================ ================= ============================================== ======
 
 What the stage did
 ------------------
 
 Twelve spares were taken off their ties; 37 nets changed (the twelve new
 nets, the nets that the spares now load, the split nets and the tie nets of
-the used spares' clusters). Eighteen more nets whose met1 crossed a used
-spare lost their wires, so that the spares' pins have access, and 55 nets in
-all were routed again. Three are clock nets: the clone's leaf net, which
-takes one more sink, and two leaf nets released over used spares. The other
-36,336 routed nets were held as they were. The router ended with 0
+the used spares' clusters). Twenty-one more nets whose met1 crossed a used
+spare lost their wires, so that the spares' pins have access, and 58 nets
+in all were routed again. Two are clock nets: the clone's leaf net, which
+takes one more sink, and one leaf net released over a used spare. The other
+36,333 routed nets were held as they were. The router ended with 0
 violations and cured antennas with metal alone; no cell was added, moved,
-removed or resized. The spare check on the patched layout, with used spares allowed, found 54
-of 62 clusters still complete. The trial took a delay cell from eight
-clusters, so 6,516 logic cells (worst 723.5 um, in the north-east corner)
-now lie beyond 200 um of a complete cluster: the distance rule holds for the
-base, and a later fix on a patched layout has fewer clusters to draw on.
+removed or resized. The contact check (``reports/eco_contacts.txt``) found
+95 contacts added and 83 removed, each on an li1 pin of its net, and no li1
+wire. The 58 nets (``changed_nets.txt``):
 
-.. table:: Timing before and after, the flow's own extraction
-   (base: run 54's ECO database; trial: the patched database)
+.. code-block:: text
 
-   ============================================ ========== ==========
-   figure                                       base       trial
-   ============================================ ========== ==========
-   worst setup, func, ss                        +1.809 ns  +0.502 ns
-   worst setup, shift, ss                       n/a        +2.393 ns
-   worst hold, func, ff                         +0.064 ns  +0.075 ns
-   worst hold, shift, ff                        +0.064 ns  +0.079 ns
-   hold at ff, ``work_mismatch[5]`` SCD         +0.064 ns  +0.667 ns
-   hold at ff, ``ch5_si[7]``                    +0.070 ns  +0.739 ns
-   hold at ff, ``ch5_si[18]``                   +0.071 ns  +0.741 ns
-   hold at ff, ``g_entry[7].word[52]`` SCD      +0.072 ns  +0.710 ns
-   hold at ff, ``ch4_si[14]``                   +0.072 ns  +0.584 ns
-   hold at ff, ``ch4_si[52]``                   +0.072 ns  +0.769 ns
-   hold at ff, ``ch4_si[51]``                   +0.073 ns  +0.981 ns
-   hold at ff, ``ch4_si[6]``                    +0.073 ns  +0.944 ns
-   hold at ff, ``ch5_si[23]``                   +0.073 ns  +0.992 ns
-   hold at ff, ``ch5_si[11]``                   +0.073 ns  +0.747 ns
-   setup at ss, ``ch5_si[23]``                  +4.038 ns  +0.502 ns
-   setup at ss, ``ch4_si[51]``                  +4.035 ns  +0.60 ns
-   setup at ss, ``ch4_si[6]``                   +4.033 ns  +0.79 ns
-   ============================================ ========== ==========
+   changed by the patch (37): eco_trial_net1 to eco_trial_net12, the tie nets
+     spare_c05_lo spare_c09_lo spare_c28_lo spare_c29_lo spare_c30_lo
+     spare_c31_lo spare_c36_lo spare_c50_hi, and _01621_ _02118_ _02404_
+     _03650_ _03690_ _03710_ g_channel\[6\].u_channel._0414_ net4030 net6905
+     net7671 u_fail_logger._03064_ u_fail_logger.result_shift\[0\]
+     u_link_tx.g_entry\[0\].word\[56\] u_link_tx.g_entry\[5\].word\[52\]
+     u_link_tx.g_entry\[6\].word\[50\] u_row_dist.read_first
+     clknet_leaf_17_clock_leaf_spine_2_net
+   over a used spare (21): _01086_ _02914_ _04139_ _05851_
+     clknet_leaf_15_clock_leaf_spine_2_net g_mask_edge\[1\].mask_edge\[25\]
+     net1396 net144 net1716 net3558 net407 net5703 net6566 net6717 net7641
+     net8858 net8871 u_link_tx._0053_ u_link_tx._0054_ u_link_tx._0321_
+     u_link_tx._0521_
 
-Every one of the ten endpoints rose above the aim of +0.10 ns, by 0.5 to
-0.9 ns. In the sign-off run's own timing (``timing/MODE/ff_n40C_1v95/sta.tsv``,
-the worst pin of each register) the ten read +0.285 ns
-(``work_mismatch[5]``, whose data pin now binds) to +1.146 ns
-(``ch5_si[23]``) in both modes. The worst hold moved to ``ch1_si[1]`` (+0.075 ns), which the patch
-did not touch. The cost is setup on the delayed chain ports: a
-``dlygate4sd3_1`` behind a detour of up to 701 um takes 3.2 to 3.5 ns at ss
-from ports whose budget left 4.0 ns. The hold need was 0.03 ns, which a
-spare buffer nearby would meet for far less. The aim of the trial was a
-spare of each kind, and the plan's delay cells were used as it names them.
+The spare check on the patched layout, with used spares allowed, found 54
+of 62 clusters still complete. The trial took delay cells from seven
+clusters (c05, c09, c28, c29, c30, c31, c36) and a NAND from c50, so
+7,136 logic cells (worst 382.9 um, the engine's pattern counter on the
+spine) now lie beyond 200 um of a complete cluster. The distance rule
+holds for the base, and a later fix on a patched layout has fewer clusters
+to draw on.
 
-Sign-off of the trial (run 55)
+Sign-off of the trial (run 61)
 ------------------------------
 
 .. code-block:: text
 
    signoff run build/metal_eco/trial/sibuyan_scb_trial.toml -D build=build --record
-     --out build/signoff/sibuyan_scb_trial                           (run 55)
-   PASS  lock, size, design, structure, bench, grid, rebuilt, crossings,
-         antenna, coverage, placement, macros, parasitics, electrical,
-         corners, slack, mutants, gatesim, power, routing, exceptions, clocks,
-         constrained, sdc, ir, rtl
-   PASS  frozen       8 of 8 items passed, 527 s
+     --out build/signoff/sibuyan_scb_trial                           (run 61)
+   PASS  lock, size, design, structure, bench, rebuilt, crossings, grid,
+         coverage, placement, antenna, parasitics, electrical, corners,
+         slack, macros, mutants, gatesim, power, routing, exceptions,
+         clocks, constrained, sdc, ir, rtl
+   PASS  frozen       10 of 10 items passed, 546 s
            note: logic: frozen.except allows 9 changes
-   PASS  equiv        6 of 6 items passed, 632 s
-   PASS  lvs          11 of 11 items passed, 1561 s
-   PASS  drc          3 of 3 items passed, 2249 s
+   PASS  equiv        6 of 6 items passed, 625 s
+   PASS  lvs          11 of 11 items passed, 1567 s
+   PASS  drc          3 of 3 items passed, 2356 s
    OPEN  goals        2 of 3 items passed, 0 s
            fail die_area_um2: 4.5615e+06 (at most 3.47e+06) [open: ...]
    N/A   record       18 figures were written to runs/signoff.csv, not compared
@@ -121,38 +112,84 @@ Sign-off of the trial (run 55)
    not applicable: levels, faults, record
 
 The frozen check held the patched layout to run 54's routed DEF with
-ports, logic, placement, base layers, pins, pin order and outline kept.
-The worst path of each mode and corner is in ``eco_2_paths.txt``.
-The frozen check's items each read 0 changes (ports, logic, placement, base layers, pins,
-pin order, outline) and no except name went unmatched, with 0 cells added,
-removed, resized or moved and 55 nets rerouted. Equivalence with the
-synthesized netlist was proven for all 990 outputs, 9,292 registers' next
-states (the clone among them), their clocks and resets, and 529 macro
-inputs. The run took 37 minutes, most of it in DRC.
+ports, logic, placement, base layers, pins, pin order and outline kept, and
+the layers met5 and via4. Each of its ten items read 0 changes and no
+except name went unmatched, with 0 cells added, removed, resized or moved
+and 58 nets rerouted. Equivalence with the synthesized netlist was proven.
+The ``sibuyan_scb_trial`` rows of ``signoff.csv`` are now run 61's. The
+worst path of each mode and corner is in ``eco_2_paths.txt``.
 
-.. table:: Run 54 (base) and run 55 (trial) at sign-off
+.. table:: The ten endpoints at sign-off, run 56 (base) and run 61 (trial),
+   both modes alike
+
+   ================================================ ========= ========= ========== ==========
+   endpoint (``SCD``)                               hold ff   hold ff   setup ss   setup ss
+                                                    base      trial     base       trial
+   ================================================ ========= ========= ========== ==========
+   ``u_fail_logger.work_mismatch[5]``               +0.049    +0.723    +10.838    +8.621
+   ``u_link_tx.g_entry[7].word[52]``                +0.061    +0.702    +10.677    +8.385
+   ``g_channel[11].u_channel.chain_mask[44]``       +0.065    +0.650    +10.682    +8.662
+   ``u_decoder.rows_open``                          +0.066    +0.657    +10.423    +8.509
+   ``u_link_tx.g_entry[5].word[50]``                +0.066    +0.665    +10.718    +8.578
+   ``u_decoder.row_in_pattern[1]``                  +0.071    +0.740    +10.793    +8.523
+   ``g_channel[9].u_channel.chain_mask[11]``        +0.071    +0.591    +10.759    +9.103
+   ``u_fail_logger.stage_mismatch[4][66]``          +0.071    +0.590    +10.901    +9.215
+   ``u_link_tx.g_entry[6].word[18]``                +0.074    +0.741    +10.684    +8.221
+   ``u_fail_logger.result_shift[0]``                +0.076    +0.567    +10.661    +9.047
+   ================================================ ========= ========= ========== ==========
+
+Every one of the ten rose above the aim of +0.10 ns, to +0.567 to +0.741
+ns, and each still has more than 8 ns of setup slack at ss in ``func`` (the
+setup column; more than 35 ns in ``shift``). The worst hold of the trial is
+the eleventh endpoint of the base, ``u_link_tx.g_entry[7].word[30]`` SCD,
+at +0.071 ns (+0.077 ns on the base), which the patch did not touch.
+
+.. table:: Run 56 (base) and run 61 (trial) at sign-off
 
    ============================== ============ ============
-   figure                         run 54       run 55
+   figure                         run 56       run 61
    ============================== ============ ============
-   setup, func, ss                +2.010 ns    +0.452 ns
-   setup, shift, ss               +2.344 ns    +2.335 ns
-   hold, ff                       +0.049 ns    +0.063 ns
-   clock latency                  3.550 ns     3.555 ns
-   clock skew                     0.360 ns     0.389 ns
-   port-register spread           0.178 ns     0.179 ns
+   setup, func, ss                +2.010 ns    +2.010 ns
+   setup, shift, ss               +2.344 ns    +2.337 ns
+   hold, ff                       +0.049 ns    +0.071 ns
+   clock latency                  3.550 ns     3.554 ns
+   clock skew                     0.360 ns     0.388 ns
+   port-register spread           0.178 ns     0.180 ns
    power (clock)                  105.32 mW    105.34 mW
-                                  (10.30 mW)   (10.31 mW)
+                                  (10.30 mW)   (10.32 mW)
    cell area                      442,636 um2  442,636 um2
    cells                          36,473       36,473
-   wire length                    3.227 m      3.232 m
+   wire length                    3.227 m      3.230 m
    ============================== ============ ============
 
-The worst capacitance is a trial delay's output (``spare_c51_14/X``, 96.6 fF
-against 100.7 fF at ss). The clone's extra sink on a leaf net raised the
-skew by 29 ps, within the 0.396 ns of release 1.3's bar. The die-area goal
-is open as on the base; the pending row's key covers the trial's
-configuration, with the same reason.
+The flow's own extraction gave the same picture: setup at ss +1.809 ns on
+the base's ECO database and +1.795 ns (``func``) and +2.400 ns (``shift``)
+on the patch, hold at ff +0.064 ns and +0.077 ns. The clone's extra sink on
+a leaf net raised the skew by 28 ps, within the 0.396 ns of release 1.3's
+bar. The die-area goal is open as on the base; the pending row's key covers
+the trial's configuration, with the same reason.
+
+The first trial (run 55)
+------------------------
+
+Run 55 put its ten delay cells on the endpoints of the routed stage's hold
+report (``reports/routed_hold_endpoints.txt``), which its record called the
+base's ECO timing. That report comes before the ECO's hold repair and
+times the ports with the flow's own extraction, so eight of its ten were
+chain output ports (``ch4_si``, ``ch5_si``) in the north-east corner, which
+sign-off read at about +0.20 ns, and only two were among sign-off's ten
+worst (``work_mismatch[5]`` and ``g_entry[7].word[52]``). The delays on the
+ports drew spares from up to 701 um of detour and cost 3.2 to 3.5 ns of
+setup on those ports at ss, so the trial's ``func`` setup fell from +2.010
+to +0.452 ns at sign-off, and sign-off's worst hold stayed at +0.063 ns
+(``g_entry[5].word[50]``). Its whole sign-off run (37 min) ended SIGNOFF
+OPEN with the same open goal, the frozen check at 8 of 8 items with 55 nets
+rerouted and equivalence proven. It showed the stage, but not the patch
+that the plan asked for, so run 61 took the ten endpoints from sign-off's
+own timing. The flow's extraction reads a chain output port about 0.1 ns
+lower at ff than sign-off's (``ch1_si[1]``: +0.089 ns in a session on run
+54's database with its extraction, +0.193 ns at sign-off); the register
+endpoints agree within about 0.01 ns.
 
 What the frozen check cannot express
 ------------------------------------
@@ -170,10 +207,22 @@ only spares change cannot be written for a cloned register in [frozen]
 alone. This is a limit of the rule as the check defines it, not a fault of
 the command.
 
-The first build
----------------
+Nor can the plan's rule that li1 stays be written there. With ``li1``
+among the frozen layers, the frozen check alone on run 61's layout failed
+on 44 changes of li1, each a new contact (``L1M1_PR new at ...``), because a contact's via
+has its own li1 enclosure, even where it lies on the pin. The
+configuration therefore names met5 and via4, and the stage's own contact
+check stands in for li1 (``scripts/contact_check.py``): it passed on run
+61 and on the layouts of the functional trials (runs 57, 59 and 60), and failed as it must on a
+copy of run 61's DEF with one contact moved 1 um off its pin (``make
+metal-eco-contacts-fault``). The configuration's single ``reason`` covers
+the spare flip-flop and the eight registers together, since the check
+takes one reason for all its except names.
 
-The first build of the trial took the spares in the patch's order and put
+Run 55's first build
+--------------------
+
+The first build of run 55's trial took the spares in the patch's order and put
 the port delays after the ports' buffers, and cloned the receive FIFO's
 NAND ``u_link_rx._0122_``, whose nearest spare was 110 um away. Its whole
 sign-off run failed the electrical check: the NAND's input driver

@@ -231,6 +231,12 @@ comparison of the NETS sections of the base's and the patch's DEF (base
 the second: the removed net ``u_fail_logger._03255_``, whose wires are gone.
 ``net4377`` is the only net present in both whose routing differs.
 
+The three trials' configurations were written before the stage named met5
+and via4 among the frozen layers, and before its contact check. That check
+was run afterwards on their layouts against run 54's DEF and passed on all
+three: 23 contacts added and 22 removed for run 57, 38 and 36 for run 59,
+and 1 and 2 for run 60, each on an li1 pin of its net, and no li1 wire.
+
 What the path does not do
 -------------------------
 

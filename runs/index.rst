@@ -71,6 +71,7 @@ that decided something.
    58    placed          +2.749     0         n/a       n/a         n/a        n/a        spares_1.rst
    59    metal-only ECO  +2.013     0         +0.046    n/a         0          442,636    eco_3.rst
    60    metal-only ECO  +2.008     0         +0.049    n/a         0          442,636    eco_3.rst
+   61    metal-only ECO  +2.010     0         +0.071    n/a         0          442,636    eco_2.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -148,4 +149,8 @@ commit 47607ac to trace run 54's lower placed-stage slack, with scratch
 placement stages from the same scan database beside it (``spares_1.rst``).
 Run 59 is a second functional trial that adds a register on a spare
 flip-flop, and run 60 a third that is wiring alone and passed its whole
-sign-off with only the die-area goal open (``eco_3.rst``).
+sign-off with only the die-area goal open (``eco_3.rst``). Run 61 is the
+trial patch again, with its hold delays on the ten endpoints that sign-off
+reads worst on the base, where run 55 had taken them from the routed
+stage's report; it passed its whole sign-off with only the die-area goal
+open and replaces run 55 as the trial of record (``eco_2.rst``).

@@ -81,11 +81,11 @@ sibuyan_scb_trial,core_area_um2,4.46838e+06
 sibuyan_scb_trial,die_area_um2,4.56152e+06
 sibuyan_scb_trial,excepted_endpoints,5244
 sibuyan_scb_trial,exceptions,10
-sibuyan_scb_trial,hold_slack_ns,0.062766
+sibuyan_scb_trial,hold_slack_ns,0.07055
 sibuyan_scb_trial,max_delays_ns,12.5
 sibuyan_scb_trial,period_ns,12.5
-sibuyan_scb_trial,power_mw,105.342
-sibuyan_scb_trial,setup_slack_ns,0.452043
+sibuyan_scb_trial,power_mw,105.336
+sibuyan_scb_trial,setup_slack_ns,2.01025
 sibuyan_scb_trial,synth_cells,24822
 sibuyan_scb_trial,timed_endpoints,45117
-sibuyan_scb_trial,wire_length_um,3.23177e+06
+sibuyan_scb_trial,wire_length_um,3.22985e+06

@@ -29,10 +29,14 @@ die-area goal ([runs/signoff_8.rst](runs/signoff_8.rst)). The sign-off
 command with the release bars on the same build ended SIGNOFF FAIL on that
 open goal alone, every other check and the record check passing
 ([runs/release_5.rst](runs/release_5.rst)). A function-neutral trial patch
-(ten hold delays, a cloned register and a cloned gate) passed its own whole
-sign-off run as SIGNOFF OPEN with the same open goal, the frozen check and
-equivalence among the passes (run 55, [runs/eco_2.rst](runs/eco_2.rst));
-the trial is not a release. The stage also takes a change of the RTL
+(hold delays on the ten endpoints that sign-off reads worst, a cloned
+register and a cloned gate) passed its own whole sign-off run as SIGNOFF
+OPEN with the same open goal, the frozen check and equivalence among the
+passes, and raised the ten from +0.049 to +0.076 ns to at least +0.567 ns
+with setup unchanged (run 61, [runs/eco_2.rst](runs/eco_2.rst)); the trial
+is not a release. An earlier build of it (run 55) had taken its endpoints
+from the wrong report. The frozen check cannot hold li1, so the stage
+checks every contact it adds or removes against the pins' li1 itself. The stage also takes a change of the RTL
 (`make metal-eco-function`): it synthesizes the changed RTL, finds the
 logic that differs from the base, rebuilds it on spares with the base's own
 nets reused, and proves the patched netlist equal to the changed RTL. A
@@ -125,10 +129,10 @@ nine macros and the aspect limit rule out (at most 43.8% in any
 arrangement, after three outlines); the capacitance correlation, whose
 correction was fitted again on run 53 and reads 76.9% on run 54; and the
 insertion target. The spare distance rule holds with 0.5 um to spare on the
-routed layout, and after the trial patch the north-east corner is beyond
-200 um of a complete cluster, since the trial used the delay cells there
-([runs/eco_2.rst](runs/eco_2.rst)); after the functional trial the same
-holds for 704 cells of the link region. The design is flat, so flat timing
+routed layout. Any patch leaves the clusters it draws on incomplete: after
+the trial patch 7,136 logic cells on the spine are beyond 200 um of a
+complete cluster ([runs/eco_2.rst](runs/eco_2.rst)), and after the first
+functional trial 704 cells of the link region. The design is flat, so flat timing
 across a hierarchy does not apply. The four-state, scan, idle power,
 correlation, stage margin, antenna, clock level, hold need, spare and power
 breakdown figures come from the project's own scripts (`make signoff` runs
