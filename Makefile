@@ -332,7 +332,7 @@ flow-setup: $(PLATFORM_DIR)/done $(LAYOUT_DIR)/eco.odb
 # The whole sign-off run, then the project's own checks on the signed-off
 # netlist. Every check runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-OWN_CHECKS := check-floorplan spare-check equiv equiv-final scan-sim xprop-sim idle-power rc-correlation stage-margins antenna-check hold-classes clock-levels hold-need
+OWN_CHECKS := check-floorplan spare-check equiv equiv-placed equiv-final scan-sim xprop-sim idle-power rc-correlation stage-margins antenna-check hold-classes clock-levels hold-need
 SIGNOFF_FLAGS ?=
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png views power-sources-check
 	status=0; \
@@ -434,6 +434,13 @@ check-floorplan: $(LAYOUT_DIR)/3_4_placed.odb
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 equiv: $(LAYOUT_DIR)/3_2_scan.odb
 	$(call equivalence,$(LAYOUT_DIR)/3_2_scan.v,$(EQUIV_DIR))
+
+# The placed netlist, with the placement repairs and the spare cells
+$(LAYOUT_DIR)/3_4_placed.v: $(LAYOUT_DIR)/3_4_placed.odb flow/netlist.tcl
+	NETLIST_DB=$(LAYOUT_DIR)/3_4_placed.odb NETLIST_OUT=$@ $(LAYOUT_RUN) flow/netlist.tcl \
+	  > $(LAYOUT_DIR)/3_4_netlist.log 2>&1 || (tail -5 $(LAYOUT_DIR)/3_4_netlist.log; exit 1)
+equiv-placed: $(LAYOUT_DIR)/3_4_placed.v
+	$(call equivalence,$(LAYOUT_DIR)/3_4_placed.v,$(EQUIV_DIR)_placed)
 
 # The routed netlist, with the clock tree's gate copies and the repairs,
 # against the same reference

@@ -48,6 +48,16 @@ equivalence of the placed and the routed netlists, the four-state reset
 check, idle power, the stage margins, the antenna check, the hold classes,
 the clock levels and the hold need passed.
 
+The "placed" netlist of that equivalence check is the scan-stitched one
+after global placement (``3_2_scan.v``), which comes before the spare
+cells and the placement repair, so the spares first entered a proven
+netlist at the routed stage. After release 1.4 a check of the netlist
+after placement repair, with the spares (``make equiv-placed``, which
+writes ``3_4_placed.v``), was added to the own checks and run on run 54's
+placed database in the working build folder: EQUIVALENT, with the 26,128
+tap cells dropped and 62 cells that only load a net (the spare diodes) let
+off.
+
 The spare check
 ---------------
 

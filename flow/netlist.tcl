@@ -1,0 +1,3 @@
+# Verilog netlist of a stage's database
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
