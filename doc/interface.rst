@@ -128,19 +128,19 @@ Registers are 32 bits wide. Reset values are zero unless given.
 
 .. table:: Registers
 
-   ======= ============= ====== ===========================================================================
-   address name          access fields
-   ======= ============= ====== ===========================================================================
-   0x00    ID            R      0x5CB00100 plus CHANNELS (0x5CB0010E with 14 channels)
-   0x01    CONTROL       RW     [0] stream mode (0 buffer, 1 stream)
-   0x02    STATUS        R/W1C [0] test active (R), [1] link_abort, [2] core_reset (reset value 1),
-                                [3] error_seen; bits 1 to 3 are sticky and cleared by writing 1
-   0x03    FAIL_COUNT    R      fail records of the active or last test
-   0x04    PATTERNS_DONE R      patterns completed in the active or last test
-   0x05    OCCUPANCY     R      [9:0] rows in the pattern buffer
-   0x10+N  MASK_LO N     RW     static mask of channel N, chains 31 to 0 (1 masks the chain)
-   0x20+N  MASK_HI N     RW     static mask of channel N, chains 63 to 32
-   ======= ============= ====== ===========================================================================
+   ======= ============= ======= ===========================================================================
+   address name          access  fields
+   ======= ============= ======= ===========================================================================
+   0x00    ID            R       0x5CB00100 plus CHANNELS (0x5CB0010E with 14 channels)
+   0x01    CONTROL       RW      [0] stream mode (0 buffer, 1 stream)
+   0x02    STATUS        R/W1C   [0] test active (R), [1] link_abort, [2] core_reset (reset value 1),
+                                 [3] error_seen; bits 1 to 3 are sticky and cleared by writing 1
+   0x03    FAIL_COUNT    R       fail records of the active or last test
+   0x04    PATTERNS_DONE R       patterns completed in the active or last test
+   0x05    OCCUPANCY     R       [9:0] rows in the pattern buffer
+   0x10+N  MASK_LO N     RW      static mask of channel N, chains 31 to 0 (1 masks the chain)
+   0x20+N  MASK_HI N     RW      static mask of channel N, chains 63 to 32
+   ======= ============= ======= ===========================================================================
 
 FAIL_COUNT, PATTERNS_DONE and OCCUPANCY are cleared by an accepted START and
 by either reset. STATUS.error_seen is set by every ERROR word. PATTERNS_DONE

@@ -9,19 +9,19 @@ both misses, so the committed ECO stage is still the one of run 12, which
 
 .. table:: ECO variants (run 13)
 
-   ===================================== =============== ===================== ==================
-   variant                               antenna nets    slew / cap pins (ss)  setup, hold (flow)
-   ===================================== =============== ===================== ==================
-   run 12 as signed                      3               6 / 3                 +1.192, +0.068
-   buffer each shared SRAM input, as     3               not run               +1.190, +0.068
+   ======================================= =============== ===================== ==================
+   variant                                 antenna nets    slew / cap pins (ss)  setup, hold (flow)
+   ======================================= =============== ===================== ==================
+   run 12 as signed                        3               6 / 3                 +1.192, +0.068
+   buffer each shared SRAM input, as       3               not run               +1.190, +0.068
    found pin by pin (78 buffers), and a
    second repair round on extracted wires
-   the same with the shared inputs       2               7 / 3                 +1.192, +0.068
+   the same with the shared inputs         2               7 / 3                 +1.192, +0.068
    found first (153 buffers)
-   a second round with                   not run         221 in the flow       -5.085, +0.067
+   a second round with                     not run         221 in the flow       -5.085, +0.067
    ``repair_design -max_wire_length 500``
-   a buffer at every SRAM input (511)    not run         not run               legalization failed
-   ===================================== =============== ===================== ==================
+   a buffer at every SRAM input (511)      not run         not run               legalization failed
+   ======================================= =============== ===================== ==================
 
 What we learned
 ---------------
