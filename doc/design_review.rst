@@ -370,8 +370,8 @@ The spare cell plan of release 1.4 (specification, Spare cells) was worked
 through the cases below before the first layout with spares was built. The
 last column names the check that must meet each case. Its results are in
 the release 1.4 record (``runs/release_5.rst``, The spare cell plan's
-cases): all eight were met on runs 54 and 55, and again on run 61, the
-trial as it now stands, where case 44's contact check was added. Case 47 was added after the
+cases): all eight were met on runs 54 and 55, and again on run 61, which
+added the contact check for case 44. Case 47 was added after the
 release, with the functional path of the metal-only stage, and was met on
 runs 57, 59 and 60 (``runs/eco_3.rst``).
 

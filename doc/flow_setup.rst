@@ -386,7 +386,8 @@ pins, pin order and outline, and the layers met5 and via4), and ``make
 metal-eco-signoff`` runs it. li1 cannot be named there, since each new
 contact to a pin brings its via's li1 enclosure, which the check counts
 as a change of li1 (the frozen check alone on run 61's layout, with li1
-named, failed on 44 changes of li1, each a new contact). The stage checks li1 itself instead:
+named, failed on li1 changes on 44 nets, and each change that it named was
+a new contact). The stage checks li1 itself instead:
 ``scripts/contact_check.py`` compares the contacts of the base's DEF and
 the patched one and fails on any contact added or removed off an li1 pin
 of its net, or on a changed li1 wire (``reports/eco_contacts.txt``). ``make
@@ -443,14 +444,14 @@ close and its inputs come from strong drivers.
 
 Take the endpoints of a hold patch from the sign-off run's timing of the
 base (``timing/MODE/ff_n40C_1v95/sta.tsv`` in its output folder), not from
-the flow's reports. The first trial (run 55) took them from the routed
-stage's report, which comes before the ECO's hold repair and times the
-ports with the flow's own extraction. Sign-off read eight of those ten
-endpoints, all chain output ports, at about +0.20 ns, and the flow's
-extraction reads such a port about 0.1 ns lower than sign-off's at the
-fast corner (``ch1_si[1]``: +0.089 against +0.193 ns on run 54), so the
-trial delayed ports that needed nothing and left eight of sign-off's ten
-worst endpoints as they were.
+the flow's reports. The first trial (run 55) took them from the flow's
+own timing. Sign-off read eight of those ten endpoints, all chain output
+ports, at about +0.20 ns, because the flow's extraction reads such a port
+about 0.1 ns lower than sign-off's at the fast corner (``ch1_si[1]``:
++0.089 against +0.193 ns on run 54). The trial thus delayed ports that
+needed nothing and left eight of sign-off's ten worst endpoints as they
+were.
+
 Refreshing
 ----------
 

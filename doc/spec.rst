@@ -422,7 +422,9 @@ stages use only the small ones (``dlygate4sd1_1``, ``dlymetal6s2s_1``),
 because the setup that a coarse step costs on the chain inputs broke the
 stage margins (runs 19 and 20). Of run 54's 971 hold cells, 832 are
 ``dlygate4sd3_1``, 137 ``dlygate4sd1_1`` and two ``clkbuf_2``
-(``make power-breakdown``).
+(``make power-breakdown``). The two buffers carry the tree stage's hold
+cell names, and a later sizing step most likely changed them. This was not
+traced.
 
 Modes
 ~~~~~

@@ -8,8 +8,8 @@ reason = "trial of the metal-only stage: hold delay on the ten worst hold endpoi
 
 # The ten endpoints with the least hold slack at ff in the sign-off run on
 # the base (run 56, 0.049 to 0.076 ns, the same ten in both modes), each to
-# reach at least 0.10 ns. All ten are scan data inputs fed by the next
-# register of a chain.
+# reach at least 0.10 ns. All ten are scan data inputs, each fed by the
+# register before it in its chain.
 [[delay]]
 pin = "u_fail_logger.work_mismatch[5]$_DFFE_PP_/SCD"
 cell = "sky130_fd_sc_hd__dlygate4sd3_1"

@@ -18,16 +18,16 @@ The patch
   least hold slack at ff in the sign-off run on the base (run 56, the
   clean-clone rebuild of run 54, ``timing/MODE/ff_n40C_1v95/sta.tsv``:
   +0.049 to +0.076 ns, the same ten in both modes). All ten are scan data
-  inputs (``SCD``) fed by the next register of a chain: three in the link's
+  inputs (``SCD``) fed by the register before them in their chain: three in the link's
   transmit FIFO, three in the fail logger, two in the decoder and two in
   channels 9 and 11.
 - (b) The fail logger's ``result_shift[0]`` register, with 15 functional
   loads and the next scan cell, cloned into the spare ``dfrtp_1`` of
-  cluster c29 on the same data, clock leaf and reset; the eight farthest
+  cluster c29 on the same data, clock leaf and reset. The eight farthest
   loads moved to the clone.
 - (c) Channel 6's NAND ``_0889_`` (``nand2_2``, 15 loads, both inputs from
   ``inv_2`` cells) cloned into the spare ``nand2_1`` of cluster c50, 21 um
-  away; the six loads nearest that spare moved to it.
+  away. The six loads nearest that spare moved to it.
 
 .. table:: Spares used in run 61 (``used_spares.txt``; um: the detour from the
    net's driver through the spare to the pin, or * the distance to the
@@ -53,17 +53,20 @@ The patch
 What the stage did
 ------------------
 
-Twelve spares were taken off their ties; 37 nets changed (the twelve new
+Twelve spares were taken off their ties, and 37 nets changed (the twelve new
 nets, the nets that the spares now load, the split nets and the tie nets of
 the used spares' clusters). Twenty-one more nets whose met1 crossed a used
 spare lost their wires, so that the spares' pins have access, and 58 nets
 in all were routed again. Two are clock nets: the clone's leaf net, which
 takes one more sink, and one leaf net released over a used spare. The other
 36,333 routed nets were held as they were. The router ended with 0
-violations and cured antennas with metal alone; no cell was added, moved,
+violations and cured antennas with metal alone. No cell was added, moved,
 removed or resized. The contact check (``reports/eco_contacts.txt``) found
 95 contacts added and 83 removed, each on an li1 pin of its net, and no li1
-wire. The 58 nets (``changed_nets.txt``):
+wire. It was first run by hand on run 61's layout after the build. With
+the check in the stage, ``make metal-eco`` then built the trial again end
+to end (2 min 5 s), with the same DEF (MD5 ``361e46dc7902...``) and the
+check passing. The 58 nets (``changed_nets.txt``):
 
 .. code-block:: text
 
@@ -119,8 +122,8 @@ and 58 nets rerouted. Equivalence with the synthesized netlist was proven.
 The ``sibuyan_scb_trial`` rows of ``signoff.csv`` are now run 61's. The
 worst path of each mode and corner is in ``eco_2_paths.txt``.
 
-.. table:: The ten endpoints at sign-off, run 56 (base) and run 61 (trial),
-   both modes alike
+.. table:: The ten endpoints at sign-off, run 56 (base) and run 61 (trial)
+   (hold alike in both modes, setup in func)
 
    ================================================ ========= ========= ========== ==========
    endpoint (``SCD``)                               hold ff   hold ff   setup ss   setup ss
@@ -140,7 +143,7 @@ worst path of each mode and corner is in ``eco_2_paths.txt``.
 
 Every one of the ten rose above the aim of +0.10 ns, to +0.567 to +0.741
 ns, and each still has more than 8 ns of setup slack at ss in ``func`` (the
-setup column; more than 35 ns in ``shift``). The worst hold of the trial is
+setup column, and more than 35 ns in ``shift``). The worst hold of the trial is
 the eleventh endpoint of the base, ``u_link_tx.g_entry[7].word[30]`` SCD,
 at +0.071 ns (+0.077 ns on the base), which the patch did not touch.
 
@@ -166,30 +169,30 @@ The flow's own extraction gave the same picture: setup at ss +1.809 ns on
 the base's ECO database and +1.795 ns (``func``) and +2.400 ns (``shift``)
 on the patch, hold at ff +0.064 ns and +0.077 ns. The clone's extra sink on
 a leaf net raised the skew by 28 ps, within the 0.396 ns of release 1.3's
-bar. The die-area goal is open as on the base; the pending row's key covers
+bar. The die-area goal is open as on the base, and the pending row's key covers
 the trial's configuration, with the same reason.
 
 The first trial (run 55)
 ------------------------
 
-Run 55 put its ten delay cells on the endpoints of the routed stage's hold
-report (``reports/routed_hold_endpoints.txt``), which its record called the
-base's ECO timing. That report comes before the ECO's hold repair and
-times the ports with the flow's own extraction, so eight of its ten were
-chain output ports (``ch4_si``, ``ch5_si``) in the north-east corner, which
+Run 55 put its ten delay cells on endpoints taken from the flow's own
+timing of the base (its patch file says the base's ECO timing, 0.064 to
+0.073 ns), not from sign-off's. Which report they were read from is not
+kept. The flow's extraction times the chain output ports lower than
+sign-off does, so eight of the ten were chain output ports (``ch4_si``, ``ch5_si``) in the north-east corner, which
 sign-off read at about +0.20 ns, and only two were among sign-off's ten
 worst (``work_mismatch[5]`` and ``g_entry[7].word[52]``). The delays on the
 ports drew spares from up to 701 um of detour and cost 3.2 to 3.5 ns of
 setup on those ports at ss, so the trial's ``func`` setup fell from +2.010
-to +0.452 ns at sign-off, and sign-off's worst hold stayed at +0.063 ns
+to +0.452 ns at sign-off, and sign-off's worst hold was +0.063 ns
 (``g_entry[5].word[50]``). Its whole sign-off run (37 min) ended SIGNOFF
 OPEN with the same open goal, the frozen check at 8 of 8 items with 55 nets
 rerouted and equivalence proven. It showed the stage, but not the patch
 that the plan asked for, so run 61 took the ten endpoints from sign-off's
 own timing. The flow's extraction reads a chain output port about 0.1 ns
 lower at ff than sign-off's (``ch1_si[1]``: +0.089 ns in a session on run
-54's database with its extraction, +0.193 ns at sign-off); the register
-endpoints agree within about 0.01 ns.
+54's database with its extraction, +0.193 ns at sign-off). On the register
+endpoints the two agree within about 0.03 ns, the flow reading higher.
 
 What the frozen check cannot express
 ------------------------------------
@@ -209,7 +212,8 @@ the command.
 
 Nor can the plan's rule that li1 stays be written there. With ``li1``
 among the frozen layers, the frozen check alone on run 61's layout failed
-on 44 changes of li1, each a new contact (``L1M1_PR new at ...``), because a contact's via
+on li1 changes on 44 nets, and each change that it names is a new contact
+(``L1M1_PR new at ...``), because a contact's via
 has its own li1 enclosure, even where it lies on the pin. The
 configuration therefore names met5 and via4, and the stage's own contact
 check stands in for li1 (``scripts/contact_check.py``): it passed on run

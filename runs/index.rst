@@ -151,6 +151,6 @@ Run 59 is a second functional trial that adds a register on a spare
 flip-flop, and run 60 a third that is wiring alone and passed its whole
 sign-off with only the die-area goal open (``eco_3.rst``). Run 61 is the
 trial patch again, with its hold delays on the ten endpoints that sign-off
-reads worst on the base, where run 55 had taken them from the routed
-stage's report; it passed its whole sign-off with only the die-area goal
+reads worst on the base, where run 55 had taken them from the flow's own
+timing. It passed its whole sign-off with only the die-area goal
 open and replaces run 55 as the trial of record (``eco_2.rst``).

@@ -75,8 +75,8 @@ check that must meet it. Their results:
    43   sign-off ``drc``, run 54                     met: no marker
    44   sign-off ``frozen`` on the trial, runs 55    met: 0 cells added, removed, resized or
         and 61                                       moved; base layers, placement, pins and
-                                                     outline 0 changes (run 61 also met5 and
-                                                     via4); li1 by the contact check, run 61
+                                                     outline 0 changes, in run 61 also met5
+                                                     and via4, and li1 by the contact check
    45   sign-off ``antenna`` on the trial, runs 55   met: 0 nets; the router cured antennas
         and 61                                       with metal, and no spare diode was needed
    46   ``make spare-check``, run 54                 met: 1.784% of the routed cell area (the

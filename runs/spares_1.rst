@@ -112,7 +112,9 @@ The check was seen to fail on two bad inputs made from run 54's placed DEF
 ``FAIL distance: 776 logic cells beyond 200 um of a complete cluster, worst
 304.0 um`` (a cell of channel 13 on the south edge, nearest complete
 cluster c03). With one spare ``nand2_1`` of c12 made a ``nand2_2`` it
-reported ``FAIL cluster c12 mix: 1 nand2_2 over, 1 nand2_1 short``. The
+reported ``FAIL cluster c12 mix: 1 nand2_2 over, 1 nand2_1 short``, and,
+since c12 is then incomplete, ``FAIL distance: 1 logic cells beyond 200 um``
+(217.8 um). The
 target passes only when both copies fail with these lines.
 
 Figures against run 53
@@ -141,7 +143,8 @@ Figures against run 53
                                                        (10.30 mW)      (10.30 mW)
    ``clk_core`` insertion at ss         3.5 ns         3.587 ns        3.550 ns (miss)
    clock skew at ss                     0.396 ns       0.352 ns        0.360 ns
-   port-register spread at ss           0.180 ns       0.169 ns        0.178 ns
+   port-register spread at ss, the      0.180 ns       0.169 ns        0.178 ns
+   larger clock's                                      (link)          (core)
    setup at ss, func                    1.5 ns         +2.192 ns       +2.010 ns
    setup at ss, shift                   1.5 ns         +2.423 ns       +2.344 ns
    hold at ff                           0 ns           +0.053 ns       +0.049 ns

@@ -22,39 +22,49 @@ spares from a patch description under `eco/`, routes only the changed nets
 and writes a sign-off configuration that holds the patched layout to the
 base ([runs/spares_1.rst](runs/spares_1.rst)). The layout was built as run
 54 from a clean clone of e02ff79, and a clean clone of the release rebuilt
-it unchanged with `make signoff SIGNOFF_FLAGS=--record` (run 56): the
+it unchanged with `make signoff SIGNOFF_FLAGS=--record` (run 56). The
 sign-off command ended SIGNOFF OPEN, all 29 checks passed, DRC, LVS,
 antennas and electrical limits among them, and the one open item is the
 die-area goal ([runs/signoff_8.rst](runs/signoff_8.rst)). The sign-off
 command with the release bars on the same build ended SIGNOFF FAIL on that
 open goal alone, every other check and the record check passing
-([runs/release_5.rst](runs/release_5.rst)). A function-neutral trial patch
-(hold delays on the ten endpoints that sign-off reads worst, a cloned
-register and a cloned gate) passed its own whole sign-off run as SIGNOFF
-OPEN with the same open goal, the frozen check and equivalence among the
-passes, and raised the ten from +0.049 to +0.076 ns to at least +0.567 ns
-with setup unchanged (run 61, [runs/eco_2.rst](runs/eco_2.rst)); the trial
-is not a release. An earlier build of it (run 55) had taken its endpoints
-from the wrong report. The frozen check cannot hold li1, so the stage
-checks every contact it adds or removes against the pins' li1 itself. The stage also takes a change of the RTL
-(`make metal-eco-function`): it synthesizes the changed RTL, finds the
-logic that differs from the base, rebuilds it on spares with the base's own
-nets reused, and proves the patched netlist equal to the changed RTL. A
-functional trial (run 57, [runs/eco_3.rst](runs/eco_3.rst)) put a changed
-NOTICE rule on two spares; its whole sign-off run passed the frozen check,
-equivalence, DRC, LVS and every other check of the layout, and failed on
-the bench, which is locked to the release's function. A second trial (run
-59) added a register on a spare flip-flop; its frozen check first failed on
-an except entry that the configuration script wrote, and passed once that
-was corrected. A third (run 60), one wire in the fail logger that the
-locked bench does not observe, passed its whole sign-off run as SIGNOFF
-OPEN with only the die-area goal open, like the base. Releases 1.3 (commit 47607ac, run 53), 1.2
-(commit 6b2c01d, run 33), 1.1 (commit cf4c06c, run 24) and 1.0 (commit
-bac7fcb, run 22) build from their own commits: each of those runs rebuilt
-its release from a clean clone of its commit when it was released. After
-release 1.4, `.ci/run` (tests, synthesis, placement, equivalence and the
-early sign-off) passed on a clean clone of each of the four commits with
-the present tools; the whole flows were not run again.
+([runs/release_5.rst](runs/release_5.rst)).
+
+The commits after a172f41 change no base layout. They extend the
+metal-only stage and hold its trials, all on run 54's layout, and none of
+them is a release. The trial patch of record is run 61, function-neutral,
+with hold delays on the ten endpoints that sign-off reads worst, a cloned
+register and a cloned gate ([runs/eco_2.rst](runs/eco_2.rst)). Its own
+whole sign-off run ended SIGNOFF OPEN with the same open goal, the frozen
+check and equivalence among the passes. The ten endpoints, which read
++0.049 to +0.076 ns on the base, rose to at least +0.567 ns, with setup in
+`func` unchanged and 7 ps lower in `shift`. An earlier build of the trial
+(run 55) had taken its endpoints from the flow's own timing instead of
+sign-off's. The frozen check holds the cells, their places, met5 and via4
+but cannot hold li1, so the stage checks every contact that it adds or
+removes against the pins' li1 itself.
+
+The stage also takes a change of the RTL (`make metal-eco-function`). It
+synthesizes the changed RTL, finds the logic that differs from the base,
+rebuilds it on spares with the base's own nets reused, and proves the
+patched netlist equal to the changed RTL ([runs/eco_3.rst](runs/eco_3.rst)).
+A first functional trial (run 57) put a changed NOTICE rule on two spares.
+Its whole sign-off run passed the frozen check, equivalence, DRC, LVS and
+every other check of the layout, and failed on the bench, which is locked
+to the release's function. A second (run 59) added a register on a spare
+flip-flop, and its frozen check passed once an except entry that the
+configuration script wrote was corrected. A third (run 60), one wire in the
+fail logger that the locked bench does not observe, passed its whole
+sign-off run as SIGNOFF OPEN with only the die-area goal open, like the
+base.
+
+Releases 1.3 (commit 47607ac, run 53), 1.2 (commit 6b2c01d, run 33), 1.1
+(commit cf4c06c, run 24) and 1.0 (commit bac7fcb, run 22) build from their
+own commits. Each of those runs rebuilt its release from a clean clone of
+its commit when it was released. After release 1.4, `.ci/run` (tests,
+synthesis, placement, equivalence and the early sign-off) passed on a clean
+clone of each of the four commits with the present tools. Their whole
+flows were not run again.
 
 ## Targets and results
 
@@ -102,7 +112,7 @@ sources are in [runs/spares_1.rst](runs/spares_1.rst):
 | workload standard-cell power, clock power | at most 28.0 mW, 11.20 mW | 27.96, 11.17 mW | 27.96, 11.18 mW |
 | sign-off power (clock) | | 105.3 mW (10.30 mW) | 105.3 mW (10.30 mW) |
 | `clk_core` insertion at ss | at most 3.5 ns | 3.587 ns | 3.550 ns (miss) |
-| clock skew, port-register spread at ss | at most 0.396, 0.180 ns | 0.352, 0.169 ns | 0.360, 0.178 ns |
+| clock skew, port-register spread at ss (the larger clock's) | at most 0.396, 0.180 ns | 0.352, 0.169 ns (link) | 0.360, 0.178 ns (core) |
 | setup at ss, func and shift | at least 1.5 ns | +2.192, +2.423 ns | +2.010, +2.344 ns |
 | hold at ff | not negative | +0.053 ns | +0.049 ns |
 | stage losses, placed to tree, tree to global route, global route to routed | within 1.0, 0.6, 0.3 ns | -0.091, +0.437, -0.204 ns | -1.618, +0.496, -0.129 ns |
@@ -116,6 +126,9 @@ before the ECO, since commit 2dc83e7. A build of release 1.3's commit
 47607ac judges it against the extraction after the ECO and reads the WNS
 0.583 ns apart (capacitance 72.9% and 73.4%); the 0.204 ns above is run 53's
 layout read the present way ([runs/signoff_7.rst](runs/signoff_7.rst)).
+Run 54's WNS correlation (0.130 ns, from the correlation script's own
+timing) and its last stage loss (-0.129 ns, from the stages' rounded
+reports, +2.462 and +2.591 ns) measure the same difference.
 
 Closed: function (testbench, coverage 99.7% of lines and 99.3% of branches,
 mutants 29 of 30 and 19 of 20 with the two survivors shown equivalent in the
@@ -129,9 +142,9 @@ nine macros and the aspect limit rule out (at most 43.8% in any
 arrangement, after three outlines); the capacitance correlation, whose
 correction was fitted again on run 53 and reads 76.9% on run 54; and the
 insertion target. The spare distance rule holds with 0.5 um to spare on the
-routed layout. Any patch leaves the clusters it draws on incomplete: after
-the trial patch 7,136 logic cells on the spine are beyond 200 um of a
-complete cluster ([runs/eco_2.rst](runs/eco_2.rst)), and after the first
+routed layout. Any patch leaves the clusters it draws on incomplete. After
+the trial patch 7,136 logic cells, most of them in the spine's units, are
+beyond 200 um of a complete cluster ([runs/eco_2.rst](runs/eco_2.rst)), and after the first
 functional trial 704 cells of the link region. The design is flat, so flat timing
 across a hierarchy does not apply. The four-state, scan, idle power,
 correlation, stage margin, antenna, clock level, hold need, spare and power
