@@ -94,7 +94,9 @@ metal-only stage's code without changing its result, and a comparison
 script. The later commits change no layout. It passed again on a clean
 clone of commit b67911a (5 min 29 s), which adds the functional path of the
 metal-only stage and its trials (``eco_3.rst``) on the same base, and on a
-clean clone of commit 7ee2eb6 (5 min 32 s), after the third trial.
+clean clone of commit 7ee2eb6 (5 min 32 s), after the third trial, and on
+a clean clone of commit 06490aa (4 min 56 s), after the trial of record
+(run 61), the contact check and the placed-netlist equivalence.
 
 The earlier releases
 --------------------
