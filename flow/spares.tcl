@@ -1,5 +1,5 @@
-# Spare cells, placed at their clusters' centres and fixed (doc/spec.rst,
-# Spare cells). Sourced by the placement stage after global placement.
+# Spare cells, placed at their clusters' centres and fixed (Sibuyan-SCB
+# specification, Spare cells). Sourced by the placement stage after global placement.
 
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
