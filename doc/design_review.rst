@@ -450,3 +450,102 @@ runs 57, 59 and 60 (``runs/eco_3.rst``).
        own netlist.
      - ``make metal-eco-function`` (equivalence), ``make
        metal-eco-equiv-fault``
+
+Sixth review
+------------
+
+The plan of metal revision 1 (release 1.5: STATUS.fail_seen and the ID
+metal revision, the interface specification's Fail flag and Metal revision
+sections, and the specification's Metal revisions section) was given to a
+reviewer who had not seen it, with the RTL change and the base layout, to
+break it. The reviewer confirmed findings 48, 49, 50 and 51 by simulating
+the changed RTL with the locked testbench and a probe of its own, and
+finding 50 by measuring the base DEF; the others were found by reading.
+The RTL change matched the specification, and no START met a record's
+write in any run. The last column names the test or run that covers each
+case; its result is in the release 1.5 record (``runs/eco_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - The locked testbench and the four-state check expect ID 0x5CB0010E
+       and STATUS bit 4 at 0, so every run fails on the changed RTL.
+     - serious
+     - The testbench and the model change with the RTL, as patches under
+       ``eco/`` applied to copies, and the four-state check takes the
+       layout's metal revision.
+     - sign-off ``bench``, ``gatesim``, ``coverage`` and ``mutants`` of the
+       patched layout; ``make patch-xprop-sim``
+   * - 49
+     - The testbench never writes STATUS bit 4, never meets a clear with a
+       record in the same cycle and never reads STATUS in the cycle of a
+       set, so a clear that beats the set passes.
+     - serious
+     - The testbench patch adds directed cases for each outcome of the
+       Fail flag table, and the patch's configuration plants a clear that
+       beats the set as a fault.
+     - sign-off ``bench`` and the patch's ``[[fault]]``
+   * - 50
+     - The flag, its gates and the read terms use up the spares near the
+       decoder, and a second fix there finds no spare within 200 um.
+     - moderate
+     - A patched layout keeps a rule per spare type (every logic cell
+       within 575 um of an unused spare of each type), and the patch takes
+       the clusters nearest the pins it serves.
+     - ``make patch-spare-check``
+   * - 51
+     - Records are counted in the handshake's STOP state too, before the
+       core side's clear, and an aborted test sends no DONE, so the first
+       wording of the link reset case and of when to clear the bit was
+       wrong.
+     - moderate
+     - The outcome table names the clear (CLEARED) and the STOP state, and
+       software clears the bit after a DONE or after the NOTICE of the
+       link reset.
+     - testbench ``resets`` and ``reset_sweep`` runs
+   * - 52
+     - The spare flip-flop is outside the scan chains, so its value after
+       a shift is unknown and the REPLY register's bit 4 captures an
+       unknown; release 1.4's patterns no longer fit.
+     - moderate
+     - The specification states the faults lost and the masking, and the
+       patterns are generated again on the patched netlist.
+     - ``make patch-scan-sim``; the count of lost faults in the run record
+   * - 53
+     - Software that compares the whole ID word, or subtracts 0x5CB00100,
+       rejects or misreads release 1.5.
+     - moderate
+     - ID's fields are named (base revision in bits 11:8, metal revision in
+       bits 15:12), software compares the fixed fields only, and a change
+       on metal that alters no function leaves ID as it is.
+     - testbench ID checks on both releases
+   * - 54
+     - The change relies on a START never meeting a record's write, which
+       nothing checks.
+     - minor
+     - An assertion in the fail logger (``a_start_no_record``).
+     - every testbench run of the changed RTL
+   * - 55
+     - The spare flip-flop is clocked from a free-running leaf or reset
+       from another reset, which equivalence does not see.
+     - minor
+     - Its clock is the leaf of the nearest register on the decoder's own
+       gated clock, and its reset a base net proven equal to the core
+       reset.
+     - sign-off ``slack`` (recovery, removal, hold) and ``clocks``;
+       ``make metal-eco-equiv``
+   * - 56
+     - A clear at a pattern boundary separates records by a cycle that
+       software cannot see, and with the fail buffer full the flag can
+       read 0 while failures wait.
+     - minor
+     - The interface specification says so, and that such a clear gives no
+       attribution.
+     - specification only

@@ -131,10 +131,13 @@ Registers are 32 bits wide. Reset values are zero unless given.
    ======= ============= ======= ===========================================================================
    address name          access  fields
    ======= ============= ======= ===========================================================================
-   0x00    ID            R       0x5CB00100 plus CHANNELS (0x5CB0010E with 14 channels)
+   0x00    ID            R       [31:16] 0x5CB0, [15:12] metal revision, [11:8] base revision (1),
+                                 [7:0] CHANNELS; 0x5CB0010E on release 1.4 and 0x5CB0110E on release 1.5
+                                 with 14 channels
    0x01    CONTROL       RW      [0] stream mode (0 buffer, 1 stream)
    0x02    STATUS        R/W1C   [0] test active (R), [1] link_abort, [2] core_reset (reset value 1),
-                                 [3] error_seen; bits 1 to 3 are sticky and cleared by writing 1
+                                 [3] error_seen, [4] fail_seen (release 1.5); bits 1 to 4 are sticky and
+                                 cleared by writing 1
    0x03    FAIL_COUNT    R       fail records of the active or last test
    0x04    PATTERNS_DONE R       patterns completed in the active or last test
    0x05    OCCUPANCY     R       [9:0] rows in the pattern buffer
@@ -143,7 +146,9 @@ Registers are 32 bits wide. Reset values are zero unless given.
    ======= ============= ======= ===========================================================================
 
 FAIL_COUNT, PATTERNS_DONE and OCCUPANCY are cleared by an accepted START and
-by either reset. STATUS.error_seen is set by every ERROR word. PATTERNS_DONE
+by either reset. STATUS.error_seen is set by every ERROR word, and
+STATUS.fail_seen by every record that FAIL_COUNT counts (see Fail flag
+below). PATTERNS_DONE
 counts a pattern when its capture slot is issued, and FAIL_COUNT counts a
 record when it is written into the fail buffer. A WRITE to a read-only
 register or field is accepted and changes nothing. A mask address of a
@@ -151,6 +156,82 @@ channel at or above CHANNELS is a bad address.
 
 Where a packet has two faults, one error is sent: bad_address before
 mid_pattern for WRITE, and test_active before bad_length for START.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+ID bits 15:12 count the functional changes made to the block on metal
+alone after its base layers were fixed, and bits 11:8 give the base
+revision, whose layers they patch. Both releases have base revision 1. The
+metal revision reads 0 on release 1.4 and 1 on release 1.5, whose change is
+STATUS.fail_seen, so software tells the two layouts apart by it.
+STATUS.fail_seen exists on base revision 1 from metal revision 1 on; on
+release 1.4 STATUS bit 4 always reads 0. Software that identifies the block
+compares bits 31:16 and 11:8 and reads the channel count from bits 7:0,
+rather than the whole word. A metal change that alters no function, such as
+a hold fix, leaves ID as it is.
+
+Fail flag
+~~~~~~~~~
+
+STATUS.fail_seen (bit 4, release 1.5) tells software that at least one fail
+record has been counted since it last cleared the bit, without reading
+FAIL_COUNT after every test. It is set at the edge that ends the cycle in
+which a fail record is written into the fail buffer and counted by
+FAIL_COUNT (the second of its two buffer entries, in a cycle without the
+flush's clear; a START never meets such a write). Like FAIL_COUNT, it reads
+1 from the next cycle on, and until software writes STATUS with bit 4
+set. Its reset value is 0. It is cleared by a core reset, is kept by a
+link reset alone, and is not cleared by START, so it collects the records of
+every test since the last clear. A WRITE of STATUS with bit 4 clear leaves it
+as it is, and a WRITE of 1 to bits 1 to 4 clears each of them at once.
+
+.. table:: Outcome where requests meet on STATUS.fail_seen
+
+   ============================================== ==========================================================
+   case                                           outcome
+   ============================================== ==========================================================
+   clear (WRITE of STATUS, bit 4) and a new       the set wins: fail_seen reads 1 after that cycle, and
+   record in the same cycle                       the record is counted in FAIL_COUNT
+   clear written at a pattern boundary while      the WRITE is applied once the engine has no shift in
+   records of earlier patterns are still being    flight, which does not wait for the fail logger; a
+   written                                        record of an earlier pattern written in or after that
+                                                  cycle sets fail_seen again, so after the clear it reads
+                                                  1 if any record was counted in or after the cycle in
+                                                  which the WRITE was applied
+   clear written in the middle of a pattern       refused (mid_pattern), fail_seen unchanged
+   READ of STATUS in the cycle of a set           the REPLY carries the value before that cycle's edge
+                                                  (0 if the bit was clear); the next READ returns 1
+   READ of STATUS and FAIL_COUNT                  each returns its value before the edge at which the
+                                                  decoder takes the READ; a record counted between the
+                                                  two READs can show in the second and not the first
+   core reset, idle or in mid-test                fail_seen is 0 from the reset's assertion on, and stays
+                                                  0 until a record of a later test is counted
+   link reset alone, idle                         fail_seen kept
+   link reset alone, in mid-test                  fail_seen kept; records written into the fail buffer
+                                                  before the core side's clear (the handshake's CLEARED
+                                                  state, specification, Resets), in its STOP state too,
+                                                  have set it, though the clear then discards them and
+                                                  FAIL_COUNT is cleared; a record in the clear's first
+                                                  cycle is not counted and does not set it
+   fail buffer full, ``link_out_ready`` low       failing shifts wait in the staging queue and are not
+                                                  yet counted, so fail_seen and FAIL_COUNT can read 0
+                                                  while failures are queued; a READ also waits behind
+                                                  the blocked link
+   both resets together                           as a core reset: 0
+   START, accepted or refused                     fail_seen unchanged
+   ============================================== ==========================================================
+
+After a link reset in mid-test, fail_seen at 1 with FAIL_COUNT at 0 means
+that records of the aborted test were counted before the clear. Some of
+them may have reached the link as FAIL words before the reset and some may
+have been lost with it, and the bit cannot tell which. A test whose records
+must be told apart from the previous test's clears the bit before its
+START, after the DONE of the previous test (a DONE is sent only after every
+record of its test has been written, so no earlier record can set the bit
+again), or after the NOTICE of a link reset that aborted it. A clear at a
+pattern boundary in mid-test is legal, but which records it separates
+depends on a cycle that software cannot see, so it gives no attribution.
 
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
@@ -223,7 +304,9 @@ domain alone does are given in the specification (Resets). At the ports:
   bit 0 set and must send those packets again.
 * After a link reset alone, a running test is aborted, STATUS.link_abort is
   set if a test was running, configuration is kept, and NOTICE with bit 1
-  set is sent. No DONE is sent for the aborted test.
+  set is sent. No DONE is sent for the aborted test. STATUS.fail_seen is
+  kept (release 1.5).
+* A core reset clears STATUS.fail_seen (release 1.5).
 * The first word accepted after the handshake is always a header.
 * ``chN_si`` may take its reset value during a reset or a handshake, and
   holds its value again from the next shift on.

@@ -513,6 +513,7 @@ What each reset does
    configuration        kept                                        cleared to reset values
    STATUS.link_abort    set when a test was running                 cleared
    STATUS.core_reset    kept                                        set
+   STATUS.fail_seen     kept (release 1.5)                          cleared (release 1.5)
    pattern buffer       emptied                                     emptied
    staging queue        emptied                                     emptied
    fail buffer          emptied                                     emptied
@@ -791,6 +792,23 @@ ties on the placed and on the routed layout. In run 54 the worst logic cell
 lies 190.3 um from a complete cluster after placement and 199.5 um after
 routing, so the rule holds with 0.5 um to spare.
 
+After a metal-only change the used clusters are no longer complete, so the
+base rule no longer says what a further fix can reach. A patched layout
+keeps a rule per spare type instead: every logic cell's centre lies within
+575 um of an unused spare of each type of the mix (the diode included, the
+tie cell aside). The radius is the base rule's 200 um, plus the largest
+distance from a cluster to its second-nearest neighbour (362.5 um, from
+c53), plus the largest offset of a spare from its cluster's centre
+(11.8 um), so a change that uses up a type in any one or two clusters still
+meets it. Three neighbouring clusters that lose the same type can break it
+(c40, c52 and c53 without their ``mux2_1`` leave a cell 591 um away), so a
+patch spreads its use of a type. At 575 um a straight line is up to 813 um
+of wire, whose delay was not measured: a patch that reaches that far buffers
+the wire and is judged by its own timing. ``make spare-check`` and the metal-only stage
+measure the rule with ``--per-type-radius``. On the base (run 54) the worst
+cell lies 203.2 um from an unused ``mux2_1``, and the base rule above is
+still kept on the base.
+
 Ties and pins
 ~~~~~~~~~~~~~
 
@@ -845,6 +863,58 @@ change of li1 even where it lies on the pin. The stage therefore checks li1
 itself (``scripts/contact_check.py``): every contact that it adds or
 removes must lie wholly on an li1 pin shape of its own net, so the li1
 mask does not change, and no li1 wire may differ from the base's.
+
+Metal revisions
+---------------
+
+A change made on metal alone after the base layers are fixed raises the
+metal revision field of ID (bits 15:12, the interface specification,
+Registers), so that software can tell the layouts apart. Release 1.4 is
+revision 0. Each revision is an RTL change, applied to a copy of the frozen
+RTL as a patch under ``eco/``, with the model and testbench changes that go
+with it, and a patched layout that ``make metal-eco-function`` builds on the
+routed base of release 1.4. The frozen RTL, the constraints, the floorplan
+and the base's scripts stay as they are, so ``make`` still rebuilds the
+base.
+
+Revision 1 (release 1.5): fail flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS gains bit 4, ``fail_seen``, with the behaviour and the outcomes where
+requests meet that the interface specification gives (Registers, Fail flag),
+and ID reads 0x5CB0110E with 14 channels. In the RTL (``eco/fail_seen.diff``)
+the flag is a register of the decoder, ``u_decoder.fail_seen``, reset by the
+core reset like the other sticky bits. The fail logger gives the decoder the
+event that FAIL_COUNT counts, a record's second buffer entry written
+outside the flush's clear, as a new signal ``record_counted``. A START never
+meets such a write, because it is accepted only with no test active and a
+test ends only after its DONE, which waits for every record; an assertion
+in the fail logger (``a_start_no_record``) checks it. The flag's next state
+is that event, or the flag held unless a WRITE of STATUS with bit 4 set is
+applied, so a set in the same cycle as a clear wins. The REPLY's bit 4 reads
+the flag for STATUS, and its bit 12 is 1 for ID (the reply register's
+next state for these two bits changes, and nothing else does).
+
+On metal, the flag takes a spare ``dfrtp_1`` near the REPLY register that
+reads it, clocked from the leaf net of the nearest register on the
+decoder's own clock (the gated core clock) and reset by the core domain's
+reset, and its set, clear and read terms take spare gates near it. Its
+clock adds one sink to that leaf and its reset one load to the reset net.
+The layout's figures and the spares used are in the run records
+(``runs/eco_4.rst``).
+
+The spare flip-flop is outside the scan chains, which still shift all 16
+chains unchanged. Scan can neither load nor observe ``fail_seen``. During a
+shift its next state follows scanned registers, so after the shift its
+value is unknown, and resetting it with the core reset would also clear the
+loaded pattern. A test program therefore treats it as a non-scan register
+of unknown value: the capture of the REPLY register's bit 4 with a STATUS
+READ loaded is unknown and must be masked, the stuck-at faults of the flag,
+its set and clear gates and the read gate that joins it are lost to scan,
+and the capture of bit 12 with an ID READ loaded differs from release 1.4,
+so the test patterns are generated again on the patched netlist. The count
+of faults lost is in the run record. The functional testbench of the
+revision covers the flag instead.
 
 Ports and channel placement
 ---------------------------

@@ -3,6 +3,9 @@
 `ifndef RESET_NS
 `define RESET_NS 80.0
 `endif
+`ifndef METAL_REVISION
+`define METAL_REVISION 0
+`endif
 module xprop_tb;
   localparam int CHANNELS = 14;
   localparam realtime CORE_HALF = 6.25;
@@ -11,7 +14,7 @@ module xprop_tb;
   localparam realtime HANDSHAKE = 12 * 2 * LINK_HALF;
   localparam realtime WINDOW = 5000.0;
   localparam logic [63:0] READ_ID = 64'h2000_0000_0000_0000;
-  localparam logic [31:0] ID = 32'h5CB0_0100 + CHANNELS;
+  localparam logic [31:0] ID = 32'h5CB0_0100 + (`METAL_REVISION << 12) + CHANNELS;
 
   logic clk_core = 1'b0;
   logic clk_link = 1'b0;
