@@ -395,26 +395,65 @@ metal-eco-contacts-fault`` moves one contact of a new net 1 um east and
 must see it fail.
 
 A functional fix starts from the changed RTL. Its patch names a unified
-diff from the project's root (``rtl_patch``), and ``make metal-eco-function
-ECO_PATCH=eco/NAME.toml`` applies it to a copy of the RTL in
-``build/metal_eco/function_NAME`` and synthesizes that copy with the
-release's own script. ``scripts/eco_function.py`` then simulates the new
+diff from the project's root (``rtl_patch``), and the model's and the
+testbench's diffs where the function that they check changes
+(``model_patch``, ``bench_patch``). ``make metal-eco-function
+ECO_PATCH=eco/NAME.toml`` applies each to a copy of its tree in
+``build/metal_eco/function_NAME`` (``scripts/eco_sources.py``, which also
+writes a design description naming the copies) and synthesizes the RTL copy
+with the release's own script. ``scripts/eco_function.py`` then simulates the new
 netlist and the base layout side by side on 2,048 random vectors, from the
 registers, input ports and macro outputs, which both name alike, with the
 scan enable low. Each block of 64 vectors has its own density of ones
 (1/32 to 31/32), because with even odds the OR of the fail logger's 14
-valid bits read as constant 1 on every vector. Every register input, macro input or output port whose
-function differs is rebuilt. Its logic is traced back through the new
-netlist until a net whose function, or its complement, some base net
-already carries, and the base net nearest the changed pin is reused. What
-is left is written as a small module, synthesis maps it onto the spares'
-logic types alone (``inv_2`` to ``xnor2_1`` of the mix), and each gate goes
-to the nearest unused spare of its type. The patch that results connects
-the spare pins and moves each changed pin to its new net, and the stage
-above routes it. A base net that the patch leaves without a load is
-removed, so its driver stays in place as dead logic with an open output.
+valid bits read as constant 1 on every vector. Random words still miss a
+change that shows in one rare state. On release 1.5's change every
+register's words agreed, because the REPLY register's bits 4 and 12
+change only when a READ of one address is loaded, and one base net that
+the words took for the flag's clear term was a fail logger net of another
+function. So words only propose. Each root whose words agree is proven
+equal by an SMT solver (z3, on the two cones from the same registers,
+ports and macro outputs), and every reuse of a base net as well, and
+whatever is not proven counts as changed (about 19,400 proofs in a little
+over a minute).
 
-Simulation only chooses what to rebuild. ``make metal-eco-function`` ends
+Every register input, macro input or output port whose function differs is
+rebuilt. A changed register's new next state is first sought as its old one
+with one term ORed in or ANDed out. The term is the AND of a few literals,
+base nets within 300 um of the register or added registers, each proven to
+hold wherever the change does, taken rarest first and then dropped one at
+a time while the rest still change nothing else. This reuses the base's
+logic where synthesis rebuilt it in another shape: release 1.5's read of
+the flag came out as the old next state ORed with six literals, where
+tracing the new netlist had rebuilt nine gates. Otherwise its logic is
+traced back through the new netlist until a net whose function, or its
+complement, some base net is proven to carry, and the base net nearest the
+changed pin is reused. What is left is written as a small module, synthesis
+maps it onto the spares' logic types alone (``inv_2`` to ``xnor2_1`` of the
+mix), timed against a clock of its own with each input arriving by its depth
+of logic in the base (``cone.sdc``), so that the latest inputs, a changed
+register's old next state and its load enable, pass the fewest new gates.
+Placing the gates was the hard part, because one cluster holds two NAND
+gates and the decoder's nearest clusters lie 60 and 230 um away. The gate
+that drives a changed pin takes the nearest spare of its type and keeps it,
+and so do the gates before it that take a late input. The other gates go
+to the spares that make the patch's wires shortest, a wire past 150 um
+costing the more the longer it is. A new wire of more than 150 um from its
+driver, a base cell or a spare, goes through a spare buffer within 100 um of
+the driver where there is one. Without these rules the builds failed in
+turn: the fail logger's record event, driven by a ``nor2b_1``, read 2.5 ns
+of slew at ss with a spare 274 um away; a spare in cluster c28 released
+``net687``, a buffer of ``link_out_data[22]`` at its capacitance limit, to
+the router, which lengthened it past the limit (the patch now names c28 in
+``avoid_clusters``); and with the gates on the nearest spares in turn, the
+REPLY register's bit 4 left its pin through two 230 um wires and read
++0.22 to +1.26 ns of setup at ss, against +2.0 ns on the base. The patch
+that results connects the spare pins and moves each changed pin to its new
+net, and the stage above routes it. A base net that the patch leaves
+without a load is removed, so its driver stays in place as dead logic with
+an open output.
+
+Simulation and the solver only choose what to rebuild. ``make metal-eco-function`` ends
 with the equivalence check of the patched netlist against the changed RTL
 (``make metal-eco-equiv``), and ``make metal-eco-equiv-fault`` runs the
 same check on the base's own netlist, which must come out unequal. The
@@ -446,11 +485,38 @@ Take the endpoints of a hold patch from the sign-off run's timing of the
 base (``timing/MODE/ff_n40C_1v95/sta.tsv`` in its output folder), not from
 the flow's reports. The first trial (run 55) took them from the flow's
 own timing. Sign-off read eight of those ten endpoints, all chain output
-ports, at about +0.20 ns, because the flow's extraction reads such a port
-about 0.1 ns lower than sign-off's at the fast corner (``ch1_si[1]``:
-+0.089 against +0.193 ns on run 54). The trial thus delayed ports that
+ports, at about +0.20 ns, because the flow reads such a port about 0.1 ns
+lower than sign-off at the fast corner (``ch1_si[1]``: +0.089 against
++0.193 ns on run 54, rebuilt as run 56). The trial thus delayed ports that
 needed nothing and left eight of sign-off's ten worst endpoints as they
 were.
+
+The gap is not in the extraction. The chain ports' budgets count from the
+clock arrival at a reference register (``at_mean_arrival``), and the
+router's timer and sign-off's take that arrival from opposite sides in a
+hold check. The router's timer uses the reference register's late arrival,
+with the 5% late derate over the whole tree, and gives back the 0.021 ns
+that the two clock paths share. Sign-off's uses the early arrival. At the
+reference register of run 54 at ff the two arrivals are 0.126 ns apart,
+which leaves 0.104 ns, the whole gap; the extraction, port loads and data
+paths agree within a few picoseconds. A session that replaced the
+reference pin by a plain ``-min`` of minus the late arrival, less the
+shared path, gave the flow's figure on seven ports, and minus the early
+arrival gave sign-off's within 0.016 ns. Register endpoints are not
+affected (the flow reads them 0.010 to 0.015 ns higher), because both
+timers time a capturing register from its late arrival. The same holds for
+setup at ss in the other direction (``ch13_se``: +2.257 in the flow against
++2.499 ns at sign-off), and the link and ``dft_so`` outputs read 0.04 to
+0.18 ns lower too. The flow's reading is pessimistic and so safe, but its
+hold repair acts on it: the 32 ``ch1_si`` ports carry a ``dlygate4sd1_1``
+of about 0.12 ns and read 0.30 to 0.33 ns at sign-off, so some of these
+may be needless. The flow is left as it is in release 1.5, because the
+base's stage scripts must rebuild release 1.4's layout. The smallest fix,
+for a later base, restates each chain output's ``-min`` in the flow's
+constraint reading (``read_constraints`` in ``flow/setup.tcl``) as minus
+the fast corner's early arrival at the reference pin; in a scratch session
+on run 54 it read ``ch1_si[1]`` at +0.194 ns and left setup and register
+endpoints unchanged.
 
 Refreshing
 ----------

@@ -10,14 +10,22 @@ rebuilt. 'spares' takes that module, mapped onto the spare cell types by
 synthesis, puts each gate on the nearest unused spare and writes the patch
 with its connections for the metal-only stage.
 
-Simulation only chooses what to rebuild. The patched netlist is proven
-equal to the changed RTL by the equivalence check afterwards.
+Random simulation proposes: a root whose words differ has changed, and a
+base net whose word equals a new node's may stand in for it. A change that
+shows only in a rare state (a READ of one address, say) leaves equal
+words, so every proposal of equality is proven by an SMT solver (z3) on
+the two cones before it is taken, and a root or a net that is not proven
+equal counts as changed. The patched netlist is still proven equal to the
+changed RTL by the equivalence check afterwards.
 """
 import argparse
+import ast
 import hashlib
+import itertools
 import json
 import math
 import re
+import subprocess
 import sys
 import tomllib
 from collections import defaultdict
@@ -318,6 +326,132 @@ class Simulation:
         return self.values[net]
 
 
+# Proofs of equality on the two designs' cones
+
+def smt_expression(function, operand):
+    """A Liberty function as an SMT-LIB term; operand(name) spells a pin."""
+    text = python_expression(function, lambda name: f'pin_{name}', one='TRUE', zero='FALSE')
+
+    def term(node):
+        if isinstance(node, ast.BinOp):
+            kind = {ast.BitAnd: 'and', ast.BitOr: 'or', ast.BitXor: 'xor'}.get(type(node.op))
+            if kind is None:
+                raise InputError(f'cannot read the function "{function}"')
+            return f'({kind} {term(node.left)} {term(node.right)})'
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+            return f'(not {term(node.operand)})'
+        if isinstance(node, ast.Name):
+            if node.id in ('TRUE', 'FALSE'):
+                return node.id.lower()
+            return operand(node.id[4:])
+        raise InputError(f'cannot read the function "{function}"')
+
+    return term(ast.parse(text, mode='eval').body)
+
+
+class Prover:
+    """Nets of the base and the new design, defined on demand for the solver over shared sources."""
+
+    def __init__(self, simulations, timeout_ms=20000):
+        self.simulations = simulations
+        self.defined = set()
+        self.solver = subprocess.Popen(['z3', '-in'], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                       stderr=subprocess.STDOUT, text=True, bufsize=1)
+        self.send(f'(set-option :timeout {timeout_ms})')
+        self.queries = 0
+        self.undecided = 0
+
+    def send(self, text):
+        self.solver.stdin.write(text + '\n')
+
+    @staticmethod
+    def quote(name):
+        return '|' + name.replace('|', '_').replace('\\', '_') + '|'
+
+    def source(self, key):
+        symbol = self.quote('s:' + key)
+        if symbol not in self.defined:
+            self.defined.add(symbol)
+            self.send(f'(declare-const {symbol} Bool)')
+        return symbol
+
+    def term(self, tag, net):
+        """The net's definition over its drivers' nets, which must be defined already."""
+        simulation = self.simulations[tag]
+        design = simulation.design
+        driver = design.driver.get(net)
+        if driver is None:
+            return self.source(f'open:{tag}:{net}'), []
+        instance, pin = driver
+        if instance == 'PIN':
+            if pin in CONSTANTS:
+                return 'true' if CONSTANTS[pin] else 'false', []
+            return self.source('port:' + pin), []
+        if instance == 'CONST':
+            return ('true' if net.endswith('1') else 'false'), []
+        function = simulation.combinational(instance, pin)
+        if function is None:
+            cell = simulation.liberty.get(design.masters[instance])
+            kind = cell['functions'].get(pin) if cell else None
+            if kind in ('IQ', 'IQ_N'):
+                state = self.source('state:' + instance)
+                return (state if kind == 'IQ' else f'(not {state})'), []
+            if kind in ('0', '1'):
+                return ('true' if kind == '1' else 'false'), []
+            return self.source(f'pin:{instance}/{pin}'), []
+        inputs = {}
+        for name in re.findall(r'[A-Za-z_][A-Za-z0-9_]*', function):
+            source = design.pins[instance].get(name)
+            if source is None:
+                raise InputError(f'{instance}/{name} is not connected')
+            inputs[name] = source
+        return smt_expression(function, lambda name: self.quote(f'{tag}:{inputs[name]}')), list(inputs.values())
+
+    def symbol(self, tag, net):
+        symbol = self.quote(f'{tag}:{net}')
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            name = self.quote(f'{tag}:{current}')
+            if name in self.defined:
+                stack.pop()
+                continue
+            text, inputs = self.term(tag, current)
+            missing = [item for item in inputs if self.quote(f'{tag}:{item}') not in self.defined]
+            if missing:
+                if len(stack) > 200000:
+                    raise InputError(f'combinational loop through {current}')
+                stack.extend(missing)
+                continue
+            self.send(f'(define-fun {name} () Bool {text})')
+            self.defined.add(name)
+            stack.pop()
+        return symbol
+
+    def equal(self, first, second, complement=False):
+        """True only when the solver proves the two nets ((tag, net) or a constant) always equal."""
+        terms = [item if isinstance(item, str) else self.symbol(*item) for item in (first, second)]
+        if complement:
+            terms[1] = f'(not {terms[1]})'
+        return self.holds(f'(= {terms[0]} {terms[1]})')
+
+    def holds(self, term):
+        """True only when the solver proves the term true in every state."""
+        self.send(f'(push)\n(assert (not {term}))\n(check-sat)\n(pop)')
+        self.solver.stdin.flush()
+        answer = self.solver.stdout.readline().strip()
+        self.queries += 1
+        if answer not in ('sat', 'unsat', 'unknown'):
+            raise InputError(f'the solver answered "{answer}"')
+        if answer == 'unknown':
+            self.undecided += 1
+        return answer == 'unsat'
+
+    def close(self):
+        self.solver.stdin.close()
+        self.solver.wait()
+
+
 # Roots: the pins that hold state or leave the block, compared by name
 
 def roots(new, base, liberty):
@@ -400,8 +534,13 @@ def cones(args):
                              'flip-flop with D, Q and an active-low reset can go on a spare flip-flop')
         added[instance] = f'q{len(added)}'
     changed = [root for root in all_roots if new_sim.value(root[3]) != base_sim.value(root[4])]
-    print(f'eco_function: {len(all_roots)} register, macro and port inputs compared, {len(changed)} changed, '
-          f'{len(added)} registers added')
+    prover = Prover({'b': base_sim, 'n': new_sim})
+    unproven = [root for root in all_roots if root not in changed and not prover.equal(('n', root[3]), ('b', root[4]))]
+    changed += unproven
+    print(f'eco_function: {len(all_roots)} register, macro and port inputs compared, {len(changed)} changed '
+          f'({len(unproven)} of them with equal words but not proven equal), {len(added)} registers added')
+    for root in unproven:
+        print(f'eco_function: {root[1]}{"/" + root[2] if root[2] else ""} changes in a state that the words missed')
     if not changed and not added:
         raise InputError('the new netlist changes no register, macro or output port')
 
@@ -451,11 +590,122 @@ def cones(args):
             if pin in new.pins[register['name']]:
                 changed.append(('added', register['name'], pin, new.pins[register['name']][pin], None))
 
+    # A changed register's new next state is first sought as its old one
+    # with one term ORed in (or ANDed out): the AND of a few literals of
+    # base nets near it and added registers, each proven to hold wherever
+    # the change does, and together proven to change nothing else. That
+    # reuses the base's logic where synthesis rebuilt it in another shape.
+    candidates = []
+    for net, (instance, pin) in base.driver.items():
+        if instance in ('PIN', 'CONST') or net.startswith('clknet') or net.startswith('spare_'):
+            continue
+        if instance in base.places:
+            candidates.append(net)
+
+    def conjunction(terms):
+        return terms[0] if len(terms) == 1 else f'(and {" ".join(terms)})'
+
+    depths = logic_depths(base, base_sim)
+    base_loads = defaultdict(list)
+    for instance, pins in base.pins.items():
+        for pin, net in pins.items():
+            if base.driver.get(net) != (instance, pin):
+                base_loads[net].append((instance, pin))
+
+    def find_literals(change, limit, anchor):
+        """The fewest literals whose AND holds wherever the change does and implies the limit."""
+        if not prover.holds(f'(=> {change} {limit})'):
+            return None
+        near = sorted((net for net in candidates if distance(net, anchor) <= RECTIFY_RADIUS_UM),
+                      key=lambda net: (distance(net, anchor), net))[:RECTIFY_CANDIDATES]
+        literals = []
+        for instance, label in added.items():
+            term = prover.source('state:' + instance)
+            for positive in (True, False):
+                literal = term if positive else f'(not {term})'
+                if prover.holds(f'(=> {change} {literal})'):
+                    literals.append((WIDTH // 2, 0.0, literal, label if positive else '~' + label, None))
+        for net in near:
+            term = prover.symbol('b', net)
+            ones = bin(base_sim.value(net)).count('1')
+            for positive in (True, False):
+                literal = term if positive else f'(not {term})'
+                if prover.holds(f'(=> {change} {literal})'):
+                    literals.append((ones if positive else WIDTH - ones, distance(net, anchor), literal,
+                                     '' if positive else '~', net))
+        # The smallest set among the rarest literals, or else the rarest
+        # literals in turn, then dropping each that the rest do without
+        # Among the sets of the fewest literals, the one whose latest
+        # literal is the shallowest
+        ordered = sorted(literals, key=lambda item: item[:2])
+        shallow = sorted(literals, key=lambda item: (depths.get(item[4], 0), item[0], item[1]))
+        for size, reach in ((1, RECTIFY_PAIRS), (2, RECTIFY_PAIRS), (3, RECTIFY_TRIPLES)):
+            pool = list({id(item): item for item in ordered[:reach] + shallow[:reach]}.values())
+            sets = [list(subset) for subset in itertools.combinations(pool, size)
+                    if prover.holds(f'(=> {conjunction([entry[2] for entry in subset])} {limit})')]
+            if sets:
+                return min(sets, key=lambda subset: (max(depths.get(entry[4], 0) for entry in subset),
+                                                     sum(depths.get(entry[4], 0) for entry in subset)))
+        chosen = []
+        for item in ordered:
+            chosen.append(item)
+            if prover.holds(f'(=> {conjunction([entry[2] for entry in chosen])} {limit})'):
+                break
+        else:
+            return None
+        for item in list(chosen):
+            rest = [entry for entry in chosen if entry is not item]
+            if rest and prover.holds(f'(=> {conjunction([entry[2] for entry in rest])} {limit})'):
+                chosen = rest
+        return chosen if len(chosen) <= RECTIFY_LITERALS else None
+
+    def rectify(new_net, old_net, register, register_pin):
+        """A changed register pin's new function as one pin of the base moved to the old net with a term ORed
+        in or ANDed out: the register's own pin, or an input of the cell that drives it alone. The term is
+        the AND of a few literals, base nets near it or added registers, each proven to hold wherever the
+        change does, and together proven to change nothing else. An input pin ahead of the register keeps
+        a late enable of the old logic out of the new gates."""
+        new_term = prover.symbol('n', new_net)
+        old_term = prover.symbol('b', old_net)
+        change = f'(distinct {new_term} {old_term})'
+        points = [(register, register_pin, old_net, 'true', 'false')]
+        driver, driver_pin = base.driver.get(old_net, ('PIN', None))
+        function = base_sim.combinational(driver, driver_pin) if driver not in ('PIN', 'CONST') else None
+        if function and base_loads[old_net] == [(register, register_pin)]:
+            inputs = {name: base.pins[driver][name] for name in re.findall(r'[A-Za-z_][A-Za-z0-9_]*', function)}
+            for pin, net in inputs.items():
+                forced = [smt_expression(function, lambda name: value if name == pin else
+                                         prover.symbol('b', inputs[name])) for value in ('false', 'true')]
+                points.append((driver, pin, net, forced[1], forced[0]))
+        found = []
+        for instance, pin, net, high, low in points:
+            anchor = base.places[instance]
+            for form, forced in (('or', high), ('and', low)):
+                chosen = find_literals(change, f'(= {new_term} {forced})', anchor)
+                if chosen is not None:
+                    latest = max(depths.get(entry[4], 0) for entry in chosen)
+                    found.append((len(chosen), latest, instance == register, form, instance, pin, net, chosen))
+        if not found:
+            return None
+        size, _, _, form, instance, pin, net, chosen = min(found, key=lambda item: item[:3])
+        labels = []
+        for _, _, _, label, literal_net in chosen:
+            if literal_net is not None:
+                if literal_net not in leaves:
+                    leaves[literal_net] = f'l{len(leaves)}'
+                label += leaves[literal_net]
+            labels.append(label)
+        if net not in leaves:
+            leaves[net] = f'l{len(leaves)}'
+        term = ' & '.join(f'({label})' for label in labels)
+        expression = f'({leaves[net]}) | ({term})' if form == 'or' else f'({leaves[net]}) & ~({term})'
+        return expression, instance, pin
+
     for index, (kind, name, pin, new_net, base_net) in enumerate(changed):
         if kind == 'added':
             register = next(item for item in registers if item['name'] == name)
             expression = resolve(new_net, new, new_sim, liberty, by_word, register['anchor'], distance, leaves, nodes,
-                                 lines, added)
+                                 lines, added, prover)
             root_name = f'r{index}'
             lines.append(f'  assign {root_name} = {expression};')
             register[pin] = root_name
@@ -467,16 +717,23 @@ def cones(args):
             instance, pin = port_buffer_input(base, name, liberty)
         else:
             instance = name
-        anchor = base.places[instance]
         root_name = f'r{index}'
-        expression = resolve(new_net, new, new_sim, liberty, by_word, anchor, distance, leaves, nodes, lines, added)
+        rectified = rectify(new_net, base_net, instance, pin) if kind == 'pin' else None
+        if rectified:
+            expression, instance, pin = rectified
+        else:
+            expression = resolve(new_net, new, new_sim, liberty, by_word, base.places[instance], distance, leaves,
+                                 nodes, lines, added, prover)
+        anchor = base.places[instance]
         lines.append(f'  assign {root_name} = {expression};')
         outputs.append({'name': root_name, 'instance': base.raw[instance], 'pin': pin, 'anchor': anchor,
                         'was': base.raw[base.pins[instance][pin]]})
         report.append(f'{instance}/{pin}: {expression}')
 
+    prover.close()
     gates = sum(1 for line in lines if line.startswith('  assign n'))
     print(f'eco_function: {len(leaves)} base nets reused, {gates} gates of the new netlist rebuilt')
+    print(f'eco_function: {prover.queries} proofs of equality, {prover.undecided} undecided (taken as unequal)')
     for line in report:
         print(f'eco_function: {line}')
     leaf_names = sorted(leaves.values(), key=lambda item: int(item[1:])) + \
@@ -494,30 +751,85 @@ def cones(args):
         for name in sorted(nodes.values(), key=lambda item: int(item[1:])):
             cone.write(f'  wire {name};\n')
         cone.write('\n'.join(lines) + '\nendmodule\n')
+    # Arrival of each input for the mapping, from its depth of logic in the
+    # base, so that the latest inputs (a changed register's old next state
+    # and its load enable) pass the fewest new gates
+    wired = {match.group(1) for match in (re.fullmatch(r'  assign r\d+ = (l\d+);', line) for line in lines) if match}
+    latest = max([depths.get(net, 0) for net, name in leaves.items() if name not in wired] + [1])
+    arrivals = {name: CONE_PERIOD_NS * CONE_INPUT_SHARE * min(depths.get(net, 0) / latest, 1.0)
+                for net, name in leaves.items()}
     json.dump({'leaves': {name: base.raw[net] for net, name in leaves.items()}, 'roots': outputs,
-               'registers': registers},
+               'registers': registers, 'arrivals': arrivals},
               open(out / 'cone.json', 'w'), indent=1)
+    with open(out / 'cone.sdc', 'w') as sdc:
+        sdc.write(f'# generated by scripts/eco_function.py: input arrivals from the depth of logic in {args.base}\n')
+        sdc.write(f'create_clock -name eco -period {CONE_PERIOD_NS:.3f}\n')
+        for net, name in sorted(leaves.items(), key=lambda item: int(item[1][1:])):
+            sdc.write(f'set_input_delay -clock eco {arrivals[name]:.3f} [get_ports {name}]\n')
+        for name in sorted(set(added.values())):
+            sdc.write(f'set_input_delay -clock eco 0.000 [get_ports {name}]\n')
+        for item in outputs:
+            sdc.write(f'set_output_delay -clock eco 0.000 [get_ports {item["name"]}]\n')
 
 
-def resolve(net, new, new_sim, liberty, by_word, anchor, distance, leaves, nodes, lines, added):
+def logic_depths(design, simulation):
+    """The most cells between each net and a register, port or macro."""
+    depths = {}
+    for net in design.driver:
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depths:
+                stack.pop()
+                continue
+            instance, pin = design.driver.get(current, ('PIN', None))
+            function = simulation.combinational(instance, pin) if instance not in ('PIN', 'CONST') else None
+            if function is None:
+                depths[current] = 0
+                stack.pop()
+                continue
+            inputs = [design.pins[instance].get(name) for name in re.findall(r'[A-Za-z_][A-Za-z0-9_]*', function)]
+            missing = [item for item in inputs if item is not None and item not in depths]
+            if missing:
+                stack.extend(missing)
+                continue
+            depths[current] = 1 + max((depths[item] for item in inputs if item is not None), default=0)
+            stack.pop()
+    return depths
+
+
+# The mapping's clock, and the share of it that the latest input takes
+CONE_PERIOD_NS = 4.0
+CONE_INPUT_SHARE = 0.75
+
+# Base nets of an equal word tried for a node, nearest first
+CANDIDATES = 12
+# A changed register's term is sought among the base nets this near it
+RECTIFY_RADIUS_UM = 300.0
+RECTIFY_CANDIDATES = 1500
+RECTIFY_LITERALS = 6
+# Literals tried in every pair and every triple, rarest first
+RECTIFY_PAIRS = 30
+RECTIFY_TRIPLES = 15
+
+
+def resolve(net, new, new_sim, liberty, by_word, anchor, distance, leaves, nodes, lines, added, prover):
     """A Verilog expression for a net of the new netlist over base nets and rebuilt gates."""
     driver = new.driver.get(net)
     if driver and driver[0] in added:
         return added[driver[0]]
-    value = new_sim.value(net)
-    if value == 0:
-        return "1'b0"
-    if value == MASK:
-        return "1'b1"
-    for candidate, prefix in ((value, ''), (~value & MASK, '~')):
-        nets = by_word.get(candidate)
-        if nets:
-            chosen = min(nets, key=lambda item: (distance(item, anchor), item))
-            if chosen not in leaves:
-                leaves[chosen] = f'l{len(leaves)}'
-            return prefix + leaves[chosen]
     if net in nodes:
         return nodes[net]
+    value = new_sim.value(net)
+    if value in (0, MASK) and prover.equal(('n', net), 'true' if value else 'false'):
+        return "1'b1" if value else "1'b0"
+    for candidate, prefix in ((value, ''), (~value & MASK, '~')):
+        nets = sorted(by_word.get(candidate, []), key=lambda item: (distance(item, anchor), item))
+        for chosen in nets[:CANDIDATES]:
+            if prover.equal(('n', net), ('b', chosen), complement=bool(prefix)):
+                if chosen not in leaves:
+                    leaves[chosen] = f'l{len(leaves)}'
+                return prefix + leaves[chosen]
     instance, pin = new.driver[net]
     function = new_sim.combinational(instance, pin) if instance not in ('PIN', 'CONST') else None
     if function is None:
@@ -525,7 +837,7 @@ def resolve(net, new, new_sim, liberty, by_word, anchor, distance, leaves, nodes
     operands = {}
     for name in re.findall(r'[A-Za-z_][A-Za-z0-9_]*', function):
         operands[name] = resolve(new.pins[instance][name], new, new_sim, liberty, by_word, anchor, distance,
-                                 leaves, nodes, lines, added)
+                                 leaves, nodes, lines, added, prover)
     nodes[net] = f'n{len(nodes)}'
     lines.append(f'  assign {nodes[net]} = {verilog_expression(function, lambda name: "(" + operands[name] + ")")};')
     return nodes[net]
@@ -557,6 +869,30 @@ def mapped_gates(path):
     return gates, assigns
 
 
+# Spares this far from the patch's pins may take its gates
+PATCH_REACH_UM = 500.0
+CRITICAL_WEIGHT = 4
+# An input this late, against the latest, is on the changed register's path
+LATE_SHARE = 0.6
+# A new wire longer than this from its driver, a base cell or a spare, gets
+# a spare buffer within half of it from the driver
+LONG_WIRE_UM = 150.0
+BUFFER_REACH_UM = 2 * LONG_WIRE_UM / 3
+BUFFERS = ('sky130_fd_sc_hd__buf_4', 'sky130_fd_sc_hd__buf_2')
+
+
+def driver_place(net, nets, components, lefs, units):
+    """The centre of the cell that drives a DEF net, or None for a port."""
+    for instance, pin in nets.get(net, []):
+        if instance == 'PIN':
+            continue
+        master, status, x, y, orient = components[instance]
+        if lefs.get(master, {}).get('pins', {}).get(pin, {}).get('direction') == 'OUTPUT':
+            size = lefs[master]['size']
+            return (x / units + size[0] / 2, y / units + size[1] / 2)
+    return None
+
+
 def spares(args):
     lefs = read_lefs(args.lef)
     units, components, nets, spare_pins = read_def(args.base)
@@ -575,6 +911,8 @@ def spares(args):
         if any(net and not net.startswith('spare_') for pin, net in pins):
             continue
         if any(net for pin, net in pins if lefs[master]['pins'][pin]['direction'] == 'OUTPUT'):
+            continue
+        if match.group(1) in patch.get('avoid_clusters', []):
             continue
         size = lefs[master]['size']
         unused[master].append((name, match.group(1), x / units + size[0] / 2, y / units + size[1] / 2))
@@ -600,13 +938,148 @@ def spares(args):
 
     connects = []
     used = []
-    for master, instance, pins in gates:
+
+    def nearest(master, target):
+        return min(unused[master], key=lambda item: (math.hypot(item[2] - target[0], item[3] - target[1]), item[0]))
+
+    # Each gate starts on the nearest unused spare of its type to the pin
+    # that its logic drives
+    # The gate that drives a changed pin takes its spare first and keeps it,
+    # since the changed register's old next state passes through it, and so
+    # do the gates before it that take a late input. Then the gates of an
+    # added register's logic, and the rest.
+    placed = {}
+    root_signals = {assigns.get(item['name'], item['name']) for item in cone['roots'] if not item.get('register')}
+
+    def drives(pins, master, signals):
+        return any(signal in signals for pin, signal in pins.items()
+                   if lefs[master]['pins'][pin]['direction'] == 'OUTPUT')
+
+    final = {instance for master, instance, pins in gates if drives(pins, master, root_signals)}
+    final_inputs = {signal for master, instance, pins in gates if instance in final
+                    for pin, signal in pins.items() if lefs[master]['pins'][pin]['direction'] != 'OUTPUT'}
+    late = max(cone.get('arrivals', {}).values(), default=0.0) * LATE_SHARE
+    old_leaves = {name for name, net in cone['leaves'].items()
+                  if net in {item['was'] for item in cone['roots'] if item.get('was')}}
+    critical = {instance for master, instance, pins in gates
+                if instance not in final and drives(pins, master, final_inputs)
+                and any(cone.get('arrivals', {}).get(signal, 0.0) >= late or signal in old_leaves
+                        for signal in pins.values())}
+    fixed = final | critical
+
+    def rank(gate):
+        master, instance, pins = gate
+        if instance in final:
+            return 0
+        if instance in critical:
+            return 1
+        return 2 if anchors[instance] else 3
+
+    for master, instance, pins in sorted(gates, key=rank):
         if master not in unused or not unused[master]:
             raise InputError(f'no unused spare {master} for {instance}')
         anchor = anchors[instance] or fallback
-        choice = min(unused[master], key=lambda item: (math.hypot(item[2] - anchor[0], item[3] - anchor[1]), item[0]))
-        unused[master].remove(choice)
-        spare, cluster, x, y = choice
+        if instance in critical:
+            outputs = {signal for pin, signal in pins.items() if lefs[master]['pins'][pin]['direction'] == 'OUTPUT'}
+            readers = [placed[other] for other_master, other, other_pins in gates
+                       if other in final and outputs & set(other_pins.values())]
+            anchor = readers[0][2:] if readers else anchor
+        placed[instance] = nearest(master, anchor)
+        unused[master].remove(placed[instance])
+    register_places = {}
+    for register in cone.get('registers', []):
+        master = 'sky130_fd_sc_hd__dfrtp_1'
+        if not unused[master]:
+            raise InputError(f'no unused spare flip-flop for {register["name"]}')
+        register['spare'] = nearest(master, register['anchor'])
+        unused[master].remove(register['spare'])
+        register_places[register['q']] = register['spare'][2:]
+        for pin in ('D', 'RESET_B'):
+            if register.get(pin):
+                register_places.setdefault(register[pin], register['spare'][2:])
+    outputs_of = {}
+    for master, instance, pins in gates:
+        for pin, signal in pins.items():
+            if lefs[master]['pins'][pin]['direction'] == 'OUTPUT':
+                outputs_of[signal] = instance
+    root_places = {}
+    for item in cone['roots']:
+        signal = assigns.get(item['name'], item['name'])
+        root_places.setdefault(signal, []).append(register_places.get(item['name'], item['anchor']))
+
+    def place_of(signal):
+        if signal in outputs_of:
+            return placed[outputs_of[signal]][2:]
+        if signal in register_places:
+            return register_places[signal]
+        if signal in cone['leaves']:
+            return driver_place(cone['leaves'][signal], nets, components, lefs, units)
+        return None
+
+    # Then each gate moves to, or swaps with, the spare of its type that
+    # makes the patch's wires shortest, a wire past 150 um costing the more
+    # the longer it is, until no move helps
+    # A changed register's old next state passes through the patch to its
+    # pin, so those two wires weigh the most
+    old_states = {item['was'] for item in cone['roots'] if item.get('was')}
+    edges = []
+    for master, instance, pins in gates:
+        for pin, signal in pins.items():
+            if lefs[master]['pins'][pin]['direction'] == 'OUTPUT':
+                edges += [(instance, None, place, CRITICAL_WEIGHT) for place in root_places.get(signal, [])]
+            elif signal in outputs_of:
+                edges.append((instance, outputs_of[signal], None, 1))
+            else:
+                place = place_of(signal)
+                if place is not None:
+                    weight = CRITICAL_WEIGHT if cone['leaves'].get(signal) in old_states else 1
+                    edges.append((instance, None, place, weight))
+
+    def wire_cost(assignment):
+        total = 0.0
+        for instance, other, place, weight in edges:
+            start = assignment[instance][2:]
+            end = assignment[other][2:] if other else place
+            length = math.dist(start, end)
+            total += weight * (length + max(0.0, length - LONG_WIRE_UM) ** 2 / 20)
+        return total
+
+    masters = {instance: master for master, instance, pins in gates}
+    cost = wire_cost(placed)
+    for _ in range(20):
+        improved = False
+        for master, instance, pins in gates:
+            if instance in fixed:
+                continue
+            options = [('move', spare) for spare in unused[master]
+                       if math.hypot(spare[2] - fallback[0], spare[3] - fallback[1]) <= PATCH_REACH_UM]
+            options += [('swap', other) for other in placed
+                        if other != instance and other not in fixed and masters[other] == master]
+            best = None
+            for kind, target in options:
+                trial = dict(placed)
+                if kind == 'move':
+                    trial[instance] = target
+                else:
+                    trial[instance], trial[target] = placed[target], placed[instance]
+                trial_cost = wire_cost(trial)
+                if trial_cost < cost - 1e-6 and (best is None or trial_cost < best[0]):
+                    best = (trial_cost, kind, target)
+            if best:
+                cost, kind, target = best
+                if kind == 'move':
+                    unused[master].append(placed[instance])
+                    unused[master].remove(target)
+                    placed[instance] = target
+                else:
+                    placed[instance], placed[target] = placed[target], placed[instance]
+                improved = True
+        if not improved:
+            break
+
+    for master, instance, pins in gates:
+        spare, cluster, x, y = placed[instance]
+        anchor = anchors[instance] or fallback
         used.append((spare, master, math.hypot(x - anchor[0], y - anchor[1])))
         for pin, signal in sorted(pins.items()):
             connects.append((f'{spare}/{pin}', net_of(signal)))
@@ -616,11 +1089,7 @@ def spares(args):
     for register in cone.get('registers', []):
         master = 'sky130_fd_sc_hd__dfrtp_1'
         anchor = register['anchor']
-        if not unused[master]:
-            raise InputError(f'no unused spare flip-flop for {register["name"]}')
-        choice = min(unused[master], key=lambda item: (math.hypot(item[2] - anchor[0], item[3] - anchor[1]), item[0]))
-        unused[master].remove(choice)
-        spare, cluster, x, y = choice
+        spare, cluster, x, y = register.pop('spare')
         used.append((spare, master, math.hypot(x - anchor[0], y - anchor[1])))
         connects.append((f'{spare}/CLK', register['clock']))
         connects.append((f'{spare}/D', net_of(assigns.get(register['D'], register['D']))))
@@ -628,6 +1097,55 @@ def spares(args):
         connects.append((f'{spare}/RESET_B', net_of(assigns.get(reset, reset)) if reset else f'spare_{cluster}_hi'))
         connects.append((f'{spare}/Q', net_of(register['q'])))
         print(f'eco_function: {spare} holds the added register {register["name"]}')
+
+    # A net that a spare far from its driver reads goes through a spare
+    # buffer beside the driver, since a small driver with a long new wire
+    # breaks its slew limit
+    spare_places = {}
+    for name, (master, status, x, y, orient) in components.items():
+        if SPARE_NAME.match(name):
+            size = lefs[master]['size']
+            spare_places[name] = (x / units + size[0] / 2, y / units + size[1] / 2)
+    leaf_nets = set(cone['leaves'].values())
+
+    def direction(spare_pin):
+        spare, pin = spare_pin.split('/')
+        return lefs[components[spare][0]]['pins'][pin]['direction']
+
+    spare_drivers = {net: spare_places[pin.split('/')[0]] for pin, net in connects if direction(pin) == 'OUTPUT'}
+    buffered = {}
+    for index, (pin, net) in enumerate(list(connects)):
+        if pin.endswith('/CLK') or direction(pin) == 'OUTPUT':
+            continue
+        if net in leaf_nets:
+            driver = driver_place(net, nets, components, lefs, units)
+        elif net in spare_drivers:
+            driver = spare_drivers[net]
+        else:
+            continue
+        spare = pin.split('/')[0]
+        if driver is None or math.dist(driver, spare_places[spare]) <= LONG_WIRE_UM:
+            continue
+        if net not in buffered:
+            options = [(cell, item) for cell in BUFFERS for item in unused[cell]]
+            if not options:
+                raise InputError(f'no unused spare buffer for {net}')
+            master, choice = min(options, key=lambda option: (
+                math.hypot(option[1][2] - driver[0], option[1][3] - driver[1]), BUFFERS.index(option[0]), option[1][0]))
+            # a buffer as far from the driver as the gate would only add a stage
+            if math.hypot(choice[2] - driver[0], choice[3] - driver[1]) > BUFFER_REACH_UM:
+                print(f'eco_function: {net} reaches {spare} {math.dist(driver, spare_places[spare]):.0f} um from its '
+                      f'driver, with no spare buffer within {BUFFER_REACH_UM:.0f} um of the driver')
+                continue
+            unused[master].remove(choice)
+            buffer = choice[0]
+            used.append((buffer, master, math.hypot(choice[2] - driver[0], choice[3] - driver[1])))
+            buffered[net] = f'{prefix}_buffer{len(buffered)}'
+            connects.append((f'{buffer}/A', net))
+            connects.append((f'{buffer}/X', buffered[net]))
+            print(f'eco_function: {net} reaches {spare} {math.dist(driver, spare_places[spare]):.0f} um from its '
+                  f'driver, through {buffer} ({master.split("__")[-1]})')
+        connects[index] = (pin, buffered[net])
 
     reconnects = []
     for item in cone['roots']:

@@ -45,7 +45,10 @@ def main():
         new = routed_nets.get(def_name)
         if new is None:
             sys.exit(f'{args.routed_def}: changed net {name} is not in NETS')
-        if '+ ROUTED' not in new and 'ROUTED' not in new:
+        # A net left with one pin (a tie cell whose spares are all used)
+        # needs no wire
+        pins = len(re.findall(r'\(\s*\S+\s+\S+\s*\)', new.split('+')[0]))
+        if 'ROUTED' not in new and pins > 1:
             sys.exit(f'{args.routed_def}: changed net {name} has no wiring')
         pattern = re.compile(r'^\s*- ' + re.escape(def_name) + r'(\s.*?)?;\s*$', re.M | re.S)
         old = pattern.search(body)
