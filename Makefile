@@ -155,7 +155,7 @@ metal-eco: $(LAYOUT_DIR)/eco.odb $(ECO_PATCH)
 	python3 scripts/eco_config.py $(SIGNOFF_SETTINGS) --patch $(ECO_PATCH) --used $(ECO_LAYOUT)/used_spares.txt \
 	  --layout '$$build/metal_eco/$(ECO_NAME)' --out $(ECO_SETTINGS) $(ECO_CONFIG_FLAGS)
 	python3 scripts/spare_check.py --spares flow/spares.toml --clusters flow/spare_clusters.toml \
-	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(ECO_LAYOUT)/eco.def --allow-used --report $(ECO_LAYOUT)/reports/eco_spares.txt
+	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(ECO_LAYOUT)/eco.def --allow-used --per-type-radius $(SPARE_REACH_UM) --report $(ECO_LAYOUT)/reports/eco_spares.txt
 	$(CONTACT_CHECK) $(SIGNOFF_DEF) $(ECO_LAYOUT)/eco.def > $(ECO_LAYOUT)/reports/eco_contacts.txt || \
 	  (tail -5 $(ECO_LAYOUT)/reports/eco_contacts.txt; exit 1)
 	tail -2 $(ECO_LAYOUT)/reports/eco_contacts.txt
@@ -163,7 +163,9 @@ metal-eco: $(LAYOUT_DIR)/eco.odb $(ECO_PATCH)
 # The frozen check cannot hold li1 (the specification, Spare cells), so the
 # stage checks that every contact it adds or removes lies on an li1 pin of
 # its net and that no li1 wire changed. The check must fail on a copy of the
-# patched DEF with one contact of a new net moved 1 um east, off its pin.
+# patched DEF with one contact of a new net moved 1 um east, off its pin, and
+# on a copy with one moved onto the nearest contact of a net that shares no
+# cell with it, on another net's pin.
 CONTACT_CHECK = python3 scripts/contact_check.py $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 CONTACT_FAULT_DIR = $(ECO_LAYOUT)/contact_fault
 .PHONY: metal-eco-contacts-fault
@@ -178,6 +180,26 @@ metal-eco-contacts-fault:
 	! cmp -s $(ECO_LAYOUT)/eco.def $(CONTACT_FAULT_DIR)/moved.def
 	! $(CONTACT_CHECK) $(SIGNOFF_DEF) $(CONTACT_FAULT_DIR)/moved.def > $(CONTACT_FAULT_DIR)/moved.log 2>&1
 	grep 'FAIL new contact L1M1_PR.* is not on an li1 pin of its net' $(CONTACT_FAULT_DIR)/moved.log
+	awk 'FNR == 1 { pass++ } /^NETS / { in_nets = 1 } /^END NETS/ { in_nets = 0 } \
+	  in_nets && $$1 == "-" { net = $$2; routing = 0; shared = 0 } \
+	  pass < 3 && in_nets && !routing { for (i = 1; i <= NF && !routing; i++) \
+	    if ($$i == "+") routing = 1; \
+	    else if ($$i == "(" && pass == 1 && eco == "" && net ~ /^eco_/) member[net, $$(i + 1)] = 1; \
+	    else if ($$i == "(" && pass == 2 && (eco, $$(i + 1)) in member) shared = 1 } \
+	  pass == 1 && in_nets && eco == "" && net ~ /^eco_/ && match($$0, /\( [0-9]+ [0-9]+ \) L1M1_PR( |$$)/) { \
+	    split(substr($$0, RSTART, RLENGTH), word, " "); eco = net; x = word[2]; y = word[3] } \
+	  pass == 2 && in_nets && net != eco && !shared && match($$0, /\( [0-9]+ [0-9]+ \) L1M1_PR( |$$)/) { \
+	    split(substr($$0, RSTART, RLENGTH), word, " "); distance = (word[2] - x) ^ 2 + (word[3] - y) ^ 2; \
+	    if (distance > 0 && (best == "" || distance < best)) { best = distance; to_x = word[2]; to_y = word[3] } } \
+	  pass == 3 && in_nets && net == eco && !moved && index($$0, "( " x " " y " ) L1M1_PR") { \
+	    sub("\\( " x " " y " \\) L1M1_PR", "( " to_x " " to_y " ) L1M1_PR"); moved = 1 } \
+	  pass == 3 { print }' $(ECO_LAYOUT)/eco.def $(ECO_LAYOUT)/eco.def $(ECO_LAYOUT)/eco.def > $(CONTACT_FAULT_DIR)/foreign.def
+	! cmp -s $(ECO_LAYOUT)/eco.def $(CONTACT_FAULT_DIR)/foreign.def
+	! $(CONTACT_CHECK) $(SIGNOFF_DEF) $(CONTACT_FAULT_DIR)/foreign.def > $(CONTACT_FAULT_DIR)/foreign.log 2>&1
+	grep 'FAIL new contact L1M1_PR of eco_.* is not on an li1 pin of its net but on li1 pin [^ ]* of ' $(CONTACT_FAULT_DIR)/foreign.log
+	$(CONTACT_CHECK) $(SIGNOFF_DEF) $(ECO_LAYOUT)/eco.def > $(CONTACT_FAULT_DIR)/clean.log 2>&1 || \
+	  (tail -5 $(CONTACT_FAULT_DIR)/clean.log; exit 1)
+	tail -1 $(CONTACT_FAULT_DIR)/clean.log
 
 # The whole sign-off on the patched layout, with its own configuration
 metal-eco-signoff:
@@ -189,17 +211,20 @@ metal-eco-signoff:
 # onto the spares' types, and the stage above connects it. The patched
 # netlist is then proven equal to the changed RTL.
 ECO_FUNCTION = $(BUILD)/metal_eco/function_$(ECO_NAME)
-ECO_RTL_PATCH = $(shell python3 -c "import tomllib; print(tomllib.load(open('$(ECO_PATCH)', 'rb')).get('rtl_patch', ''))")
 ECO_RTL_FILES = $(addprefix $(ECO_FUNCTION)/,$(RTL_FILES))
 SPARE_LOGIC_CELLS = $(shell python3 -c "import tomllib; print(' '.join(cell for cell in tomllib.load(open('flow/spares.toml', 'rb'))['mix'] \
   if not any(kind in cell for kind in ('dfrtp', 'diode', 'dlygate'))))")
 ECO_LEFS = $(foreach lef,$(filter %.lef,$(LAYOUT_LEFS)),--lef $(lef))
-.PHONY: metal-eco-function metal-eco-equiv metal-eco-equiv-fault
+.PHONY: metal-eco-function metal-eco-sources metal-eco-equiv metal-eco-equiv-fault
+# The changed sources alone (RTL, and model and testbench where the patch
+# names them), with their design description, for the function checks
+metal-eco-sources: $(ECO_PATCH)
+	mkdir -p $(ECO_FUNCTION)
+	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --out $(ECO_FUNCTION)
+
 metal-eco-function: $(LAYOUT_DIR)/eco.odb $(ECO_PATCH)
-	test -n "$(ECO_RTL_PATCH)" || { echo "$(ECO_PATCH) names no rtl_patch"; exit 1; }
 	rm -rf $(ECO_FUNCTION) && mkdir -p $(ECO_FUNCTION)/synth
-	cp -r rtl $(ECO_FUNCTION)/rtl
-	patch -d $(ECO_FUNCTION) -p1 --no-backup-if-mismatch -r - < $(ECO_RTL_PATCH)
+	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --out $(ECO_FUNCTION)
 	$(SYNTH_RUN) $(PLATFORM_DIR) $(ECO_FUNCTION)/synth $(THREADS) $(ECO_RTL_FILES) > $(ECO_FUNCTION)/synth/synth.log 2>&1 \
 	  || (tail -20 $(ECO_FUNCTION)/synth/synth.log; exit 1)
 	$(LOG_CHECK) $(ECO_FUNCTION)/synth/synth.log
@@ -210,10 +235,9 @@ metal-eco-function: $(LAYOUT_DIR)/eco.odb $(ECO_PATCH)
 	$(LOG_CHECK) $(ECO_FUNCTION)/mapped.log
 	python3 scripts/eco_function.py spares --base $(SIGNOFF_DEF) $(ECO_LEFS) --cone $(ECO_FUNCTION)/cone.json \
 	  --mapped $(ECO_FUNCTION)/mapped.v --patch $(ECO_PATCH) --out $(ECO_FUNCTION)/$(ECO_NAME).toml | tee $(ECO_FUNCTION)/spares.log
-	python3 -c "import json; design = json.load(open('design.json')); design['files'] = '$(ECO_RTL_FILES)'.split(); \
-	  json.dump(design, open('$(ECO_FUNCTION)/design.json', 'w'), indent=1)"
 	$(MAKE) metal-eco ECO_PATCH=$(ECO_FUNCTION)/$(ECO_NAME).toml \
-	  ECO_CONFIG_FLAGS="--design $(ECO_FUNCTION)/design.json --synth $(ECO_FUNCTION)/synth/sibuyan_scb.synth.v"
+	  ECO_CONFIG_FLAGS="--design $(ECO_FUNCTION)/design.json --synth $(ECO_FUNCTION)/synth/sibuyan_scb.synth.v \
+	  --patched-views --targets $(ECO_PATCH) $(ECO_VIEWS_FLAGS)"
 	$(MAKE) metal-eco-equiv ECO_PATCH=$(ECO_PATCH) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_FUNCTION)/synth
 
 ECO_EQUIV_NETLIST = $(ECO_LAYOUT)/eco.v
@@ -242,11 +266,16 @@ VIEWS_COMMITTED := sibuyan_scb.lef $(foreach corner,$(VIEW_CORNERS),sibuyan_scb_
 HANDOFF_RUN ?= run 54
 .PHONY: views-commit views-check-fault flow-setup rc-parts estimate-fit
 
+# VIEWS_SOURCE names another layout folder, such as a patched layout's.
 # $(call view_session,LOG,VARIABLES)
-view_session = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(LAYOUT_DIR)/eco.odb VIEWS_RUN='$(HANDOFF_RUN)' $(2) \
+VIEWS_SOURCE ?= $(LAYOUT_DIR)
+view_session = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_SOURCE)/eco.odb VIEWS_RUN='$(HANDOFF_RUN)' $(2) \
   $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
 
-views: $(LAYOUT_DIR)/eco.odb
+.PHONY: views-of-layout
+views: $(LAYOUT_DIR)/eco.odb views-of-layout
+views-of-layout:
+	test -f $(VIEWS_SOURCE)/eco.odb
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints
 	$(call view_session,views_abstract,VIEW=abstract)
 	$(foreach mode,$(VIEW_MODES),$(call view_session,views_$(mode),VIEW=sdc MODE=$(mode));)
@@ -255,10 +284,11 @@ views: $(LAYOUT_DIR)/eco.odb
 	$(LOG_CHECK) $(VIEWS_DIR)/views_*.log
 	cp constraints/*.sdc $(VIEWS_DIR)/constraints/
 
-# The abstract and the timing models are committed under views/ as built
+# The abstract and the timing models of the base are committed under
+# views/release_1.4/ as built; views/ holds the delivered release's
 views-commit: views
-	mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
+	mkdir -p views/release_1.4
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/release_1.4/
 
 # The checks must fail on a copy of the views in which the fast model's
 # core clock is no clock, the slow shift model bears the functional model's
@@ -338,7 +368,65 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png views power-sources-che
 	status=0; \
 	signoff run signoff/sibuyan_scb.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sibuyan_scb || status=1; \
 	$(MAKE) -k SIM_NETLIST=$(LAYOUT_DIR)/eco.v $(OWN_CHECKS) || status=1; \
+	{ $(MAKE) release-patch && $(MAKE) patch-signoff; } || status=1; \
 	exit $$status
+
+# Release 1.5 is the base above with one functional change on metal alone
+# (the specification, Metal revisions): the patched layout, its hand-off
+# views, its whole sign-off with its own configuration, and the own checks
+# that apply to a patched layout
+RELEASE_PATCH := eco/fail_seen.toml
+RELEASE_NAME := $(basename $(notdir $(RELEASE_PATCH)))
+RELEASE_LAYOUT := $(BUILD)/metal_eco/$(RELEASE_NAME)
+RELEASE_SOURCES := $(BUILD)/metal_eco/function_$(RELEASE_NAME)
+RELEASE_METAL_REVISION := 1
+RELEASE_RUN ?= run 63
+PATCH_CHECKS := patch-scan-sim patch-xprop-sim patch-idle-power patch-antenna-check patch-spare-check
+.PHONY: release-patch patch-signoff patch-views-commit patch-function $(PATCH_CHECKS)
+release-patch: $(LAYOUT_DIR)/eco.odb
+	$(MAKE) metal-eco-function ECO_PATCH=$(RELEASE_PATCH) ECO_VIEWS_FLAGS='--committed-views views'
+	$(MAKE) views-of-layout VIEWS_SOURCE=$(RELEASE_LAYOUT) VIEWS_DIR=$(RELEASE_LAYOUT)/views HANDOFF_RUN='$(RELEASE_RUN)'
+
+# The delivered views are the patched layout's
+patch-views-commit:
+	mkdir -p views
+	cp $(addprefix $(RELEASE_LAYOUT)/views/,$(VIEWS_COMMITTED)) views/
+
+patch-signoff:
+	status=0; \
+	$(MAKE) metal-eco-signoff ECO_PATCH=$(RELEASE_PATCH) || status=1; \
+	$(MAKE) -k $(PATCH_CHECKS) || status=1; \
+	exit $$status
+
+patch-scan-sim:
+	python3 scripts/scan_sim.py $(RELEASE_LAYOUT)/eco.v --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/patch_scan
+
+patch-xprop-sim:
+	python3 scripts/xprop_sim.py --design $(RELEASE_SOURCES)/design.json --metal-revision $(RELEASE_METAL_REVISION) \
+	  --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/patch_xprop_rtl
+	python3 scripts/xprop_sim.py $(RELEASE_LAYOUT)/eco.v --metal-revision $(RELEASE_METAL_REVISION) \
+	  --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/patch_xprop_netlist
+
+patch-idle-power:
+	$(MAKE) idle-power CHECKED_LAYOUT=$(RELEASE_LAYOUT) POWER_RC_DIR=$(RELEASE_LAYOUT)/power_rc
+
+patch-antenna-check:
+	DEF=$(RELEASE_LAYOUT)/eco.def LEFS='$(ANTENNA_LEFS)' REPORT=$(RELEASE_LAYOUT)/reports/eco_antenna_check.txt \
+	  openroad -no_splash -exit scripts/antenna_check.tcl > $(RELEASE_LAYOUT)/antenna_check.log 2>&1 || \
+	  (tail -3 $(RELEASE_LAYOUT)/antenna_check.log; exit 1)
+	tail -1 $(RELEASE_LAYOUT)/antenna_check.log
+
+patch-spare-check:
+	$(SPARE_CHECK) $(RELEASE_LAYOUT)/eco.def --allow-used --per-type-radius $(SPARE_REACH_UM) \
+	  --report $(RELEASE_LAYOUT)/reports/spare_reach.txt
+
+# The changed testbench's runs on the changed RTL, before any layout
+patch-function:
+	$(MAKE) metal-eco-sources ECO_PATCH=$(RELEASE_PATCH)
+	python3 scripts/eco_config.py $(SIGNOFF_SETTINGS) --patch $(RELEASE_PATCH) --function-only \
+	  --design $(RELEASE_SOURCES)/design.json --out $(RELEASE_SOURCES)/function.toml
+	python3 -m unittest discover -s $(RELEASE_SOURCES)/model
+	signoff run $(RELEASE_SOURCES)/function.toml -D build=$(BUILD) --only design,bench --out $(BUILD)/ci/patch_function
 
 # Timing, electrical and clock checks of sign-off alone, between layouts
 signoff-slack: $(LAYOUT_DIR)/final.gds
@@ -393,20 +481,25 @@ hold-classes: $(LAYOUT_DIR)/eco.v
 # against the signed-off layout's cell area.
 # SPARE_FLAGS=--allow-used once a metal-only change has connected spares.
 SPARE_FLAGS ?=
+# After a metal-only change every logic cell stays this near an unused spare
+# of each type (the specification, Spare cells)
+SPARE_REACH_UM := 575
 SPARE_CHECK = python3 scripts/spare_check.py --spares flow/spares.toml --clusters flow/spare_clusters.toml \
   $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 .PHONY: spare-check spare-check-fault
 spare-check: $(LAYOUT_DIR)/3_4_placed.odb $(LAYOUT_DIR)/eco.odb
 	status=0; \
 	$(SPARE_CHECK) $(LAYOUT_DIR)/3_4_placed.def --no-budget --report $(LAYOUT_DIR)/reports/placed_spares.txt || status=1; \
-	$(SPARE_CHECK) $(SIGNOFF_DEF) $(SPARE_FLAGS) --report $(LAYOUT_DIR)/reports/eco_spares.txt || status=1; \
+	$(SPARE_CHECK) $(SIGNOFF_DEF) $(SPARE_FLAGS) --per-type-radius $(SPARE_REACH_UM) --report $(LAYOUT_DIR)/reports/eco_spares.txt || status=1; \
 	exit $$status
 
 # The same check must fail on a copy of the placed DEF without cluster c02,
-# whose 773 cells of the south edge no other cluster reaches, and on a copy
-# in which one spare nand2_1 of c12 is a nand2_2
+# whose cells of the south edge no other cluster reaches, on a copy in which
+# one spare nand2_1 of c12 is a nand2_2, and on a copy of the routed DEF in
+# which the mux2_1 of clusters c00, c01, c02 and c11 counts as used, which
+# leaves logic cells beyond the reach of an unused mux2_1
 SPARE_FAULT_DIR = $(CHECKS_DIR)/spare_fault
-spare-check-fault: $(LAYOUT_DIR)/3_4_placed.odb
+spare-check-fault: $(LAYOUT_DIR)/3_4_placed.odb $(LAYOUT_DIR)/eco.odb
 	rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
 	awk -v gone=spare_c02_ 'FNR == NR { if ($$1 == "COMPONENTS" || $$1 == "NETS") section = $$1; \
 	    if ($$1 == "-" && index($$2, gone) == 1) removed[section]++; next } \
@@ -424,6 +517,11 @@ spare-check-fault: $(LAYOUT_DIR)/3_4_placed.odb
 	! cmp -s $(LAYOUT_DIR)/3_4_placed.def $(SPARE_FAULT_DIR)/resized.def
 	! $(SPARE_CHECK) $(SPARE_FAULT_DIR)/resized.def --no-budget > $(SPARE_FAULT_DIR)/resized.log 2>&1
 	grep 'FAIL cluster c12 mix: 1 nand2_2 over, 1 nand2_1 short' $(SPARE_FAULT_DIR)/resized.log
+	sed -E 's/ \( spare_c(00|01|02|11)_10 S \)//; s/^( *- spare_c(00|01|02|11)_hi )/\1( spare_c\2_10 S ) /' \
+	  $(SIGNOFF_DEF) > $(SPARE_FAULT_DIR)/mux_used.def
+	test $$(grep -c '^ *- spare_c[0-9]*_hi ( spare_c[0-9]*_10 S )' $(SPARE_FAULT_DIR)/mux_used.def) -eq 4
+	! $(SPARE_CHECK) $(SPARE_FAULT_DIR)/mux_used.def --allow-used --per-type-radius $(SPARE_REACH_UM) > $(SPARE_FAULT_DIR)/mux_used.log 2>&1
+	grep 'FAIL reach: [0-9]* logic cells beyond $(SPARE_REACH_UM) um of an unused mux2_1' $(SPARE_FAULT_DIR)/mux_used.log
 
 check-floorplan: $(LAYOUT_DIR)/3_4_placed.odb
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/3_4_placed.def --settings flow/floorplan.toml \
@@ -459,9 +557,10 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/sibuyan_scb.toml -D build=$(BUILD) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/function
 
-# Every landing: model, function checks, flow through placement with its
-# checks, equivalence of the stitched netlist and the early sign-off run
-ci: model-test function place check-floorplan equiv early
+# Every landing: model, function checks, the release patch's model and
+# testbench on its changed RTL, flow through placement with its checks,
+# equivalence of the stitched netlist and the early sign-off run
+ci: model-test function patch-function place check-floorplan equiv early
 
 # Gate-level checks in the simulator, on the stitched netlist unless
 # SIM_NETLIST names another (the signed-off one is $(LAYOUT_DIR)/eco.v)

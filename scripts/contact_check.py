@@ -3,7 +3,7 @@
 import argparse
 import re
 import sys
-from collections import Counter
+from collections import Counter, defaultdict
 
 from spare_check import InputError, read_def
 from splice_routes import nets_section, statements
@@ -144,6 +144,41 @@ def transform(box, place, orient, size):
     return (x1 + place[0], y1 + place[1], x2 + place[0], y2 + place[1])
 
 
+def pin_shapes(components, nets, pins, sizes, units):
+    """li1 pin shapes of every placed cell with the net on each, in bins of 10 um."""
+    net_of = {}
+    for net, members in nets.items():
+        for instance, pin in members:
+            net_of[instance, pin] = net
+    by_master = defaultdict(list)
+    for (master, pin), boxes in pins.items():
+        by_master[master].append((pin, boxes))
+    step = 10 * units
+    bins = defaultdict(list)
+    for instance, (master, _, place_x, place_y, orient) in components.items():
+        if place_x is None or master not in by_master:
+            continue
+        size = tuple(round(value * units) for value in sizes[master])
+        for pin, boxes in by_master[master]:
+            for box in boxes:
+                shape = transform(tuple(round(value * units) for value in box), (place_x, place_y), orient, size)
+                for column in range(shape[0] // step, shape[2] // step + 1):
+                    for row in range(shape[1] // step, shape[3] // step + 1):
+                        bins[column, row].append((shape, instance, pin, net_of.get((instance, pin))))
+    return bins, step
+
+
+def pins_under(box, bins, step):
+    """Instance, pin and net of every li1 pin shape that overlaps box."""
+    found = set()
+    for column in range(box[0] // step, box[2] // step + 1):
+        for row in range(box[1] // step, box[3] // step + 1):
+            for shape, instance, pin, net in bins.get((column, row), []):
+                if shape[0] < box[2] and box[0] < shape[2] and shape[1] < box[3] and box[1] < shape[3]:
+                    found.add((instance, pin, net))
+    return sorted(found, key=lambda item: (item[0], item[1]))
+
+
 def uncovered(box, shapes):
     """What is left of box once every shape is taken out of it, as rectangles."""
     left = [box]
@@ -189,6 +224,7 @@ def main():
 
         added = patched - base
         removed = base - patched
+        indexes = {}
         for kind, changes, placed, members_of, vias in (('new', added, components, nets, patched_vias),
                                                         ('removed', removed, base_components, base_nets, base_vias)):
             for (net, via, x, y), count in sorted(changes.items()):
@@ -207,8 +243,15 @@ def main():
                     contact = (x + round(box[0] * units), y + round(box[1] * units),
                                x + round(box[2] * units), y + round(box[3] * units))
                     if uncovered(contact, shapes):
+                        # Name any other net's pin under it, because that is a short and not only a
+                        # changed li1 mask. The index is built only when a contact fails.
+                        if kind not in indexes:
+                            indexes[kind] = pin_shapes(placed, members_of, pins, sizes, units)
+                        foreign = [f'{instance}/{pin} of {other or "no net"}'
+                                   for instance, pin, other in pins_under(contact, *indexes[kind]) if other != net]
                         failures.append(f'{kind} contact {via} of {net} at ({x / units:.3f}, {y / units:.3f}) '
-                                        'is not on an li1 pin of its net')
+                                        'is not on an li1 pin of its net'
+                                        + (f' but on li1 pin {" and ".join(foreign)}' if foreign else ''))
     except (InputError, OSError) as error:
         sys.exit(f'contact check: FAIL {error}')
 

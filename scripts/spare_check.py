@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of a placed or routed DEF: mix, ties, status, distance rule and budget."""
+"""Spare cells of a placed or routed DEF: mix, ties, status, distance rule, reach of each type and budget."""
 import argparse
 import fnmatch
 import re
@@ -221,6 +221,9 @@ def check(args, report):
     tie_master = spares_settings['tie']['cell']
     high_patterns = spares_settings['tie']['high']
     radius = float(spares_settings['rule']['radius_um'])
+    reach = args.per_type_radius
+    if reach is not None and not 0 < reach < float('inf'):
+        raise InputError(f'--per-type-radius {reach:g} is not a positive distance')
     budget_low, budget_high = (float(value) for value in spares_settings['rule']['budget_pct'])
     cluster_names = [cluster['name'] for cluster in clusters]
     if not cluster_names or len(set(cluster_names)) != len(cluster_names):
@@ -260,6 +263,7 @@ def check(args, report):
     # Mix, ties and pins of each cluster
     complete = []
     used = defaultdict(list)
+    unused = defaultdict(list)
     cover_radius = float(spares_settings['rule'].get('cover_radius_um', radius))
     planned = {cluster['name']: (float(cluster['x']), float(cluster['y'])) for cluster in clusters}
     other_nets = []
@@ -302,6 +306,7 @@ def check(args, report):
                 continue
             pins = macros[master]['pins']
             reasons = []
+            ready = True
             for pin, shape in pins.items():
                 if shape['use'] in ('POWER', 'GROUND'):
                     continue
@@ -316,6 +321,7 @@ def check(args, report):
                     if net is None:
                         report.fail(f'{name}/{pin} is open')
                         intact = False
+                        ready = False
                     elif net != wanted:
                         reasons.append(f'{pin} on {net}')
                         if net not in (low_net, high_net):
@@ -325,6 +331,8 @@ def check(args, report):
                     other_nets.append(f'{name}/{pin} on {net}')
             if reasons:
                 used[cluster].append(f'{name} {short(master)} ({", ".join(reasons)})')
+            elif ready:
+                unused[master].append(name)
         if cluster in used:
             intact = False
         if intact:
@@ -428,6 +436,46 @@ def check(args, report):
                 f'distance: {beyond} logic cells beyond {radius:g} um of a complete cluster, '
                 f'worst {nearest[worst]:.1f} um')
 
+    # Reach of each type
+    # A metal-only change leaves its clusters incomplete, so the rule above
+    # says little about what a second fix can still reach. This rule asks for
+    # an unused spare of every type of the mix, the diode included, within
+    # the given radius of every logic cell, measured to the spare's own
+    # centre. The tie cell is left out, because it stays the cluster's tie.
+    points = np.array(logic)
+    report.say()
+    report.say('reach of each type: distance from every logic cell to the nearest unused spare of the type'
+               + ('' if reach is None else f', rule {reach:g} um'))
+    report.say(f'  {"cell":<16} {"unused":>11} {"worst um":>9} {"beyond":>7}  logic cell at the worst, nearest unused spare')
+    short_of = []
+    for master in sorted(mix):
+        names = unused.get(master, [])
+        total = sum(1 for group in members.values() for index, name in group.items()
+                    if index != 'tie' and components[name][0] == master)
+        if not names:
+            report.say(f'  {short(master):<16} {0:>4} of {total:<3} {"-":>9} {len(logic) if reach is not None else "-":>7}')
+            if reach is not None:
+                short_of.append(f'reach: no unused {short(master)} left')
+            continue
+        nearest = np.full(len(points), np.inf)
+        nearest_spare = np.zeros(len(points), int)
+        for number, name in enumerate(names):
+            x, y, width, height = cell_box(components[name], macros, units)
+            distance = np.hypot(points[:, 0] - (x + width / 2), points[:, 1] - (y + height / 2))
+            closer = distance < nearest
+            nearest[closer] = distance[closer]
+            nearest_spare[closer] = number
+        worst = int(np.argmax(nearest))
+        beyond = int((nearest > reach).sum()) if reach is not None else 0
+        report.say(f'  {short(master):<16} {len(names):>4} of {total:<3} {nearest[worst]:>9.1f} '
+                   f'{beyond if reach is not None else "-":>7}  {logic_names[worst]} at {points[worst][0]:.1f} '
+                   f'{points[worst][1]:.1f}, {names[nearest_spare[worst]]}')
+        if beyond:
+            short_of.append(f'reach: {beyond} logic cells beyond {reach:g} um of an unused {short(master)}, '
+                            f'worst {nearest[worst]:.1f} um ({logic_names[worst]})')
+    for text in short_of:
+        report.fail(text)
+
     # Budget
     by_master = defaultdict(lambda: [0, 0.0])
     for name in spare_names:
@@ -457,6 +505,8 @@ def main():
                         help='accept spares that a metal-only change has connected, and record the distance rule without judging it')
     parser.add_argument('--no-budget', dest='budget', action='store_false',
                         help='report the budget without judging it (the placed stage, before repair and the tree)')
+    parser.add_argument('--per-type-radius', type=float, metavar='UM',
+                        help='fail when a logic cell lies further than this from an unused spare of any type of the mix')
     parser.add_argument('--report')
     args = parser.parse_args()
 
