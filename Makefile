@@ -408,7 +408,8 @@ patch-xprop-sim:
 	  --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/patch_xprop_netlist
 
 patch-idle-power:
-	$(MAKE) idle-power CHECKED_LAYOUT=$(RELEASE_LAYOUT) POWER_RC_DIR=$(RELEASE_LAYOUT)/power_rc
+	$(MAKE) idle-power CHECKED_LAYOUT=$(RELEASE_LAYOUT) POWER_RC_DIR=$(RELEASE_LAYOUT)/power_rc \
+	  POWER_DESIGN=$(RELEASE_SOURCES)/design.json
 
 patch-antenna-check:
 	DEF=$(RELEASE_LAYOUT)/eco.def LEFS='$(ANTENNA_LEFS)' REPORT=$(RELEASE_LAYOUT)/reports/eco_antenna_check.txt \
@@ -599,8 +600,9 @@ xprop-sim-fault: $(SIM_NETLIST)
 CHECKED_LAYOUT ?= $(LAYOUT_DIR)
 POWER_RC_DIR := $(BUILD)/power_rc
 TYPICAL_LIB := $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+POWER_DESIGN ?= design.json
 POWER_INPUTS = $(CHECKED_LAYOUT)/eco.v $(CHECKED_LAYOUT)/eco_slow.spef --cell-lib $(TYPICAL_LIB) \
-  $(foreach lib,$(SRAM_LIBS),--sram-lib $(lib)) --simulator '$(SIM_RUN)'
+  $(foreach lib,$(SRAM_LIBS),--sram-lib $(lib)) --simulator '$(SIM_RUN)' --design $(POWER_DESIGN)
 RC_ESTIMATES = $(CHECKED_LAYOUT)/5_grt_slow.spef $(CHECKED_LAYOUT)/5_grt_fast.spef
 # The estimate is judged against the extraction of the routed database that
 # it described, before the ECO, whose power recovery resizes about 1,500

@@ -409,9 +409,10 @@ scan enable low. Each block of 64 vectors has its own density of ones
 valid bits read as constant 1 on every vector. Random words still miss a
 change that shows in one rare state. On release 1.5's change every
 register's words agreed, because the REPLY register's bits 4 and 12
-change only when a READ of one address is loaded, and one base net that
-the words took for the flag's clear term was a fail logger net of another
-function. So words only propose. Each root whose words agree is proven
+change only when a READ of one address is loaded, and the flag's hold
+term, true unless a WRITE of STATUS with bit 4 set is applied, read as
+constant 1, since no vector wrote STATUS, so the first patch could never
+clear the flag. So words only propose. Each root whose words agree is proven
 equal by an SMT solver (z3, on the two cones from the same registers,
 ports and macro outputs), and every reuse of a base net as well, and
 whatever is not proven counts as changed (about 19,400 proofs in a little

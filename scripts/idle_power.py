@@ -13,6 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import simulation  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+# The design description whose bench drives the netlist, set from --design
+DESIGN = [os.path.join(ROOT, "design.json")]
 SCOPE = "power_trace/bench/dut"
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
@@ -22,8 +24,8 @@ class CheckError(Exception):
     pass
 
 
-def bench_sources(netlist):
-    design = json.load(open(os.path.join(ROOT, "design.json")))
+def bench_sources(netlist, design_path):
+    design = json.load(open(design_path))
     package = os.path.join(ROOT, "rtl/scb_tables_pkg.sv")
     bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
     wrapper = os.path.join(ROOT, "scripts/power_trace.sv")
@@ -35,7 +37,7 @@ def simulate(command, netlist, test, folder, timeout):
     prelude = os.path.join(folder, "prelude.v")
     with open(prelude, "w") as handle:
         handle.write(simulation.PRELUDE)
-    sources = bench_sources(netlist)
+    sources = bench_sources(netlist, DESIGN[0])
     missing = [path for path in sources if not os.path.isfile(path)]
     if missing:
         raise CheckError(f"missing {missing[0]}")
@@ -183,6 +185,7 @@ def main():
     parser.add_argument("--cell-lib", required=True, help="typical Liberty of the cells")
     parser.add_argument("--sram-lib", action="append", required=True)
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/func.sdc"))
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design description of the bench")
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
     parser.add_argument("--sta", default="sta -no_splash -exit")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/power_rc/idle_power"))
@@ -191,6 +194,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--expect-failure", action="store_true", help="pass only when the check fails")
     args = parser.parse_args()
+    DESIGN[0] = args.design
     args.netlist = os.path.abspath(args.netlist)
     args.spef = os.path.abspath(args.spef)
 
