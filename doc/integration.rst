@@ -10,9 +10,14 @@ behaviour at the ports and the registers is specified in the interface
 specification (sections Ports, Packets, Registers and Timing at the ports),
 and is not repeated here.
 
-Every figure below names the run it comes from. The views are those of run
-54, the layout of release 1.4, which adds spare cells to release 1.3 and
-which a clean clone rebuilt equal (the views' headers name run 54). Runs 21,
+Every figure below names the run it comes from. The delivered views are
+those of run 63, the layout of release 1.5: release 1.4's layout (run 54,
+which adds spare cells to release 1.3) with the fail flag of STATUS and the
+metal revision of ID made on metal alone (the specification, Metal
+revisions). Only met1 to met4, their vias and the contacts to the used
+spares differ from run 54, so the pins, outline, straps and chains are run
+54's, and a figure that names run 54 or 56 holds for release 1.5 unless a
+run 63 or 64 figure beside it says otherwise. Runs 21,
 24, 32, 52 and 54 share the floorplan, so the outline, pins, supply straps
 and scan chains that name run 21 hold for run 54 too. Figures that name run
 52 or 53 were not measured again on run 54. Run 54's whole sign-off run
@@ -26,16 +31,19 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the routed database, into the build
-folder's ``views/``. There is a timing model for each mode at each corner,
+folder's ``views/``, and ``make release-patch`` writes the same views of the
+patched layout into ``metal_eco/fail_seen/views/`` of the build folder. There is a timing model for each mode at each corner,
 and each is written in a session of its own with only its corner loaded,
 since a session with several corners gives the fast model the slow
 clock-to-output delays. The models are written from the mode's constraints
 without the ports' driving cells, so that the top's own drivers are the only
-ones counted. ``make views-commit`` copies the abstract and the six timing
-models into ``views/`` of the repository, and the sign-off run checks that
-the committed copies equal a fresh build.
+ones counted. The abstract and the six timing models of the delivered
+layout are committed in ``views/`` of the repository (``make
+patch-views-commit``), and those of release 1.4's base in
+``views/release_1.4/`` (``make views-commit``). Each layout's sign-off run
+checks that its committed copies equal a fresh build.
 
-.. table:: Views (run 54, rebuilt by run 56)
+.. table:: Views (run 63, rebuilt by run 64)
 
    ================================== ===================================================== =====================
    view                               file                                                  where
@@ -207,20 +215,24 @@ its header. The models' clock tree tables give the earliest and latest
 clock sink, the SRAMs included, against the transition at the port, which
 is what a timer reads. The sign-off run drove the clock ports with
 ``sky130_fd_sc_hd__buf_2`` and extracted the layout itself, and measured
-3.550 ns for ``clk_core`` at the slow corner (run 54; 3.587 ns in run 53,
-3.649 ns in run 33).
+3.550 ns for ``clk_core`` at the slow corner (run 54; 3.551 ns on run 63,
+3.587 ns in run 53, 3.649 ns in run 33).
 Release 1.0's tree put 5.762 ns there.
 
 .. table:: Clock insertion delay, mean arrival at the registers from a sharp
-   edge at the port (ns, run 54, the models' headers)
+   edge at the port (ns, the models' headers; run 63 is release 1.5)
 
-   ============== ============ ============
-   corner         ``clk_core`` ``clk_link``
-   ============== ============ ============
-   ss, 1.60 V     3.358        2.329
-   tt, 1.80 V     1.839        1.296
-   ff, 1.95 V     1.216        0.846
-   ============== ============ ============
+   ============== ============ ============ ============ ============
+   corner         ``clk_core`` ``clk_link`` ``clk_core`` ``clk_link``
+                  run 54       run 54       run 63       run 63
+   ============== ============ ============ ============ ============
+   ss, 1.60 V     3.358        2.329        3.351        2.325
+   tt, 1.80 V     1.839        1.296        1.834        1.293
+   ff, 1.95 V     1.216        0.846        1.211        0.843
+   ============== ============ ============ ============ ============
+
+The models of run 63 count one register more (8,648 on ``clk_core``), the
+fail flag on its spare flip-flop, whose leaf is ``clknet_leaf_2_clock_leaf_spine_2_net``.
 
 Over the registers, ``clk_core`` arrives from 3.340 to 3.700 ns at the slow
 corner and ``clk_link`` from 2.349 to 2.610 ns (run 56, the clean-clone
@@ -406,6 +418,11 @@ on the spine and in the west link strip, within 200 um of every logic cell
 with the tie cell ``spare_cNN_tie``. Their inputs are tied and their outputs
 open, and the flip-flops are held in reset with their clock tied low, so
 they draw leakage only and add nothing to the clock tree or the resets.
+Release 1.5 uses 15 of them, in clusters c29, c36, c23 and c15: its
+flip-flop adds one sink to a leaf of the core clock's tree and one load to
+the core reset net. Four clusters are then incomplete, and every logic cell
+still lies within 575 um of an unused spare of each type (316.5 um at worst,
+run 63), the rule for a patched layout.
 
 Spare cells are inside the block's abstract and do not change its pins, its
 obstructions or its timing models. A metal-only fix changes met1 to met4
@@ -472,5 +489,7 @@ the numbers.
    idle power                                 the output of ``make idle-power``
    ========================================== =================================================
 
-For a new run, set ``HANDOFF_RUN`` (``make views-commit HANDOFF_RUN='run N'``),
-commit the seven views, and update the run named in each caption above.
+For a new run, set ``HANDOFF_RUN`` (``make views-commit HANDOFF_RUN='run N'``
+for the base, ``RELEASE_RUN`` with ``make patch-views-commit`` for the
+delivered patched layout), commit the seven views, and update the run named
+in each caption above.

@@ -900,7 +900,14 @@ reads it, clocked from the leaf net of the nearest register on the
 decoder's own clock (the gated core clock) and reset by the core domain's
 reset, and its set, clear and read terms take spare gates near it. Its
 clock adds one sink to that leaf and its reset one load to the reset net.
-The layout's figures and the spares used are in the run records
+In run 63 the patch took 15 spares: the ``dfrtp_1`` of cluster c29, eight
+gates (three ``nand2_1``, three ``inv_2`` and two ``o21ai_1``) in clusters
+c29, c36 and c23, and six buffers (four ``buf_2``, two ``buf_4``) on wires
+over 150 um, one of them beside the fail logger's record event in c15. The flag's clock
+is the leaf net ``clknet_leaf_2_clock_leaf_spine_2_net`` of the gated core
+clock. ID bit 12 is joined at an input of the REPLY register's bit 12
+multiplexer, and the flag's read at the data input of bit 4's, so the late
+load enable passes no new gate. The run records give the rest
 (``runs/eco_4.rst``).
 
 The spare flip-flop is outside the scan chains, which still shift all 16
@@ -912,9 +919,12 @@ of unknown value: the capture of the REPLY register's bit 4 with a STATUS
 READ loaded is unknown and must be masked, the stuck-at faults of the flag,
 its set and clear gates and the read gate that joins it are lost to scan,
 and the capture of bit 12 with an ID READ loaded differs from release 1.4,
-so the test patterns are generated again on the patched netlist. The count
-of faults lost is in the run record. The functional testbench of the
-revision covers the flag instead.
+so the test patterns are generated again on the patched netlist. Counted by
+reading the patch's cells, not by a fault simulator, 58 of the patched
+netlist's 254,958 stuck-at faults (0.023%) are lost: those of the flag, its
+set and clear gates and buffers, the NAND that joins it to the read and the
+buffers around that NAND, and one input of the read's ``o21ai_1``. The
+functional testbench of the revision covers the flag instead.
 
 Ports and channel placement
 ---------------------------

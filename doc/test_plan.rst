@@ -79,3 +79,37 @@ pulse, shorter than the minimum reset length, caught it. A core reset that
 lands while about thirteen channels are still pending behind a full fail
 buffer would probably catch it at the full reset length. No run sets up that
 case, and it is not tested.
+
+Release 1.5: the fail flag
+--------------------------
+
+Release 1.5's testbench is the locked one with ``eco/fail_seen_tb.diff``
+applied to a copy (``make metal-eco-sources``), still twelve runs. Its new
+checks sit in existing runs: ID in every read of all registers, STATUS
+bit 4 on every read where the interface specification fixes it, and
+directed phases in errors (set, sticky across tests, kept by refused and
+accepted STARTs and by writes with bit 4 clear, refused in mid-pattern,
+cleared by writing 1), masks (READs of STATUS and FAIL_COUNT around the
+first record, and a READ in the cycle of a set), config_order (a clear at a
+boundary with records pending, and a clear in the cycle of a record) and
+resets (link reset alone idle and in mid-test, core reset idle and in
+mid-test, both). The two same-cycle cases are reached by replaying one
+test with a probe word one link edge later each time, and a replay whose
+probe is not taken at its own edge fails the run. Fourteen of the 517
+STATUS reads of the release 1.4 phases fall where the specification leaves
+bit 4 to timing, and those check every other bit but not bit 4.
+
+On copies of the changed RTL, a clear that beats the set failed
+config_order, START clearing the flag failed errors and resets, a reset
+value of 1 or no reset failed up to eight runs, the flush's clear clearing
+the flag failed resets and the random_start runs, a clear on ``data[3]``
+failed errors, masks and config_order, and ID revision 0 failed all twelve.
+The first of these is the patch's planted fault. Only one of the three
+replays in config_order catches it at the present clock ratio, so its
+margin is thin.
+
+Known weakness: ``record_counted`` ignoring the flush's clear passes every
+run. It matters only for a record written in the first cycle of the clear,
+and at the ports that looks exactly like a record written one cycle
+earlier: both are discarded with the fail buffer and FAIL_COUNT is cleared.
+The equivalence of the patched netlist with the changed RTL covers it.
