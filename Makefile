@@ -382,7 +382,7 @@ RELEASE_SOURCES := $(BUILD)/metal_eco/function_$(RELEASE_NAME)
 RELEASE_METAL_REVISION := 1
 RELEASE_RUN ?= run 63
 PATCH_CHECKS := patch-scan-sim patch-xprop-sim patch-idle-power patch-antenna-check patch-spare-check
-.PHONY: release-patch patch-signoff patch-views-commit patch-function $(PATCH_CHECKS)
+.PHONY: release-patch patch-signoff patch-views-commit patch-function patch-image $(PATCH_CHECKS)
 release-patch: $(LAYOUT_DIR)/eco.odb
 	$(MAKE) metal-eco-function ECO_PATCH=$(RELEASE_PATCH) ECO_VIEWS_FLAGS='--committed-views views'
 	$(MAKE) views-of-layout VIEWS_SOURCE=$(RELEASE_LAYOUT) VIEWS_DIR=$(RELEASE_LAYOUT)/views HANDOFF_RUN='$(RELEASE_RUN)'
@@ -420,6 +420,12 @@ patch-antenna-check:
 patch-spare-check:
 	$(SPARE_CHECK) $(RELEASE_LAYOUT)/eco.def --allow-used --per-type-radius $(SPARE_REACH_UM) \
 	  --report $(RELEASE_LAYOUT)/reports/spare_reach.txt
+
+# Picture of the patch: used spares, the cells they join and the new
+# connections, around the patch
+patch-image:
+	$(PYTHON_EXE) scripts/patch_image.py $(RELEASE_LAYOUT)/eco.def $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
+	  --used $(RELEASE_LAYOUT)/used_spares.txt --width 1000 --out $(RELEASE_LAYOUT)/patch.png
 
 # The changed testbench's runs on the changed RTL, before any layout
 patch-function:
