@@ -35,6 +35,24 @@ sibuyan_scb_credit,setup_slack_ns,2.00848
 sibuyan_scb_credit,synth_cells,24709
 sibuyan_scb_credit,timed_endpoints,45113
 sibuyan_scb_credit,wire_length_um,3.22662e+06
+sibuyan_scb_fail_seen,bench_buffer_clocks_per_shift,1
+sibuyan_scb_fail_seen,bench_cycles,3856
+sibuyan_scb_fail_seen,bench_idle_end_ns,25962
+sibuyan_scb_fail_seen,bench_idle_start_ns,5962
+sibuyan_scb_fail_seen,bench_stream_clocks_per_shift,7
+sibuyan_scb_fail_seen,cell_area_um2,442636
+sibuyan_scb_fail_seen,core_area_um2,4.46838e+06
+sibuyan_scb_fail_seen,die_area_um2,4.56152e+06
+sibuyan_scb_fail_seen,excepted_endpoints,5244
+sibuyan_scb_fail_seen,exceptions,10
+sibuyan_scb_fail_seen,hold_slack_ns,0.048654
+sibuyan_scb_fail_seen,max_delays_ns,12.5
+sibuyan_scb_fail_seen,period_ns,12.5
+sibuyan_scb_fail_seen,power_mw,105.334
+sibuyan_scb_fail_seen,setup_slack_ns,1.89002
+sibuyan_scb_fail_seen,synth_cells,24665
+sibuyan_scb_fail_seen,timed_endpoints,45117
+sibuyan_scb_fail_seen,wire_length_um,3.23013e+06
 sibuyan_scb_notice,bench_buffer_clocks_per_shift,1
 sibuyan_scb_notice,bench_cycles,3856
 sibuyan_scb_notice,bench_idle_end_ns,25962
