@@ -7,6 +7,19 @@ corner (ss, 1.60 V, 100 C, maximum RC from the kit's extraction rules) in
 standard-cell area with taps. The records below the table explain the runs
 that decided something.
 
+.. table:: Releases, each buildable from its commit
+
+   ======= ========= ============= =========================================================
+   release commit    runs          record
+   ======= ========= ============= =========================================================
+   1.0     bac7fcb   21, 22        ``release_1.rst``
+   1.1     cf4c06c   23, 24        ``release_2.rst``
+   1.2     6b2c01d   32, 33        ``release_3.rst``
+   1.3     47607ac   52, 53        ``release_4.rst``
+   1.4     a172f41   54, 56        ``release_5.rst``
+   1.5     cdc99f1   63, 64        ``eco_4.rst``
+   ======= ========= ============= =========================================================
+
 .. table:: Runs
 
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
@@ -72,6 +85,9 @@ that decided something.
    59    metal-only ECO  +2.013     0         +0.046    n/a         0          442,636    eco_3.rst
    60    metal-only ECO  +2.008     0         +0.049    n/a         0          442,636    eco_3.rst
    61    metal-only ECO  +2.010     0         +0.071    n/a         0          442,636    eco_2.rst
+   62    placed to GDS   +2.010     0         +0.049    n/a         0          442,636    eco_4.rst
+   63    metal-only ECO  +1.890     0         +0.049    n/a         0          442,636    eco_4.rst
+   64    release         +1.890     0         +0.049    n/a         0          442,636    eco_4.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -154,3 +170,11 @@ trial patch again, with its hold delays on the ten endpoints that sign-off
 reads worst on the base, where run 55 had taken them from the flow's own
 timing. It passed its whole sign-off with only the die-area goal
 open and replaces run 55 as the trial of record (``eco_2.rst``).
+Run 62 rebuilt release 1.4's base from placement after a comment in the
+spare settings changed, with run 54's routed DEF as the result, so its row
+repeats run 54's figures. Run 63 is release 1.5's patch on that base, built
+in the working build folder with ``make release-patch``; its row gives a
+sign-off run of the timing, electrical, clock, frozen and equivalence checks
+alone. Run 64 rebuilt the base and the patch from a clean clone of release
+1.5 (commit cdc99f1) with ``make signoff SIGNOFF_FLAGS=--record`` and ran
+both whole sign-offs (``eco_4.rst``).
