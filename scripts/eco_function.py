@@ -7,8 +7,8 @@ alike, and writes the logic in front of every changed register, macro pin
 or output port as a small module. Its inputs are base nets that carry the
 same function (or its complement), so only the new part of the logic is
 rebuilt. 'spares' takes that module, mapped onto the spare cell types by
-synthesis, puts each gate on the nearest unused spare and writes the patch
-with its connections for the metal-only stage.
+synthesis, places its gates on unused spares by wire length and writes the
+patch with its connections for the metal-only stage.
 
 Random simulation proposes: a root whose words differ has changed, and a
 base net whose word equals a new node's may stand in for it. A change that

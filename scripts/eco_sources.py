@@ -34,7 +34,8 @@ for key, tree in TREES:
         sys.exit(f'{diff}: every file it changes must lie under {tree}/')
     shutil.rmtree(out / tree, ignore_errors=True)
     shutil.copytree(tree, out / tree)
-    result = subprocess.run(['patch', '-d', str(out), '-p1', '--forward', '--no-backup-if-mismatch', '-r', '-',
+    # no fuzz, so that a diff that no longer fits its tree stops here
+    result = subprocess.run(['patch', '-d', str(out), '-p1', '--forward', '--fuzz=0', '--no-backup-if-mismatch', '-r', '-',
                              '-i', str(diff.resolve())], capture_output=True, text=True)
     if result.returncode:
         sys.exit(f'{diff} does not apply:\n{result.stdout}{result.stderr}')
