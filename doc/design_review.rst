@@ -458,12 +458,13 @@ The plan of metal revision 1 (release 1.5: STATUS.fail_seen and the ID
 metal revision, the interface specification's Fail flag and Metal revision
 sections, and the specification's Metal revisions section) was given to a
 reviewer who had not seen it, with the RTL change and the base layout, to
-break it. The reviewer confirmed findings 48, 49, 50 and 51 by simulating
-the changed RTL with the locked testbench and a probe of its own, and
-finding 50 by measuring the base DEF; the others were found by reading.
+break it. The reviewer confirmed findings 48, 49 and 51 by simulating the
+changed RTL with the locked testbench and a probe of its own, and finding
+50 by measuring the base DEF; the others were found by reading.
 The RTL change matched the specification, and no START met a record's
 write in any run. The last column names the test or run that covers each
-case; its result is in the release 1.5 record (``runs/eco_4.rst``).
+case; its result is in the run records (Release 1.5: the fail flag on
+metal alone, The review's cases).
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +518,8 @@ case; its result is in the release 1.5 record (``runs/eco_4.rst``).
      - moderate
      - The specification states the faults lost and the masking, and the
        patterns are generated again on the patched netlist.
-     - ``make patch-scan-sim``; the count of lost faults in the run record
+     - ``make patch-scan-sim``; the count of lost faults in the
+       specification (Metal revisions)
    * - 53
      - Software that compares the whole ID word, or subtracts 0x5CB00100,
        rejects or misreads release 1.5.
@@ -548,4 +550,5 @@ case; its result is in the release 1.5 record (``runs/eco_4.rst``).
      - minor
      - The interface specification says so, and that such a clear gives no
        attribution.
-     - specification only
+     - testbench config_order (the clear at a boundary); the full fail
+       buffer case is stated only

@@ -391,8 +391,9 @@ a new contact). The stage checks li1 itself instead:
 ``scripts/contact_check.py`` compares the contacts of the base's DEF and
 the patched one and fails on any contact added or removed off an li1 pin
 of its net, or on a changed li1 wire (``reports/eco_contacts.txt``). ``make
-metal-eco-contacts-fault`` moves one contact of a new net 1 um east and
-must see it fail.
+metal-eco-contacts-fault`` moves one contact of a new net 1 um east, and
+another onto the nearest contact of a net that shares no cell with it, and
+must see both fail.
 
 A functional fix starts from the changed RTL. Its patch names a unified
 diff from the project's root (``rtl_patch``), and the model's and the
@@ -415,8 +416,8 @@ constant 1, since no vector wrote STATUS, so the first patch could never
 clear the flag. So words only propose. Each root whose words agree is proven
 equal by an SMT solver (z3, on the two cones from the same registers,
 ports and macro outputs), and every reuse of a base net as well, and
-whatever is not proven counts as changed (about 19,400 proofs in a little
-over a minute).
+whatever is not proven counts as changed (36,794 proofs in about three and
+a half minutes on run 63, most of them in the search for literals below).
 
 Every register input, macro input or output port whose function differs is
 rebuilt. A changed register's new next state is first sought as its old one
@@ -424,9 +425,12 @@ with one term ORed in or ANDed out. The term is the AND of a few literals,
 base nets within 300 um of the register or added registers, each proven to
 hold wherever the change does, taken rarest first and then dropped one at
 a time while the rest still change nothing else. This reuses the base's
-logic where synthesis rebuilt it in another shape: release 1.5's read of
-the flag came out as the old next state ORed with six literals, where
-tracing the new netlist had rebuilt nine gates. Otherwise its logic is
+logic where synthesis rebuilt it in another shape. The term may also go at
+an input of the cell that drives the register alone, which keeps a late
+load enable out of the new gates: release 1.5's read of the flag came out
+as the REPLY multiplexer's data input ANDed out with three literals, and
+ID bit 12 as another input ORed with one, where tracing the new netlist had
+rebuilt nine gates. Otherwise its logic is
 traced back through the new netlist until a net whose function, or its
 complement, some base net is proven to carry, and the base net nearest the
 changed pin is reused. What is left is written as a small module, synthesis

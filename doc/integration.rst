@@ -48,7 +48,7 @@ checks that its committed copies equal a fresh build.
    ================================== ===================================================== =====================
    view                               file                                                  where
    ================================== ===================================================== =====================
-   layout                             ``layout/final.gds`` (``make gds``)                   build folder
+   layout                             ``metal_eco/fail_seen/final.gds``                     build folder
    abstract                           ``sibuyan_scb.lef``                                   ``views/``, committed
    timing model, ss 1.60 V 100 C      ``sibuyan_scb__ss_100C_1v60.lib``                     ``views/``, committed
    timing model, tt 1.80 V 25 C       ``sibuyan_scb__tt_025C_1v80.lib``                     ``views/``, committed
@@ -56,10 +56,10 @@ checks that its committed copies equal a fresh build.
    shift model, ss 1.60 V 100 C       ``sibuyan_scb_shift__ss_100C_1v60.lib``               ``views/``, committed
    shift model, tt 1.80 V 25 C        ``sibuyan_scb_shift__tt_025C_1v80.lib``               ``views/``, committed
    shift model, ff 1.95 V -40 C       ``sibuyan_scb_shift__ff_n40C_1v95.lib``               ``views/``, committed
-   netlist for LVS, with supplies     ``views/sibuyan_scb.pg.v``                            build folder
-   netlist for timing and simulation  ``views/sibuyan_scb.v``                               build folder
-   parasitics, max, nom and min RC    ``views/sibuyan_scb.max.spef`` and so on              build folder
-   constraints of each mode           ``views/sibuyan_scb.func.sdc`` and ``.shift.sdc``     build folder
+   netlist for LVS, with supplies     ``metal_eco/fail_seen/views/sibuyan_scb.pg.v``        build folder
+   netlist for timing and simulation  ``metal_eco/fail_seen/views/sibuyan_scb.v``           build folder
+   parasitics, max, nom and min RC    ``metal_eco/fail_seen/views/sibuyan_scb.max.spef``    build folder
+   constraints of each mode           ``metal_eco/fail_seen/views/sibuyan_scb.func.sdc``    build folder
    ================================== ===================================================== =====================
 
 The LVS netlist holds every cell of the GDS, taps and fill included, with
@@ -363,7 +363,7 @@ found no path from one clock to the other through the model. The crossings
 were closed by the block's own sign-off, so the top adds nothing for them.
 The models' minimum periods are those of the routed block (10.69 ns for
 ``clk_core`` and 9.49 ns for ``clk_link`` at the slow corner in ``func``,
-run 54's committed models).
+run 54's models, committed in ``views/release_1.4/``; not read again from run 63's).
 
 The reset bound has no form in Liberty. Each reset pin gets a setup arc
 against its own clock instead (``rst_core_n`` against ``clk_core`` and
@@ -489,7 +489,9 @@ the numbers.
    idle power                                 the output of ``make idle-power``
    ========================================== =================================================
 
-For a new run, set ``HANDOFF_RUN`` (``make views-commit HANDOFF_RUN='run N'``
-for the base, ``RELEASE_RUN`` with ``make patch-views-commit`` for the
-delivered patched layout), commit the seven views, and update the run named
-in each caption above.
+For a new run, set ``HANDOFF_RUN`` for the base (``make views-commit
+HANDOFF_RUN='run N'``), or ``RELEASE_RUN`` for the delivered patched layout
+(``make release-patch RELEASE_RUN='run N'``, then ``make
+patch-views-commit``), commit the seven views, and update the run named in
+each caption above. The base's layout and views lie in ``layout/`` and
+``views/`` of the build folder.

@@ -908,7 +908,7 @@ is the leaf net ``clknet_leaf_2_clock_leaf_spine_2_net`` of the gated core
 clock. ID bit 12 is joined at an input of the REPLY register's bit 12
 multiplexer, and the flag's read at the data input of bit 4's, so the late
 load enable passes no new gate. The run records give the rest
-(``runs/eco_4.rst``).
+(Release 1.5: the fail flag on metal alone).
 
 The spare flip-flop is outside the scan chains, which still shift all 16
 chains unchanged. Scan can neither load nor observe ``fail_seen``. During a

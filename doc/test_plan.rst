@@ -93,13 +93,16 @@ cleared by writing 1), masks (READs of STATUS and FAIL_COUNT around the
 first record, and a READ in the cycle of a set), config_order (a clear at a
 boundary with records pending, and a clear in the cycle of a record) and
 resets (link reset alone idle and in mid-test, core reset idle and in
-mid-test, both). The two same-cycle cases are reached by replaying one
+mid-test, both). The full fail buffer with ``link_out_ready`` low has no
+directed phase, and backpressure does not check bit 4. The two same-cycle cases are reached by replaying one
 test with a probe word one link edge later each time, and a replay whose
 probe is not taken at its own edge fails the run. Fourteen of the 517
 STATUS reads of the release 1.4 phases fall where the specification leaves
 bit 4 to timing, and those check every other bit but not bit 4.
 
-On copies of the changed RTL, a clear that beats the set failed
+On copies of the changed RTL, built and run in a scratch folder by the
+engineer who wrote the testbench patch (no make target repeats them), a
+clear that beats the set failed
 config_order, START clearing the flag failed errors and resets, a reset
 value of 1 or no reset failed up to eight runs, the flush's clear clearing
 the flag failed resets and the random_start runs, a clear on ``data[3]``
@@ -112,4 +115,5 @@ Known weakness: ``record_counted`` ignoring the flush's clear passes every
 run. It matters only for a record written in the first cycle of the clear,
 and at the ports that looks exactly like a record written one cycle
 earlier: both are discarded with the fail buffer and FAIL_COUNT is cleared.
-The equivalence of the patched netlist with the changed RTL covers it.
+That the RTL's line is right rests on reading it and on the model's unit
+test; the equivalence proof shows only that the netlist follows the line.

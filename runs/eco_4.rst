@@ -24,12 +24,14 @@ The RTL's two removed lines are the ID constant and STATUS's read value.
 The testbench's six removed lines are the expected ID, the expected STATUS
 value (which now takes bit 4 from a model of the flag) and the signatures
 of ``send_write`` and ``send_read``, which gain an optional argument that
-records the link edge at which a probe word is taken. No check was removed.
-Bit 4 of STATUS is new, and in 14 of the 517 STATUS reads of the existing
-phases (two in backpressure, three in resets, two in each random_start run
-and three in burst_reset) its value depends on timing that the
-specification leaves open, so those reads check every other bit as before
-and not bit 4; the other 503 check it. The model's three removed lines are
+records the link edge at which a probe word is taken. No check was removed,
+but 14 were loosened, against the work's own rule that none be: the
+locked bench expects STATUS bit 4 at 0 in every read, and in 14 of the 517
+STATUS reads of the existing phases (two in backpressure, three in resets,
+two in each random_start run and three in burst_reset) the flag's value
+depends on timing that the specification leaves open, so the patched bench
+does not check bit 4 there (``care[4]`` cleared) and checks every other bit
+as before. The other 503 check bit 4. The model's three removed lines are
 the STATUS reset value and the old ``id_value``. The workload's FIGURE lines
 are unchanged.
 
@@ -37,15 +39,19 @@ The testbench change was written from the specification by an engineer who
 had not written the RTL. Its new checks sit in the existing twelve runs
 (the sign-off command allows twelve): ID in every read of all registers,
 bit 4 wherever the specification fixes it, and directed phases for each
-outcome of the Fail flag table. A set and a clear in the same cycle and a
+outcome of the Fail flag table but one: the full fail buffer with
+``link_out_ready`` low has no directed phase, and the backpressure run does
+not check bit 4 in its reads. A set and a clear in the same cycle and a
 READ in the cycle of a set cannot be reached from the ports by timing
 alone, so the masks and config_order runs replay one test several times
 with a probe word offered one link edge later each time, and search for
 the edge where FAIL_COUNT first reads the record; the replays fail the run
 if the probe is not taken at its own edge. A record counted in the first
 cycle of the flush's clear cannot be told apart at the ports from one
-counted a cycle earlier, so the fail logger's ``record_counted`` masking of
-the clear is covered by the equivalence proof alone.
+counted a cycle earlier. The fail logger's ``record_counted`` masking of the
+clear is therefore checked by reading the RTL and by the model's unit test
+alone; the equivalence proof shows only that the netlist does what that RTL
+line says, not that the line is right.
 
 Run by run
 ----------
@@ -67,7 +73,9 @@ Building the patch
 ------------------
 
 The functional path of the metal-only stage had been proven on three small
-trials (``eco_3.rst``). This change broke it in four places before run 63,
+trials (the record Functional metal-only trial patch; the first failed its
+bench, which was locked to the release's function). This change broke it in
+four places before run 63,
 each found in a scratch build in the working build folder and mended in
 ``scripts/eco_function.py`` (the flow set-up notes, Metal-only changes):
 
@@ -96,7 +104,8 @@ each found in a scratch build in the working build folder and mended in
   fixed first, new wires over 150 um get a spare buffer near the driver,
   and the patch names c28 in ``avoid_clusters``.
 - With the gates placed in order, the REPLY register's bit 4 read +0.22 to
-  +1.26 ns of setup at ss in the flow's timing, against +2.0 ns on the base,
+  +1.26 ns of setup at ss in the flow's timing, against +2.0 ns for the
+  block's worst path on the base (bit 4's own path has +3.058 ns at sign-off),
   because its enable passed two 230 um wires and four new gates. The
   mapping now reads the cone's input arrivals from their depth of logic and
   builds for them, and the literals are chosen shallowest first.
@@ -143,15 +152,23 @@ two REPLY bits changed and the flag added, and wrote:
 
 Thirty-one nets changed (the 15 new nets, the nine base nets that the
 spares now load, among them the two whose pins moved, the clock leaf and
-six tie nets of the used spares' clusters), and five more nets whose met1 crossed a used spare lost their
-wires so that the spares' pins have access, 36 in all, routed again on met1
-to met4. The contact check found 70 contacts added and 55 removed, each on
+six tie nets of the used spares' clusters), and five more nets whose met1
+crossed a used spare lost their wires so that the spares' pins have
+access, 36 in all, routed again on met1 to met4. The five
+(``clknet_leaf_15_clock_leaf_spine_2_net``,
+``g_mask_edge[1].mask_edge[25]``, ``net585``, ``net9054`` and
+``u_fail_logger.result_shift[6]``) keep their function but not their
+wires, so the patch reroutes more than the changed nets, as every earlier
+patch did; all five meet the slew, capacitance and timing limits. The contact check found 70 contacts added and 55 removed, each on
 an li1 pin of its own net, and no li1 wire (``contact check: PASS``). The
 spare check passed with 58 of 62 clusters complete. No cell was added,
 moved, resized or removed. The equivalence of the patched netlist with the
 changed RTL ended ``EQUIVALENT (exit 0)``, from a reset, as for the routed
-netlist of the release. The picture (``eco_4_patch.png``, ``make
-patch-image``) shows the used spares in red, the base cells that they join
+netlist of the release. The 58 stuck-at faults lost to scan (the specification, Metal revisions)
+were counted by reading the patch's cells against its connections, not by
+a fault simulator; the 254,958 are twice the signal pins of the patched
+netlist's cells, taps and fill aside, counted from ``eco.v``. The picture
+(``eco_4_patch.png``, ``make patch-image``) shows the used spares in red, the base cells that they join
 in blue and each new connection as a line.
 
 .. image:: eco_4_patch.png
@@ -175,16 +192,18 @@ and what met it:
    50   ``make patch-spare-check``                          every logic cell within 575 um of an unused spare of
                                                             each type, 316.5 um at worst (run 63)
    51   bench resets and reset_sweep runs                   pass on the changed RTL (``make patch-function``)
-   52   ``make patch-scan-sim``; the lost faults            16 chains shift, 9,279 flip-flops (run 63); 58 faults
-                                                            counted by reading
+   52   ``make patch-scan-sim``; the lost faults            16 chains shift, 9,279 flip-flops (runs 63, 64);
+                                                            58 faults counted by reading the patch
    53   bench ID checks                                     every read of ID in all twelve runs expects
                                                             0x5CB0110E; the locked bench expects 0x5CB0010E on
                                                             the base
    54   ``a_start_no_record`` in every run                  never fired in the twelve runs
-   55   sign-off slack, clocks; equivalence                 recovery +4.30 ns on the REPLY bits, hold on the
-                                                            flag's data +0.550 ns at ff; clocks and equivalence
-                                                            pass (run 64)
-   56   the interface specification                         stated; not tested
+   55   sign-off slack, clocks; equivalence                 the flag's reset: recovery +4.355 ns, removal
+                                                            +5.628 ns at ss and +1.985 ns at ff; hold on its
+                                                            data +0.550 ns at ff; clocks and equivalence pass
+                                                            (run 64)
+   56   bench config_order; the interface specification     the clear at a boundary is run; the full fail buffer
+                                                            row is stated and not tested
    ==== ================================================== ====================================================
 
 Sign-off (run 64)
@@ -202,8 +221,8 @@ whole sign-off run ended as run 56's:
    levels, faults, record
 
 The lock check was not applicable in the clone, whose folder has no locked
-limits beside it; it passed in the release run below and in the sign-off
-runs of the working build. The base's own checks passed as in run 56, with
+limits beside it; it passed in the release run below and in run 63's
+partial sign-off run in the working build. The base's own checks passed as in run 56, with
 the capacitance correlation failing as listed (76.9% and 76.7%). The patch
 was then built as run 63 was, its equivalence ended ``EQUIVALENT (exit 0)``,
 its views were written, and its whole sign-off ran with its own
@@ -213,6 +232,7 @@ configuration (``build/metal_eco/fail_seen/sibuyan_scb_fail_seen.toml``):
 
    signoff run build/metal_eco/fail_seen/sibuyan_scb_fail_seen.toml -D build=build
      --out build/signoff/sibuyan_scb_fail_seen --record
+   (a summary of the run's lines; items from report.json in parentheses)
    PASS  size, structure, design, bench (16 of 16), rebuilt (7 of 7), crossings, placement, grid,
          antenna, parasitics, electrical, corners, slack (45 of 45), macros, coverage, mutants,
          gatesim (24 of 24), power, routing, exceptions, clocks, constrained, sdc, ir, rtl, lvs, drc
@@ -227,7 +247,10 @@ configuration (``build/metal_eco/fail_seen/sibuyan_scb_fail_seen.toml``):
 Every goal of the patch passed: setup at ss +1.890 ns in ``func`` and
 +2.344 ns in ``shift`` (at least 1.5), hold at ff +0.049 ns in both (not
 negative), and no cell added, removed, resized or moved. The frozen check
-counted 36 nets rerouted. Coverage was 99.657% of lines and 99.27% of
+counted 36 nets rerouted. Its configuration names no except entry
+(``eco_config.py``: ``0 names excepted``): logic is not kept for a
+functional patch, placement holds every spare where it was, and an except
+entry that matches no change fails the check. Coverage was 99.657% of lines and 99.27% of
 branches (99.654% and 99.262% on the base), mutants 29 of 30 and 19 of 20
 as on the base. The own checks of the patched layout followed: the scan
 simulation shifted all 16 chains (9,279 flip-flops), the four-state check
@@ -235,11 +258,12 @@ passed on the changed RTL and the patched netlist (the REPLY to a READ of
 ID came back ``800000005cb0110e``), idle power was 5.1% of the workload's,
 OpenROAD's antenna check found no net over the rule, and the spare check
 passed with 58 of 62 clusters complete and every type within 575 um. The
-make call ended with status 1 because the base's capacitance correlation
-fails, as it did in run 56.
+make call ended with an error (exit status 2) because the base's
+capacitance correlation fails, as it did in run 56.
 
 .. table:: Timing of the changed endpoints at sign-off (slow corner ``func``
-   setup, fast corner hold, ns)
+   setup, fast corner hold, ns; ``timing/func/CORNER/sta.tsv`` of each
+   sign-off output)
 
    ====================================== ============ ============
    endpoint                               run 54/56    run 64
@@ -281,10 +305,12 @@ ID bit 12 became the worst path of the block: its old path from
    WNS correlation                                0.130 ns                not measured
    ============================================== ======================= =======================
 
-The workload power of run 64 is that of run 63's layout, the same DEF
-(``make patch-idle-power`` and ``scripts/power_breakdown.py`` on the
-patched netlist with the base's stage DEFs and the patch's workload
-window); run 54's is from its own breakdown. The correlation of the
+The workload power of run 64 is from its own ``make patch-idle-power``
+(``cells 27.982 mW``, clock 11.188 mW), which ``scripts/power_breakdown.py``
+on run 63's identical layout split the same way. It is 18 uW under its
+limit of 28.0 mW, and the clock's 12 uW under 11.20 mW. Run 54's is from
+its own breakdown. Neither correlation figure is a release 1.5 figure, and
+both stay open for the patched layout. The correlation of the
 global-route estimate is a figure of the base's flow: the patch has no
 global route of its own, since its 36 nets were routed in one session
 from the base's routed DEF, so it was not measured again.
@@ -314,6 +340,16 @@ The CI script (``.ci/run``, empty HOME) passed on a clean clone of
 cdc99f1 in 8 min 13 s, with the changed model's 30 unit tests and the
 changed testbench's twelve runs on the changed RTL (``make
 patch-function``) among its steps. ``make metal-eco-contacts-fault
-ECO_PATCH=eco/fail_seen.toml`` failed both planted contacts, the one moved
-off every pin and the one moved onto ``spare_c36_04/A`` of
-``spare_c36_hi``, and passed the clean copy.
+ECO_PATCH=eco/fail_seen.toml`` on run 63's layout failed both planted
+contacts and passed the clean copy:
+
+.. code-block:: text
+
+   contact check: FAIL new contact L1M1_PR of eco_fail_seen__01_ at (893.550, 1344.870) is not on
+   an li1 pin of its net but on li1 pin spare_c36_04/A of spare_c36_hi
+   contact check: PASS
+
+Run 63's partial sign-off run in the working build (``signoff run ...
+--only lock,design,frozen,equiv,rebuilt,slack,electrical,clocks,corners,antenna``)
+passed all ten checks, lock among them, with the same setup, hold and
+frozen figures as run 64.
