@@ -336,6 +336,27 @@ from the base's routed DEF, so it was not measured again.
    ``xor2_1``        202.8     202.8
    ================= ========= =========
 
+Release run
+-----------
+
+The release bars were then run on the same patched layout, from a clone of
+commit cdc99f1 beside the locked limits, with run 64's record
+(``runs/signoff.csv``, committed as edc6577) and its build folder linked
+(38 min 43 s):
+
+.. code-block:: text
+
+   signoff run build/metal_eco/fail_seen/sibuyan_scb_fail_seen.toml -D build=build --release
+     --out build/signoff_release/sibuyan_scb_fail_seen
+   PASS  lock         2 of 2 items passed
+   FAIL  goals        10 of 11 items passed
+   PASS  faults       1 of 1 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL sibuyan_scb_fail_seen (not signed off): 32 passed; failed: goals; not applicable: levels
+
+Every other check passed as in run 64. The one failed item is the die-area
+goal, which the release bars count as a failure and the plain run as open.
+
 The CI script (``.ci/run``, empty HOME) passed on a clean clone of
 cdc99f1 in 8 min 13 s, with the changed model's 30 unit tests and the
 changed testbench's twelve runs on the changed RTL (``make

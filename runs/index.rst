@@ -177,4 +177,5 @@ in the working build folder with ``make release-patch``; its row gives a
 sign-off run of the timing, electrical, clock, frozen and equivalence checks
 alone. Run 64 rebuilt the base and the patch from a clean clone of release
 1.5 (commit cdc99f1) with ``make signoff SIGNOFF_FLAGS=--record`` and ran
-both whole sign-offs (``eco_4.rst``).
+both whole sign-offs, followed by the release run on the patched layout,
+which failed on the die-area goal alone (``eco_4.rst``).

@@ -13,64 +13,77 @@ between the two macro columns.
 
 ![Routed layout, run 54](runs/final.png)
 
-**The design is not signed off.** Release 1.4 is commit a172f41. It keeps
-release 1.3's RTL, constraints, floorplan and limits, and adds 62 clusters
-of spare cells (1,116 cells, 1.78% of the cell area) spread over the
-channels, the spine and the link, so that a late fix needs new metal masks
-alone, and a metal-only change stage, `make metal-eco`, which connects
-spares from a patch description under `eco/`, routes only the changed nets
-and writes a sign-off configuration that holds the patched layout to the
-base ([runs/spares_1.rst](runs/spares_1.rst)). The layout was built as run
-54 from a clean clone of e02ff79, and a clean clone of the release rebuilt
-it unchanged with `make signoff SIGNOFF_FLAGS=--record` (run 56). The
-sign-off command ended SIGNOFF OPEN, all 29 checks passed, DRC, LVS,
-antennas and electrical limits among them, and the one open item is the
-die-area goal ([runs/signoff_8.rst](runs/signoff_8.rst)). The sign-off
-command with the release bars on the same build ended SIGNOFF FAIL on that
-open goal alone, every other check and the record check passing
-([runs/release_5.rst](runs/release_5.rst)).
+**The design is not signed off.** Release 1.5 is commit cdc99f1; the
+commits after it change documents, records and the text of the pending
+list, add a picture target and make the patches apply without fuzz, and
+change no input of either layout. It is
+release 1.4's layout with one functional change made on metal alone, the
+first of the block's metal revisions: STATUS gains bit 4, `fail_seen`, set
+by every fail record that FAIL_COUNT counts and cleared by writing 1, and
+ID gains a metal revision field in bits 15:12, so that it reads 0x5CB0110E
+with 14 channels (the interface specification, Fail flag and Metal
+revision; the specification, Metal revisions). The RTL, the reference model
+and the testbench change as patches under `eco/`, which make applies to
+copies, so `make` still rebuilds release 1.4's base and the locked testbench
+still judges it. `make release-patch` derives the patch from the changed
+RTL, puts it on 15 spares (a flip-flop, eight gates and six buffers), routes
+the changed nets and five whose wires crossed a used spare, proves the patched netlist equal to the changed RTL
+and writes the delivered views in `views/` ([runs/eco_4.rst](runs/eco_4.rst);
+the patch is drawn in [runs/eco_4_patch.png](runs/eco_4_patch.png), and the
+picture above is the base, which the patch changes only in its wires).
+A clean clone of cdc99f1 ran `make signoff SIGNOFF_FLAGS=--record` (run
+64): it rebuilt the base, whose routed DEF equals run 54's, and ran its
+whole sign-off and own checks, then built the patch, equal to run 63's, and
+ran the patched layout's whole sign-off with its own configuration and the
+own checks of a patched layout. The patched layout's sign-off ended SIGNOFF
+OPEN: all 30 checks passed, the bench, coverage, mutants, gate-level runs,
+equivalence, the frozen check (0 cells added, removed, resized or moved,
+36 nets rerouted), DRC, LVS and the planted fault among them, with setup
++1.890 ns in `func` and +2.344 ns in `shift` at ss and hold +0.049 ns at ff,
+and the one open item is the die-area goal, as on the base. The sign-off
+command with the release bars on the same patched layout, from a clone of
+the release with run 64's record (`signoff run --release`), ended SIGNOFF
+FAIL on that goal alone: 32 checks passed, the lock, the record (20 of 20
+figures within 2%) and the planted fault among them.
 
-The commits after a172f41 change no base layout. They extend the
-metal-only stage and hold its trials, all on run 54's layout, and none of
-them is a release. The trial patch of record is run 61, function-neutral,
-with hold delays on the ten endpoints that sign-off reads worst, a cloned
-register and a cloned gate ([runs/eco_2.rst](runs/eco_2.rst)). Its own
-whole sign-off run ended SIGNOFF OPEN with the same open goal, the frozen
-check and equivalence among the passes. The ten endpoints, which read
-+0.049 to +0.076 ns on the base, rose to at least +0.567 ns, with setup in
-`func` unchanged and 7 ps lower in `shift`. An earlier build of the trial
-(run 55) had taken its endpoints from the flow's own timing instead of
-sign-off's. The frozen check holds the cells, their places, met5 and via4
-but cannot hold li1, so the stage checks every contact that it adds or
-removes against the pins' li1 itself.
+Release 1.4 is commit a172f41, the base of release 1.5. It keeps release
+1.3's RTL, constraints, floorplan and limits, and adds 62 clusters of spare
+cells (1,116 cells, 1.78% of the cell area) spread over the channels, the
+spine and the link, so that a late fix needs new metal masks alone, and a
+metal-only change stage, `make metal-eco`, which connects spares from a
+patch description under `eco/`, routes only the changed nets and writes a
+sign-off configuration that holds the patched layout to the base
+([runs/spares_1.rst](runs/spares_1.rst)). The layout was built as run 54
+from a clean clone of e02ff79, and a clean clone of the release rebuilt it
+unchanged with `make signoff SIGNOFF_FLAGS=--record` (run 56). The
+sign-off command ended SIGNOFF OPEN, all 29 checks passed, and the one open
+item is the die-area goal ([runs/signoff_8.rst](runs/signoff_8.rst)); the
+release bars ended SIGNOFF FAIL on that open goal alone
+([runs/release_5.rst](runs/release_5.rst)). The metal-only stage was proven
+on a function-neutral trial patch, run 61, with hold delays on the ten
+endpoints that sign-off reads worst, a cloned register and a cloned gate
+([runs/eco_2.rst](runs/eco_2.rst)), and on three functional trials, runs
+57, 59 and 60 ([runs/eco_3.rst](runs/eco_3.rst)), none of them a release.
+The frozen check holds the cells, their places, met5 and via4 but cannot
+hold li1, so the stage checks every contact that it adds or removes
+against the pins' li1 itself.
 
-The stage also takes a change of the RTL (`make metal-eco-function`). It
-synthesizes the changed RTL, finds the logic that differs from the base,
-rebuilds it on spares with the base's own nets reused, and proves the
-patched netlist equal to the changed RTL ([runs/eco_3.rst](runs/eco_3.rst)).
-A first functional trial (run 57) put a changed NOTICE rule on two spares.
-Its whole sign-off run passed the frozen check, equivalence, DRC, LVS and
-every other check of the layout, and failed on the bench, which is locked
-to the release's function. A second (run 59) added a register on a spare
-flip-flop, and its frozen check passed once an except entry that the
-configuration script wrote was corrected. A third (run 60), one wire in the
-fail logger that the locked bench does not observe, passed its whole
-sign-off run as SIGNOFF OPEN with only the die-area goal open, like the
-base.
-
-Releases 1.3 (commit 47607ac, run 53), 1.2 (commit 6b2c01d, run 33), 1.1
+Releases 1.4 (commit a172f41, run 56), 1.3 (commit 47607ac, run 53), 1.2 (commit 6b2c01d, run 33), 1.1
 (commit cf4c06c, run 24) and 1.0 (commit bac7fcb, run 22) build from their
 own commits. Each of those runs rebuilt its release from a clean clone of
 its commit when it was released. After release 1.4, `.ci/run` (tests,
 synthesis, placement, equivalence and the early sign-off) passed on a clean
-clone of each of the four commits with the present tools. Their whole
-flows were not run again.
+clone of each of releases 1.0 to 1.3 with the present tools, and after
+release 1.5 on a clean clone of release 1.4 (5 min 57 s). Their whole flows
+were not run again, except release 1.4's base, which run 64 rebuilt.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on run 54 unless another source is
-named; run 56 rebuilt the same layout and gave the same figures. The
-project's own checks ran on the same layout, in the same make call.
+Figures are from the whole sign-off run on release 1.4's layout, run 54,
+unless another source is named; run 56 and run 64 rebuilt the same layout
+and gave the same figures. Release 1.5 changes metal alone, and the table
+after this one gives its figures against release 1.4's. The project's own
+checks ran on the same layouts, in the same make calls.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -98,6 +111,25 @@ project's own checks ran on the same layout, in the same make call.
 | no unknown control output after reset | none | none, RTL and routed netlist | `make xprop-sim`, run 54 |
 | spare cells | 1% to 2% of the cell area | 1.78% (7,757 of 434,878 um2) | `make spare-check`, run 54 |
 | spare distance | every logic cell within 200 um of a complete cluster | 190.3 um placed, 199.5 um routed | `make spare-check`, run 54 |
+
+Release 1.5 (run 64, the patched layout's whole sign-off and own checks)
+against release 1.4 (run 54); the sources and the per-type spare distances
+are in [runs/eco_4.rst](runs/eco_4.rst):
+
+| figure | target | run 54 | run 64 |
+| --- | --- | --- | --- |
+| setup at ss, func and shift | at least 1.5 ns | +2.010, +2.344 ns | +1.890, +2.344 ns |
+| hold at ff | not negative | +0.049 ns | +0.049 ns |
+| clock skew, port-register spread at ss | at most 0.396, 0.180 ns | 0.360, 0.178 ns | 0.380, 0.178 ns |
+| `clk_core` insertion at ss | at most 3.5 ns | 3.550 ns (miss) | 3.551 ns (miss) |
+| sign-off power (clock) | | 105.32 mW (10.30 mW) | 105.33 mW (10.31 mW) |
+| workload standard-cell power, clock power | at most 28.0 mW, 11.20 mW | 27.96, 11.18 mW | 27.982, 11.188 mW (18 and 12 uW under the limits) |
+| idle against workload power | under 15% | 5.2% | 5.1% |
+| cells, cells added, removed, resized, moved | metal alone: none changed | 36,473 | 36,473; 0, 0, 0, 0 (15 spares used) |
+| spare distance, base rule | every logic cell within 200 um of a complete cluster | 199.5 um | 2,500 cells beyond (58 of 62 clusters complete), the base's rule only |
+| spare distance, per type | every logic cell within 575 um of an unused spare of each type | 203.2 um at worst | 316.5 um at worst |
+| capacitance and WNS correlation | 90%, 0.3 ns | 76.9%, 76.7% (miss); 0.130 ns | not measured: the patch has no global route of its own |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% lines, 99.3% branches; 29/30, 19/20 | 99.7% lines, 99.3% branches; 29/30, 19/20 |
 
 Release 1.4 against release 1.3 (run 53); the figures by class and the
 sources are in [runs/spares_1.rst](runs/spares_1.rst):
@@ -142,10 +174,23 @@ nine macros and the aspect limit rule out (at most 43.8% in any
 arrangement, after three outlines); the capacitance correlation, whose
 correction was fitted again on run 53 and reads 76.9% on run 54; and the
 insertion target. The spare distance rule holds with 0.5 um to spare on the
-routed layout. Any patch leaves the clusters it draws on incomplete. After
-the trial patch 7,136 logic cells, most of them in the spine's units, are
-beyond 200 um of a complete cluster ([runs/eco_2.rst](runs/eco_2.rst)), and after the first
-functional trial 704 cells of the link region. The design is flat, so flat timing
+routed base. Any patch leaves the clusters it draws on incomplete, so a
+patched layout keeps a rule per spare type instead (every logic cell within
+575 um of an unused spare of each type, the specification's Spare cells
+section), which release 1.5 meets at 316.5 um; by the base's rule 2,500
+cells are beyond 200 um of a complete cluster after its patch. The 575 um
+comes from the clusters' spacing, not from a timing budget: the delay of
+the longest wire it allows was not measured, so it says what a second fix
+can reach, not that its timing will close. Release
+1.5's flag is a non-scan flip-flop: 58 of 254,958 stuck-at faults are lost
+to scan by a count from reading the patch, not from a fault simulator, and
+the REPLY register's bit 4 captures an unknown value after a STATUS read,
+which a test program masks. A record counted in the first cycle of the
+flush's clear cannot be seen at the ports, so no test covers that part of
+the flag's logic; that line of the RTL is checked by reading and by the
+model's unit test. The capacitance and WNS correlation were not measured
+on the patched layout, which has no global route of its own, and stay open
+for it. The design is flat, so flat timing
 across a hierarchy does not apply. The four-state, scan, idle power,
 correlation, stage margin, antenna, clock level, hold need, spare and power
 breakdown figures come from the project's own scripts (`make signoff` runs
@@ -173,17 +218,22 @@ follows `make idle-power`).
 ## Building
 
 The flow needs the sky130A kit in `$PDK_ROOT`, OpenROAD-flow-scripts'
-sky130hd platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3
-and the sign-off command `signoff`, which judges every result and is a tool
-that this project needs. The tools behind synthesis, layout, simulation and
+sky130hd platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3,
+the SMT solver z3 (for a functional metal-only patch) and the sign-off
+command `signoff`, which judges every result and is a tool that this
+project needs. The tools behind synthesis, layout, simulation and
 equivalence, and which one runs each step, are listed in
 [tools/README.rst](tools/README.rst).
 
     make ci             # the test command: what continuous integration runs
     make place          # synthesis, floorplan, scan and placement
     make gds views      # clock tree, routing, ECO, GDS and the hand-off views
-    make views-commit   # the LEF and Liberty views into views/
-    make signoff        # every stage to GDS, the whole sign-off run and the own checks
+    make views-commit   # the base's LEF and Liberty views into views/release_1.4/
+    make signoff        # every stage to GDS, the base's and the release patch's whole
+                        # sign-off runs and the own checks of each
+    make release-patch  # release 1.5's patch on the routed base, with its views
+    make patch-signoff  # its whole sign-off run and the own checks of a patched layout
+    make patch-views-commit   # the delivered views into views/
     make metal-eco ECO_PATCH=eco/trial.toml   # a metal-only patch on the routed layout
     make metal-eco-signoff                    # its whole sign-off run
     make metal-eco-function ECO_PATCH=eco/notice.toml   # a change of the RTL on metal alone
