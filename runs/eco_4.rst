@@ -360,7 +360,9 @@ goal, which the release bars count as a failure and the plain run as open.
 The CI script (``.ci/run``, empty HOME) passed on a clean clone of
 cdc99f1 in 8 min 13 s, with the changed model's 30 unit tests and the
 changed testbench's twelve runs on the changed RTL (``make
-patch-function``) among its steps. ``make metal-eco-contacts-fault
+patch-function``) among its steps, and again on commit 9a1d56d, after the
+patches were made to apply without fuzz, in 7 min 43 s. On a clean clone of
+release 1.4 (a172f41) it passed in 5 min 57 s. ``make metal-eco-contacts-fault
 ECO_PATCH=eco/fail_seen.toml`` on run 63's layout failed both planted
 contacts and passed the clean copy:
 
