@@ -59,11 +59,12 @@ unchanged with `make signoff SIGNOFF_FLAGS=--record` (run 56). The
 sign-off command ended SIGNOFF OPEN, all 29 checks passed, and the one open
 item is the die-area goal ([runs/signoff_8.rst](runs/signoff_8.rst)); the
 release bars ended SIGNOFF FAIL on that open goal alone
-([runs/release_5.rst](runs/release_5.rst)). The metal-only stage was proven
+([runs/release_5.rst](runs/release_5.rst)). The metal-only stage was tried
 on a function-neutral trial patch, run 61, with hold delays on the ten
 endpoints that sign-off reads worst, a cloned register and a cloned gate
 ([runs/eco_2.rst](runs/eco_2.rst)), and on three functional trials, runs
-57, 59 and 60 ([runs/eco_3.rst](runs/eco_3.rst)), none of them a release.
+57, 59 and 60 ([runs/eco_3.rst](runs/eco_3.rst)), none of them a release;
+run 57 failed its bench, which was locked to release 1.4's function.
 The frozen check holds the cells, their places, met5 and via4 but cannot
 hold li1, so the stage checks every contact that it adds or removes
 against the pins' li1 itself.
