@@ -552,3 +552,93 @@ metal alone, The review's cases).
        attribution.
      - testbench config_order (the clear at a boundary); the full fail
        buffer case is stated only
+
+Seventh review: the 100 MHz grade
+---------------------------------
+
+The plan of the 100 MHz speed grade (the specification's Speed grades and
+Throughput sections) came with six findings, G1 to G6, before any source
+changed. The grade is built in two steps: the sources and a testbench that
+judges both grades, then the layout. The last column names what covers each
+case once both steps are done, and says which of them has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - One reset bound serves both modes. Both the functional and the shift
+       constraints read the same 12.5 ns ``set_max_delay`` from the reset
+       pins, so a 10 ns bound for the grade would bind shift too, where
+       ``rst_core_n`` reaches ``g_channel[5]``'s ``u_mask_hi_gate`` in
+       10.156 ns at the slow corner (+2.344 ns at 12.5 ns). That fails by
+       0.156 ns in both grades, and the top's shift allowance falls from
+       2.452 ns to -0.05 ns.
+     - serious
+     - The reset bound is 10 ns only in the 100 MHz functional constraints.
+       Shift keeps 12.5 ns in both grades, and the integration notes give
+       the top's allowance for each grade and mode.
+     - the placed trial at 10 ns (run 65); sign-off timing of both
+       configurations in both modes on the grade's layout (not yet run)
+   * - G2
+     - The chain outputs have no slack at 10 ns, and the plan's remedy is
+       already built. ``ch13_se`` used 12.5 - 0.4 - 6.9 - 2.499 = 2.701 ns
+       from the mean arrival, against 2.7 ns at 10 ns (2.4 ns with the
+       0.3 ns margin), although its register already sits in the channel by
+       the pins, within 0.178 ns of the mean.
+     - serious
+     - The placed trial splits every chain port path into clock arrival,
+       clock-to-output, and wire and buffers, and the grade names the
+       change that takes at least 0.3 ns out of them (drive, a port-only
+       register, placement or clock arrival). The 6.9 ns budget is the
+       SoC's and does not change.
+     - the placed trial's record (run 65); sign-off port timing of the
+       100 MHz configuration (not yet run)
+   * - G3
+     - The stated reason for the grade was wrong. Buffer mode is bound by
+       the link too: a 512-row pattern takes 2,049 link clocks (41.0 us) to
+       arrive and 6.4 us (80 MHz) or 5.1 us (100 MHz) to shift, so a
+       100-pattern test takes about 4.1 ms in either grade.
+     - serious
+     - The grade exists because the bridge shifts the core groups on the
+       SoC's core clock, so a 100 MHz SoC part needs the bridge closed at
+       100 MHz. The specification states that test time does not change.
+     - the specification's Clocks and Throughput sections; the workload
+       figures of both configurations
+   * - G4
+     - Spares placed by release 1.4's rules cannot carry a metal fix at
+       100 MHz. The 200 um radius assumed 1.5 ns of setup slack, and
+       release 1.5's fix cost 0.82 ns on ``reply_value[12]``, whose
+       +2.712 ns base slack becomes +0.212 ns at 10 ns, so the same fix
+       would land at -0.61 ns.
+     - serious
+     - A later metal fix must hold both grades. The grade derives the
+       spare reach again, or keeps slack on the register-read and status
+       paths, and tries the metal-only stage once on its layout at both
+       grades.
+     - the metal-only trial on the grade's layout, signed off with both
+       configurations' limits (not yet run)
+   * - G5
+     - The stream limit of 8.75 has no margin on short patterns. Rows of
+       three-row packets arrive 8, 8 and 10 core clocks apart, so a 17-row
+       pattern that starts on a packet's third row takes 140 clocks over
+       16 shifts (8.75), and one clock of synchronizer phase gives 8.81.
+     - minor
+     - The 100 MHz stream figure is taken over patterns of 64 rows or more,
+       where the worst phase gives at most 8.71, and the limits say so.
+     - the testbench's workload run at 10 ns
+   * - G6
+     - A new base revision in ID would break released software. The
+       interface tells software to compare ID bits 11:8 with 1 and to
+       enable ``fail_seen`` on metal revision 1, so 0x5CB0020E would be
+       rejected and the flag skipped.
+     - minor
+     - ID stays 0x5CB0110E. It names the function, which is unchanged, and
+       the grade is told by the part's marking. The interface specification
+       says so.
+     - the testbench's ID checks in both configurations

@@ -15,7 +15,7 @@ Ports
    =========================== ===== ============ ====== ===============================================
    port                        dir   clock        edge   function
    =========================== ===== ============ ====== ===============================================
-   ``clk_core``                in                 west   core clock, 80 MHz
+   ``clk_core``                in                 west   core clock, 80 MHz (100 MHz in the faster grade)
    ``clk_link``                in                 west   link clock, 50 MHz
    ``rst_core_n``              in    async        west   core reset, active low
    ``rst_link_n``              in    async        west   link reset, active low
@@ -170,6 +170,14 @@ release 1.4 STATUS bit 4 always reads 0. Software that identifies the block
 compares bits 31:16 and 11:8 and reads the channel count from bits 7:0,
 rather than the whole word. A metal change that alters no function, such as
 a hold fix, leaves ID as it is.
+
+The 100 MHz speed grade has the same function as release 1.5 and reads the
+same ID, 0x5CB0110E: metal revision 1 on base revision 1. Its layout is new,
+but software sees no difference in the registers, and the part's marking
+tells the grade. Software written for release 1.5 therefore runs unchanged on
+it, including the check of the metal revision that enables ``fail_seen``.
+The controller's timing does not change either: the link runs at 50 MHz in
+both grades and the minimum reset lengths are the same.
 
 Fail flag
 ~~~~~~~~~

@@ -7,7 +7,8 @@ expands them into the scan chains of the SoC's core groups on the north, east
 and south edges, compacts and compares what comes back, and returns fail
 records over the same link. It is built in sky130 with the sky130_fd_sc_hd
 cells and nine SRAM macros of sky130_sram_macros, laid out flat as one level,
-at an 80 MHz core clock at the slow corner.
+at an 80 MHz core clock at the slow corner. A 100 MHz speed grade of the same
+function is planned (Clocks, Speed grades).
 
 The ports, packets and registers are specified in the interface
 specification, which is the reference for the testbench. This document gives
@@ -213,7 +214,11 @@ Pipeline and fixed latencies
 
 Buffer read to scan-in port takes four core clocks (R0 to R4), against a
 limit of five. The fifth clock is held in reserve for a second distribution
-register if the farthest channels need one. The compare takes exactly one
+register if the farthest channels need one, and either speed grade may add it
+where its placed paths give the reason. A testbench therefore accepts four or
+five clocks for this latency, the same for every shift of a run, and nothing
+else changes with it: the shift pattern at the ports, the compare and every
+record stay as they are, one clock later. Release 1.5's RTL has four. The compare takes exactly one
 cycle, from the C0 register through mask, compactor, compare and the OR
 across the die into the C1 flag. The per-channel mismatch vectors are
 registered in the channel at C1 and reach the logger one cycle later. The
@@ -246,30 +251,47 @@ cycles and waits between patterns are left out.
 
 .. table:: Throughput figures
 
-   ========================= ======= ==================================================
-   figure                    limit   condition
-   ========================= ======= ==================================================
-   buffer_clocks_per_shift   1.0     buffer mode, no failing shift queued
-   stream_clocks_per_shift   7.0     stream mode, ROWS packets of three rows or more
-   ========================= ======= ==================================================
+   ========================= ======== ========= ==================================================
+   figure                    80 MHz   100 MHz   condition
+   ========================= ======== ========= ==================================================
+   buffer_clocks_per_shift   1.0      1.0       buffer mode, no failing shift queued
+   stream_clocks_per_shift   7.0      8.75      stream mode, ROWS packets of three rows or more;
+                                                at 100 MHz, patterns of 64 rows or more
+   ========================= ======== ========= ==================================================
 
 The link delivers one row per four link clocks (80 ns). A shift every seven
-core clocks needs one every 87.5 ns, so streaming keeps up when each packet
-carries three or more rows (one header word per 12 row words gives 13 link
-clocks for three rows, 86.7 ns a row). With one-row packets it gives 100 ns a
-row, and the stream figure rises to 8.0.
+core clocks at 80 MHz needs one every 87.5 ns, so streaming keeps up when each
+packet carries three or more rows (one header word per 12 row words gives 13
+link clocks for three rows, 86.7 ns a row). With one-row packets it gives
+100 ns a row, and the stream figure rises to 8.0.
+
+Streaming is paced by the link in both grades, so the 100 MHz grade keeps the
+same rate of one shift per 87.5 ns, which is 8.75 of its 10 ns clocks. Its
+average need is 86.7 ns, or 8.67 clocks, but the rows of three-row packets
+arrive 8, 8 and 10 core clocks apart. A 17-row pattern that starts on a
+packet's third row therefore takes 140 clocks over 16 shifts (8.75), and one
+clock of synchronizer phase makes it 8.81. Over 64 rows or more the worst
+phase gives at most 8.71, so at 100 MHz the figure is taken over patterns of
+64 rows or more. A testbench applies the limit of the core period that it
+runs at. Buffer mode shifts every core clock in both grades.
+
+Test time does not shrink with the faster grade. In both modes a pattern
+arrives over the 50 MHz link before or while it is shifted: a 512-row
+pattern takes 2,049 link clocks (41.0 us) to arrive, and 6.4 us (80 MHz) or
+5.1 us (100 MHz) to shift, so a 100-pattern test takes about 4.1 ms in either
+grade.
 
 Clocks
 ------
 
 .. table:: Clocks
 
-   ============ ========================= ======================= ==========================================
-   clock        func                      shift                   domain
-   ============ ========================= ======================= ==========================================
-   ``clk_core`` 12.5 ns (80 MHz)          40 ns (25 MHz)          everything but the link side of the FIFOs
-   ``clk_link`` 20 ns (50 MHz)            40 ns (25 MHz)          link ports, link side of both FIFOs
-   ============ ========================= ======================= ==========================================
+   ============ ================= ================== =============== ==========================================
+   clock        func, 80 MHz      func, 100 MHz      shift           domain
+   ============ ================= ================== =============== ==========================================
+   ``clk_core`` 12.5 ns (80 MHz)  10 ns (100 MHz)    40 ns (25 MHz)  everything but the link side of the FIFOs
+   ``clk_link`` 20 ns (50 MHz)    20 ns (50 MHz)     40 ns (25 MHz)  link ports, link side of both FIFOs
+   ============ ================= ================== =============== ==========================================
 
 The two clocks are asynchronous. There is no generated clock. Shifts are
 paced by enables, and the core groups run on ``clk_core``. Every clock gate is
@@ -279,8 +301,61 @@ pointers (Gray-coded, two-stage ``scb_sync``), the FIFO words (qualified by
 those pointers) and the reset handshake flags (two-stage ``scb_sync``).
 
 Crossings are bounded in the constraints by ``set_max_delay`` of one period of
-the faster clock, 12.5 ns, with the clock latencies ignored and the hold check
+the faster clock, with the clock latencies ignored and the hold check
 removed, so that no Gray bit can arrive a cycle later than its neighbours.
+The bound is 12.5 ns in the 80 MHz grade's modes and in shift, and 10 ns in
+the 100 MHz grade's functional mode.
+
+Speed grades
+~~~~~~~~~~~~
+
+The bridge shifts the core groups' chains on the SoC's core clock, so an SoC
+part whose core groups run at 100 MHz needs the bridge closed at 100 MHz. The
+100 MHz grade is the same function and the same ports, closed at the same
+slow corner, OCV and clock uncertainty with ``clk_core`` at 10 ns. The link
+stays at 50 MHz, because the test access controller sets it, and scan shift
+stays at 25 MHz. Mode and port names do not change. One layout serves both
+grades and is signed off twice, against the 80 MHz limits
+(``signoff/sibuyan_scb.toml``) and against the 100 MHz limits
+(``signoff/sibuyan_scb_100.toml``). Both read the same netlist, DEF and GDS.
+The 100 MHz configuration has its own design description
+(``design_100.json``, core clock 10 ns), so the testbench runs at that
+grade's clock ratio, and its own functional constraints
+(``constraints/func_100.sdc``). The shift constraints are shared.
+
+.. table:: Timing budgets of the grades (slow corner)
+
+   ================================ ============================= =============================
+   item                             80 MHz                        100 MHz
+   ================================ ============================= =============================
+   register to register             12.5 ns less 0.4 ns           10 ns less 0.4 ns
+   chain ports (``chN_*``)          6.9 ns outside                6.9 ns outside
+   link ports (``link_*``)          8.0 ns on ``clk_link``        8.0 ns on ``clk_link``
+   SRAM read to its register        6.25 ns less clock-to-output  5.0 ns less clock-to-output
+   reset pins, ``func``             12.5 ns                       10 ns
+   reset pins, ``shift``            12.5 ns                       12.5 ns
+   crossings, ``func``              12.5 ns                       10 ns
+   ================================ ============================= =============================
+
+The chain port budgets stand for the flight across the die to the core
+groups, which does not shrink with the period, so at 100 MHz 2.7 ns remain
+inside the block from the mean clock arrival to a chain port, or from a chain
+port to its first register. The reset bound is one core period in
+functional mode. In shift both grades keep 12.5 ns, because the test-mode
+reset reaches the channels' clock gates through about 10.2 ns of buffers. The
+SRAM outputs change after the falling clock edge, so a read register has half
+a period less the macro's clock-to-output.
+
+ID reads 0x5CB0110E in both grades. The word names the function, which is
+the same, and released software compares its bits 31:16 and 11:8 and enables
+``fail_seen`` by its metal revision. The grade is told apart by the part's
+marking, not by a register.
+
+Spare cells are placed on the grade's layout by the rules of the Spare cells
+section, except the reach of each spare type, which is derived again from
+that layout's slack. Release 1.5's fix cost 0.82 ns on the ID read path,
+and a later metal fix must hold both grades, so either the reach shrinks or
+the register-read and status paths keep that much slack at 10 ns.
 
 Clock trees
 ~~~~~~~~~~~
@@ -540,7 +615,8 @@ Minimum reset length
 
 Either reset must be held low for at least four cycles of the slower clock
 in the mode (80 ns in ``func``, 160 ns in ``shift``), with both clocks
-running. Assertion is asynchronous, so a shorter pulse still resets its own
+running. The slower clock is ``clk_link`` in both grades, so the figures are
+the same at 100 MHz. Assertion is asynchronous, so a shorter pulse still resets its own
 domain, but the four cycles cover the two synchronizer stages and the
 recovery time of every register. The handshake itself completes after the
 release, in at most 12 cycles of the slower clock, and needs no longer reset.
@@ -550,7 +626,8 @@ Power
 -----
 
 The bridge idles for the vehicle's life, so idle standard-cell power must
-stay under 15% of the sustained workload's (streaming at full link rate).
+stay under 15% of the sustained workload's (streaming at full link rate), in
+both grades.
 The root clock gate stops the whole core datapath tree when the engine, the
 fail logger, the decoder and both FIFOs hold no work, and no handshake is in
 progress. The decoder counts as busy while it holds a partial row, a register
@@ -870,20 +947,22 @@ Metal revisions
 A change made on metal alone after the base layers are fixed raises the
 metal revision field of ID (bits 15:12, the interface specification,
 Registers), so that software can tell the layouts apart. Release 1.4 is
-revision 0. Each revision is an RTL change, applied to a copy of the frozen
-RTL as a patch under ``eco/``, with the model and testbench changes that go
-with it, and a patched layout that ``make metal-eco-function`` builds on the
-routed base of release 1.4. The frozen RTL, the constraints, the floorplan
-and the base's scripts stay as they are, so ``make`` still rebuilds the
-base.
+revision 0. On a released base, each revision is an RTL change written as a
+patch under ``eco/``, with the model and testbench changes that go with it,
+applied to a copy of that base's RTL, and a patched layout that
+``make metal-eco-function`` builds on the routed base. Release 1.5 was built
+so from release 1.4's commit. Its patches have since been applied to
+``rtl/``, ``model/`` and ``tb/`` themselves, so the sources after release 1.5
+carry revision 1's function directly and the patches no longer apply to
+them. They stay under ``eco/`` as the record of release 1.5.
 
 Revision 1 (release 1.5): fail flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 STATUS gains bit 4, ``fail_seen``, with the behaviour and the outcomes where
 requests meet that the interface specification gives (Registers, Fail flag),
-and ID reads 0x5CB0110E with 14 channels. In the RTL (``eco/fail_seen.diff``)
-the flag is a register of the decoder, ``u_decoder.fail_seen``, reset by the
+and ID reads 0x5CB0110E with 14 channels. In the RTL (``eco/fail_seen.diff``,
+now part of ``rtl/``) the flag is a register of the decoder, ``u_decoder.fail_seen``, reset by the
 core reset like the other sticky bits. The fail logger gives the decoder the
 event that FAIL_COUNT counts, a record's second buffer entry written
 outside the flush's clear, as a new signal ``record_counted``. A START never
