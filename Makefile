@@ -10,6 +10,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 # Correction of the global-route estimate, fitted by make estimate-fit
 ESTIMATE_FIT ?= flow/estimate_fit.json
+# Functional constraints of synthesis and layout, such as another speed grade's
 export PDK_ROOT FLOW_HOME PLATFORM_DIR LAYOUT_DIR THREADS ESTIMATE_FIT
 
 include tools/tools.mk
@@ -368,72 +369,7 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png views power-sources-che
 	status=0; \
 	signoff run signoff/sibuyan_scb.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sibuyan_scb || status=1; \
 	$(MAKE) -k SIM_NETLIST=$(LAYOUT_DIR)/eco.v $(OWN_CHECKS) || status=1; \
-	{ $(MAKE) release-patch && $(MAKE) patch-signoff; } || status=1; \
 	exit $$status
-
-# Release 1.5 is the base above with one functional change on metal alone
-# (the specification, Metal revisions): the patched layout, its hand-off
-# views, its whole sign-off with its own configuration, and the own checks
-# that apply to a patched layout
-RELEASE_PATCH := eco/fail_seen.toml
-RELEASE_NAME := $(basename $(notdir $(RELEASE_PATCH)))
-RELEASE_LAYOUT := $(BUILD)/metal_eco/$(RELEASE_NAME)
-RELEASE_SOURCES := $(BUILD)/metal_eco/function_$(RELEASE_NAME)
-RELEASE_METAL_REVISION := 1
-RELEASE_RUN ?= run 63
-PATCH_CHECKS := patch-scan-sim patch-xprop-sim patch-idle-power patch-antenna-check patch-spare-check
-.PHONY: release-patch patch-signoff patch-views-commit patch-function patch-image $(PATCH_CHECKS)
-release-patch: $(LAYOUT_DIR)/eco.odb
-	$(MAKE) metal-eco-function ECO_PATCH=$(RELEASE_PATCH) ECO_VIEWS_FLAGS='--committed-views views'
-	$(MAKE) views-of-layout VIEWS_SOURCE=$(RELEASE_LAYOUT) VIEWS_DIR=$(RELEASE_LAYOUT)/views HANDOFF_RUN='$(RELEASE_RUN)'
-
-# The delivered views are the patched layout's
-patch-views-commit:
-	mkdir -p views
-	cp $(addprefix $(RELEASE_LAYOUT)/views/,$(VIEWS_COMMITTED)) views/
-
-patch-signoff:
-	status=0; \
-	$(MAKE) metal-eco-signoff ECO_PATCH=$(RELEASE_PATCH) || status=1; \
-	$(MAKE) -k $(PATCH_CHECKS) || status=1; \
-	exit $$status
-
-patch-scan-sim:
-	python3 scripts/scan_sim.py $(RELEASE_LAYOUT)/eco.v --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/patch_scan
-
-patch-xprop-sim:
-	python3 scripts/xprop_sim.py --design $(RELEASE_SOURCES)/design.json --metal-revision $(RELEASE_METAL_REVISION) \
-	  --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/patch_xprop_rtl
-	python3 scripts/xprop_sim.py $(RELEASE_LAYOUT)/eco.v --metal-revision $(RELEASE_METAL_REVISION) \
-	  --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/patch_xprop_netlist
-
-patch-idle-power:
-	$(MAKE) idle-power CHECKED_LAYOUT=$(RELEASE_LAYOUT) POWER_RC_DIR=$(RELEASE_LAYOUT)/power_rc \
-	  POWER_DESIGN=$(RELEASE_SOURCES)/design.json
-
-patch-antenna-check:
-	DEF=$(RELEASE_LAYOUT)/eco.def LEFS='$(ANTENNA_LEFS)' REPORT=$(RELEASE_LAYOUT)/reports/eco_antenna_check.txt \
-	  openroad -no_splash -exit scripts/antenna_check.tcl > $(RELEASE_LAYOUT)/antenna_check.log 2>&1 || \
-	  (tail -3 $(RELEASE_LAYOUT)/antenna_check.log; exit 1)
-	tail -1 $(RELEASE_LAYOUT)/antenna_check.log
-
-patch-spare-check:
-	$(SPARE_CHECK) $(RELEASE_LAYOUT)/eco.def --allow-used --per-type-radius $(SPARE_REACH_UM) \
-	  --report $(RELEASE_LAYOUT)/reports/spare_reach.txt
-
-# Picture of the patch: used spares, the cells they join and the new
-# connections, around the patch
-patch-image:
-	$(PYTHON_EXE) scripts/patch_image.py $(RELEASE_LAYOUT)/eco.def $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
-	  --used $(RELEASE_LAYOUT)/used_spares.txt --width 1000 --out $(RELEASE_LAYOUT)/patch.png
-
-# The changed testbench's runs on the changed RTL, before any layout
-patch-function:
-	$(MAKE) metal-eco-sources ECO_PATCH=$(RELEASE_PATCH)
-	python3 scripts/eco_config.py $(SIGNOFF_SETTINGS) --patch $(RELEASE_PATCH) --function-only \
-	  --design $(RELEASE_SOURCES)/design.json --out $(RELEASE_SOURCES)/function.toml
-	python3 -m unittest discover -s $(RELEASE_SOURCES)/model
-	signoff run $(RELEASE_SOURCES)/function.toml -D build=$(BUILD) --only design,bench --out $(BUILD)/ci/patch_function
 
 # Timing, electrical and clock checks of sign-off alone, between layouts
 signoff-slack: $(LAYOUT_DIR)/final.gds
@@ -564,10 +500,9 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/sibuyan_scb.toml -D build=$(BUILD) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/function
 
-# Every landing: model, function checks, the release patch's model and
-# testbench on its changed RTL, flow through placement with its checks,
-# equivalence of the stitched netlist and the early sign-off run
-ci: model-test function patch-function place check-floorplan equiv early
+# Every landing: model, function checks, flow through placement with its
+# checks, equivalence of the stitched netlist and the early sign-off run
+ci: model-test function place check-floorplan equiv early
 
 # Gate-level checks in the simulator, on the stitched netlist unless
 # SIM_NETLIST names another (the signed-off one is $(LAYOUT_DIR)/eco.v)
@@ -591,15 +526,18 @@ scan-sim-fault: $(SIM_NETLIST)
 	! cmp -s $(SIM_NETLIST) $(SWAPPED_NETLIST)
 	python3 scripts/scan_sim.py $(SWAPPED_NETLIST) --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/scan_fault --expect-failure
 
-# No unknown control output after both resets, on the RTL and the netlist
+# No unknown control output after both resets, on the RTL and the netlist.
+# The sources carry metal revision 1's function (release 1.5), so ID reads
+# revision 1.
+METAL_REVISION := 1
 xprop-sim: $(SIM_NETLIST)
-	python3 scripts/xprop_sim.py --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_rtl
-	python3 scripts/xprop_sim.py $(SIM_NETLIST) --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_netlist
+	python3 scripts/xprop_sim.py --metal-revision $(METAL_REVISION) --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_rtl
+	python3 scripts/xprop_sim.py $(SIM_NETLIST) --metal-revision $(METAL_REVISION) --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_netlist
 
 # The same check must fail when neither reset is applied
 xprop-sim-fault: $(SIM_NETLIST)
-	python3 scripts/xprop_sim.py --reset-ns 0 --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_fault_rtl --expect-failure
-	python3 scripts/xprop_sim.py $(SIM_NETLIST) --reset-ns 0 --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_fault_netlist --expect-failure
+	python3 scripts/xprop_sim.py --metal-revision $(METAL_REVISION) --reset-ns 0 --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_fault_rtl --expect-failure
+	python3 scripts/xprop_sim.py $(SIM_NETLIST) --metal-revision $(METAL_REVISION) --reset-ns 0 --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_fault_netlist --expect-failure
 
 # Idle power, estimate correlation and stage margins. They read the layout in
 # CHECKED_LAYOUT, the flow's own unless another folder is named.

@@ -464,7 +464,9 @@ changed RTL with the locked testbench and a probe of its own, and finding
 The RTL change matched the specification, and no START met a record's
 write in any run. The last column names the test or run that covers each
 case; its result is in the run records (Release 1.5: the fail flag on
-metal alone, The review's cases).
+metal alone, The review's cases). The make targets named there (``patch-*``) are
+those of release 1.5's commit, cdc99f1, which applied the patches to copies;
+the sources after it carry the change directly.
 
 .. list-table::
    :header-rows: 1

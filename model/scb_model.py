@@ -178,7 +178,17 @@ REG_STATUS = 0x02
 REG_FAIL_COUNT = 0x03
 REG_PATTERNS_DONE = 0x04
 REG_OCCUPANCY = 0x05
-STATUS_RESET = 0x4
+
+# STATUS bits 1 to 4, sticky and cleared by writing 1 (bit 0 is the test's own)
+LINK_ABORT = 0x02
+CORE_RESET = 0x04
+ERROR_SEEN = 0x08
+FAIL_SEEN = 0x10
+STICKY = LINK_ABORT | CORE_RESET | ERROR_SEEN | FAIL_SEEN
+STATUS_RESET = CORE_RESET
+
+# ID bits 15:12, raised by each change on metal alone; 1 is release 1.5
+METAL_REVISION = 1
 
 BAD_OPCODE, BAD_ADDRESS, BAD_LENGTH, TEST_ACTIVE, NO_TEST, MID_PATTERN = range(1, 7)
 
@@ -191,8 +201,38 @@ def reg_mask_hi(channel):
     return 0x20 + channel
 
 
-def id_value(channels):
-    return 0x5CB00100 | channels
+def id_value(channels, revision=METAL_REVISION):
+    return 0x5CB00100 | _checked(revision, 4) << 12 | _checked(channels, 8)
+
+
+class Status:
+    """The sticky bits of STATUS, one core cycle at a time.
+
+    A READ returns the value before the cycle's edge. In a cycle where a WRITE
+    clears a bit and an event sets it, the event wins. A record sets fail_seen
+    in the cycle that FAIL_COUNT counts it, which excludes the first cycle of
+    the flush that a link reset brings (the flush clears FAIL_COUNT and aborts
+    the test). A core reset restores the reset value, and START does nothing.
+    """
+
+    def __init__(self):
+        self.sticky = STATUS_RESET
+
+    def read(self, test_active=False):
+        return self.sticky | int(test_active)
+
+    def cycle(self, write=0, record_written=False, error=False, flush=False, test_active=False):
+        value = self.sticky & ~(write & STICKY)
+        if flush and test_active:
+            value |= LINK_ABORT
+        if error:
+            value |= ERROR_SEEN
+        if record_written and not flush:
+            value |= FAIL_SEEN
+        self.sticky = value
+
+    def core_reset(self):
+        self.sticky = STATUS_RESET
 
 
 # core group

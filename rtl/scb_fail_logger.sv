@@ -27,6 +27,7 @@ module scb_fail_logger #(
   output logic                  credit_return,
   output logic                  done_sent,
   output logic [COUNT_BITS-1:0] fail_count,
+  output logic                  record_counted,
   output logic                  word_valid,
   output logic [63:0]           word,
   input  logic                  word_taken,
@@ -246,6 +247,9 @@ module scb_fail_logger #(
   logic                   fail_valid;
 
   assign record_written = write_enable && record_phase;
+  // the event that the fail count counts, for STATUS.fail_seen (a START is
+  // never accepted while a record is being written)
+  assign record_counted = record_written && !clear;
   assign record_released = read_hi;
   assign read_busy = read_lo || read_hi || latched_hi;
   assign read_start = stored != '0 && !read_busy && !fail_valid;
@@ -372,4 +376,9 @@ module scb_fail_logger #(
 
   a_staging_room: assert property (@(posedge clk) disable iff (in_reset)
     push |-> queued < 4'(STAGING_DEPTH) || pop);
+
+  // STATUS.fail_seen counts on this: the fail count's START clear never
+  // meets a record
+  a_start_no_record: assert property (@(posedge clk) disable iff (in_reset)
+    start |-> !record_written);
 endmodule

@@ -219,6 +219,7 @@ module sibuyan_scb #(
   logic [1:0]             row_word_index;
   logic [63:0]            row_data;
   logic [COUNT_BITS-1:0]  fail_count;
+  logic                   record_counted;
   logic                   reply_valid;
   logic [63:0]            reply_word;
   logic                   reply_taken;
@@ -254,6 +255,7 @@ module sibuyan_scb #(
     .row_word_index     (row_word_index),
     .row_data           (row_data),
     .fail_count         (fail_count),
+    .record_counted     (record_counted),
     .reply_valid        (reply_valid),
     .reply_word         (reply_word),
     .reply_taken        (reply_taken),
@@ -517,6 +519,7 @@ module sibuyan_scb #(
     .credit_return (credit_return),
     .done_sent     (done_sent),
     .fail_count    (fail_count),
+    .record_counted(record_counted),
     .word_valid    (fail_word_valid),
     .word          (fail_word),
     .word_taken    (fail_word_taken),

@@ -5,7 +5,8 @@ package scb_tb_pkg;
 
   localparam int CHANNELS = 14;
   localparam int CHAIN_LENGTH = 12;
-  localparam logic [31:0] ID_VALUE = 32'h5CB0_0100 | CHANNELS;
+  localparam logic [3:0] METAL_REVISION = 4'd1;
+  localparam logic [31:0] ID_VALUE = {16'h5CB0, METAL_REVISION, 4'h1, 8'(CHANNELS)};
 
   localparam logic [3:0] OP_WRITE = 4'h1;
   localparam logic [3:0] OP_READ = 4'h2;
@@ -128,7 +129,10 @@ package scb_tb_pkg;
   bit          notice_flexible;
   logic [1:0]  notice_last;
   logic [31:0] reply_values [int];
+  bit          reply_logging;
+  logic [39:0] reply_log [$];
   int          records_seen;
+  real         first_fail_ns;
 
   // results
   int          failures;
@@ -147,6 +151,11 @@ package scb_tb_pkg;
   bit          model_core_reset;
   bit          model_error_seen;
   bit          model_status_unsure;
+  // STATUS.fail_seen: its value, whether a READ may see either value, and the
+  // records generated since the last clear whose counting the DONE confirms
+  bit          model_fail_seen;
+  bit          model_fail_unsure;
+  int          model_fail_records;
   bit          model_active;
   int          model_length;
   int          model_count;
@@ -319,6 +328,9 @@ package scb_tb_pkg;
       model_core_reset = 1;
       model_error_seen = 0;
       model_status_unsure = 0;
+      model_fail_seen = 0;
+      model_fail_unsure = 0;
+      model_fail_records = 0;
       model_active = 0;
       model_rows_sent = 0;
       model_fail_count = 0;
@@ -332,6 +344,8 @@ package scb_tb_pkg;
       notice_flexible = 0;
       failures = 0;
       records_seen = 0;
+      reply_logging = 0;
+      first_fail_ns = -1.0;
       words_accepted = 0;
       buffer_figure = 0.0;
       stream_figure = 0.0;
@@ -388,8 +402,9 @@ package scb_tb_pkg;
       return model_active && model_rows_sent == model_length * model_count;
     endfunction
 
-    static function automatic void send_write(int address, logic [31:0] data);
-      push_word(write_word(address, data));
+    // 'row' gives the word an id in row_accept_ns, for a probe whose edge matters
+    static function automatic void send_write(int address, logic [31:0] data, int row = -1);
+      push_word(write_word(address, data), 1, row);
       if (!valid_address(address)) begin
         expect_error(ERR_BAD_ADDRESS, OP_WRITE, address);
         return;
@@ -407,6 +422,12 @@ package scb_tb_pkg;
         end
         if (data[2]) model_core_reset = 0;
         if (data[3]) model_error_seen = 0;
+        // records of the active test may still be counted after the clear
+        if (data[4]) begin
+          model_fail_seen = 0;
+          model_fail_unsure = model_active && test_records > 0;
+          model_fail_records = 0;
+        end
       end
       else if (address >= REG_MASK_HI)
         model_mask_hi[address - REG_MASK_HI] = data;
@@ -424,7 +445,9 @@ package scb_tb_pkg;
             care[0] = 0;
           if (model_status_unsure)
             care[1] = 0;
-          return {28'h0, model_error_seen, model_core_reset, model_link_abort, model_active};
+          if (model_fail_unsure)
+            care[4] = 0;
+          return {27'h0, model_fail_seen, model_error_seen, model_core_reset, model_link_abort, model_active};
         end
         REG_FAIL_COUNT: begin
           if (model_active)
@@ -449,10 +472,10 @@ package scb_tb_pkg;
       endcase
     endfunction
 
-    static function automatic void send_read(int address);
+    static function automatic void send_read(int address, int row = -1);
       logic [31:0] value;
       logic [31:0] care;
-      push_word(read_word(address));
+      push_word(read_word(address), 1, row);
       if (!valid_address(address)) begin
         expect_error(ERR_BAD_ADDRESS, OP_READ, address);
         return;
@@ -625,6 +648,9 @@ package scb_tb_pkg;
           if (compare && mismatch != 0) begin
             expected_records.push_back(fail_word(pattern, n, c, mismatch));
             test_records++;
+            model_fail_records++;
+            if (!model_fail_seen)
+              model_fail_unsure = 1;
           end
           row[18 * c +: 18] = {code, expected, injects[c][n]};
           ref_chains[c] = shift_chains(ref_chains[c], scan_in);
@@ -736,6 +762,15 @@ package scb_tb_pkg;
       end
       if (link && !core && model_active)
         model_link_abort = 1;
+      // A link reset keeps fail_seen, and records of the aborted test that
+      // were counted before the flush may have set it.
+      if (core) begin
+        model_fail_seen = 0;
+        model_fail_unsure = 0;
+      end
+      else if (model_fail_records > 0 && !model_fail_seen)
+        model_fail_unsure = 1;
+      model_fail_records = 0;
       model_status_unsure = link && core;
       model_active = 0;
       model_fail_count = 0;
@@ -823,10 +858,14 @@ package scb_tb_pkg;
                                    entry.either ? $sformatf(" or %h", entry.other) : "", word));
             if (word[63:60] == OP_REPLY)
             reply_values[word[47:40]] = word[31:0];
+            if (word[63:60] == OP_REPLY && reply_logging)
+              reply_log.push_back({word[47:40], word[31:0]});
           end
         end
         OP_FAIL, OP_DONE: begin
           records_seen++;
+          if (opcode == OP_FAIL && first_fail_ns < 0.0)
+            first_fail_ns = $realtime;
           if (expected_records.size() == 0)
             bench_fail($sformatf("unexpected record %h", word));
           else begin
@@ -840,6 +879,12 @@ package scb_tb_pkg;
                   bench_fail($sformatf("channel %0d: chain contents at DONE differ from the reference", c));
               model_fail_count = word[31:0];
               model_patterns_done = word[47:32];
+              // every record of the test has been counted by now
+              if (model_fail_records > 0) begin
+                model_fail_seen = 1;
+                model_fail_unsure = 0;
+                model_fail_records = 0;
+              end
             end
           end
         end

@@ -13,19 +13,23 @@ between the two macro columns.
 
 ![Routed layout, run 54](runs/final.png)
 
-**The design is not signed off.** Release 1.5 is commit cdc99f1; the
-commits after it change documents, records and the text of the pending
-list, add a picture target and make the patches apply without fuzz, and
-change no input of either layout. It is
+**The design is not signed off.** The sources at the head of this branch
+carry release 1.5's function in `rtl/`, `model/` and `tb/` themselves, and
+prepare a 100 MHz speed grade of the same function (the specification,
+Speed grades). They are not laid out yet: no layout, sign-off figure or
+release below comes from them. Release 1.5, commit cdc99f1, is the
+released design, and the figures below are its own.
+
+Release 1.5 is
 release 1.4's layout with one functional change made on metal alone, the
 first of the block's metal revisions: STATUS gains bit 4, `fail_seen`, set
 by every fail record that FAIL_COUNT counts and cleared by writing 1, and
 ID gains a metal revision field in bits 15:12, so that it reads 0x5CB0110E
 with 14 channels (the interface specification, Fail flag and Metal
-revision; the specification, Metal revisions). The RTL, the reference model
-and the testbench change as patches under `eco/`, which make applies to
-copies, so `make` still rebuilds release 1.4's base and the locked testbench
-still judges it. `make release-patch` derives the patch from the changed
+revision; the specification, Metal revisions). At release 1.5's commit the RTL, the
+reference model and the testbench change as patches under `eco/`, which make
+applies to copies, so `make` there still rebuilds release 1.4's base and the
+locked testbench still judges it, and its `make release-patch` derives the patch from the changed
 RTL, puts it on 15 spares (a flip-flop, eight gates and six buffers), routes
 the changed nets and five whose wires crossed a used spare, proves the patched netlist equal to the changed RTL
 and writes the delivered views in `views/` ([runs/eco_4.rst](runs/eco_4.rst);
@@ -230,14 +234,21 @@ equivalence, and which one runs each step, are listed in
     make place          # synthesis, floorplan, scan and placement
     make gds views      # clock tree, routing, ECO, GDS and the hand-off views
     make views-commit   # the base's LEF and Liberty views into views/release_1.4/
-    make signoff        # every stage to GDS, the base's and the release patch's whole
-                        # sign-off runs and the own checks of each
-    make release-patch  # release 1.5's patch on the routed base, with its views
-    make patch-signoff  # its whole sign-off run and the own checks of a patched layout
-    make patch-views-commit   # the delivered views into views/
+    make signoff        # every stage to GDS, the whole sign-off run and the own checks
     make metal-eco ECO_PATCH=eco/trial.toml   # a metal-only patch on the routed layout
     make metal-eco-signoff                    # its whole sign-off run
     make metal-eco-function ECO_PATCH=eco/notice.toml   # a change of the RTL on metal alone
+
+Release 1.5's own targets (`make release-patch`, `make patch-signoff`,
+`make patch-views-commit`) build its patched layout from its own commit,
+cdc99f1; the sources after it carry the patch already, so those targets
+are gone here.
+
+`make signoff` runs every check even when one fails, and exits non-zero if
+any failed. On release 1.4's base and on release 1.5 (runs 56 and 64) it
+exited non-zero for one known, listed miss: the own check
+`make rc-correlation`, whose capacitance correlation is 76.9% against 90%
+([signoff/pending](signoff/pending)).
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
 content of its inputs changes, not their dates.
