@@ -456,11 +456,11 @@ Sixth review
 
 The plan of metal revision 1 (release 1.5: STATUS.fail_seen and the ID
 metal revision, the interface specification's Fail flag and Metal revision
-sections, and the specification's Metal revisions section) was given to a
-reviewer who had not seen it, with the RTL change and the base layout, to
-break it. The reviewer confirmed findings 48, 49 and 51 by simulating the
-changed RTL with the locked testbench and a probe of its own, and finding
-50 by measuring the base DEF; the others were found by reading.
+sections, and the specification's Metal revisions section) was examined
+apart from its writing, with the RTL change and the base layout, to break
+it. Findings 48, 49 and 51 were confirmed by simulating the changed RTL with
+the locked testbench and a probe, and finding 50 by measuring the base DEF;
+the others were found by reading.
 The RTL change matched the specification, and no START met a record's
 write in any run. The last column names the test or run that covers each
 case; its result is in the run records (Release 1.5: the fail flag on

@@ -35,8 +35,8 @@ as before. The other 503 check bit 4. The model's three removed lines are
 the STATUS reset value and the old ``id_value``. The workload's FIGURE lines
 are unchanged.
 
-The testbench change was written from the specification by an engineer who
-had not written the RTL. Its new checks sit in the existing twelve runs
+The testbench change was written from the specification alone, apart
+from the RTL change, whose source was not read while it was written. Its new checks sit in the existing twelve runs
 (the sign-off command allows twelve): ID in every read of all registers,
 bit 4 wherever the specification fixes it, and directed phases for each
 outcome of the Fail flag table but one: the full fail buffer with
@@ -177,8 +177,9 @@ in blue and each new connection as a line.
 The review's cases
 ------------------
 
-The sixth review in the design review (cases 48 to 56) was worked by a
-reviewer who had not seen the change, before the patch was built. Each case
+The sixth review in the design review (cases 48 to 56) was worked out from
+the plan alone, apart from the change's writing, before the patch was
+built. Each case
 and what met it:
 
 .. table:: Cases 48 to 56 (the design review, Sixth review)
