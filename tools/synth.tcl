@@ -40,7 +40,9 @@ link_design sibuyan_scb
 # The clock gates of the RTL stay, always-enabled ones included.
 set_dont_touch [get_cells -hierarchical u_cell]
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set func_sdc constraints/func.sdc
+if {[info exists ::env(FUNC_SDC)]} { set func_sdc $::env(FUNC_SDC) }
+read_sdc -read_dir /opt/signoff $func_sdc
 
 synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/sibuyan_scb.synth.v
