@@ -11,7 +11,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # Correction of the global-route estimate, fitted by make estimate-fit
 ESTIMATE_FIT ?= flow/estimate_fit.json
 # Functional constraints of synthesis and layout, such as another speed grade's
-export PDK_ROOT FLOW_HOME PLATFORM_DIR LAYOUT_DIR THREADS ESTIMATE_FIT
+FUNC_SDC := constraints/func.sdc
+export PDK_ROOT FLOW_HOME PLATFORM_DIR LAYOUT_DIR THREADS ESTIMATE_FIT FUNC_SDC
 
 include tools/tools.mk
 
@@ -25,7 +26,9 @@ KIT_INPUTS := $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells \
   $(wildcard $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
   $(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
   $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
-LAYOUT_SETUP := flow/setup.tcl flow/checks.tcl tools/layout_hooks.tcl $(PLATFORM_DIR)/done
+# The functional constraints that a build reads are named among the inputs,
+# so that a build folder changed to another speed grade is redone.
+LAYOUT_SETUP := flow/setup.tcl flow/checks.tcl tools/layout_hooks.tcl $(PLATFORM_DIR)/done $(FUNC_SDC)
 
 .PHONY: all platform synth floorplan global-place place cts grt route eco gds image clock-image views signoff signoff-slack ci-flow check-floorplan equiv early model-test function ci clean FORCE
 all: place
@@ -44,7 +47,7 @@ $(PLATFORM_DIR)/done: $(STAMPS)/platform.hash
 platform: $(PLATFORM_DIR)/done
 
 # Synthesis
-INPUTS_synth := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(PLATFORM_DIR)/done
+INPUTS_synth := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(PLATFORM_DIR)/done $(FUNC_SDC)
 $(NETLIST): $(PLATFORM_DIR)/done $(STAMPS)/synth.hash
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(PLATFORM_DIR) $(SYNTH_DIR) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -320,19 +323,21 @@ views-check-fault:
 	grep 'FAULT LVS netlist: VPWR on VSS' $(VIEWS_FAULT_DIR)/views_check.log
 
 # Power feed points of sign-off, at both ends of every met5 strap, stand in
-# the sign-off settings as lines generated from the final DEF. The check
+# the power settings that both speed grades' configurations include, as
+# lines generated from the final DEF. The check
 # generates them afresh and fails where the settings differ, so sign-off
 # cannot start with the points of an earlier die.
 SIGNOFF_SETTINGS := signoff/sibuyan_scb.toml
+POWER_SETTINGS := signoff/sibuyan_scb.shared.toml
 POWER_SOURCES_DIR = $(CHECKS_DIR)/power_sources
 .PHONY: power-sources power-sources-check power-sources-fault
 power-sources: $(LAYOUT_DIR)/eco.odb
-	python3 scripts/power_sources.py $(SIGNOFF_DEF) --run '$(HANDOFF_RUN)' --update $(SIGNOFF_SETTINGS)
+	python3 scripts/power_sources.py $(SIGNOFF_DEF) --run '$(HANDOFF_RUN)' --update $(POWER_SETTINGS)
 
 power-sources-check: $(LAYOUT_DIR)/eco.odb
 	mkdir -p $(POWER_SOURCES_DIR)
 	python3 scripts/power_sources.py $(SIGNOFF_DEF) --run '$(HANDOFF_RUN)' \
-	  --out $(POWER_SOURCES_DIR)/sources.toml --check $(SIGNOFF_SETTINGS)
+	  --out $(POWER_SOURCES_DIR)/sources.toml --check $(POWER_SETTINGS)
 
 # The same check must fail on a copy of the DEF with the die and its straps
 # 10 um further east, and on a copy of the settings with one VDD point moved
@@ -342,10 +347,10 @@ power-sources-fault: $(LAYOUT_DIR)/eco.odb
 	awk '/^DIEAREA |met5 [0-9]+ \+ SHAPE STRIPE / { for (i = 1; i < NF; i++) if ($$i == "(" && $$(i + 1) != "*") $$(i + 1) += 10000 } { print }' \
 	  $(SIGNOFF_DEF) > $(POWER_FAULT_DIR)/moved.def
 	! python3 scripts/power_sources.py $(POWER_FAULT_DIR)/moved.def --run '$(HANDOFF_RUN)' \
-	  --check $(SIGNOFF_SETTINGS) > $(POWER_FAULT_DIR)/moved.log 2>&1
+	  --check $(POWER_SETTINGS) > $(POWER_FAULT_DIR)/moved.log 2>&1
 	grep 'FAIL sources.VDD differs at [0-9]* of [0-9]* points' $(POWER_FAULT_DIR)/moved.log
-	sed -E '0,/^sources\.VDD = \[\["met5", / s//&1/' $(SIGNOFF_SETTINGS) > $(POWER_FAULT_DIR)/shifted.toml
-	! cmp -s $(SIGNOFF_SETTINGS) $(POWER_FAULT_DIR)/shifted.toml
+	sed -E '0,/^sources\.VDD = \[\["met5", / s//&1/' $(POWER_SETTINGS) > $(POWER_FAULT_DIR)/shifted.toml
+	! cmp -s $(POWER_SETTINGS) $(POWER_FAULT_DIR)/shifted.toml
 	! python3 scripts/power_sources.py $(SIGNOFF_DEF) --run '$(HANDOFF_RUN)' \
 	  --check $(POWER_FAULT_DIR)/shifted.toml > $(POWER_FAULT_DIR)/shifted.log 2>&1
 	grep 'FAIL sources.VDD differs at 1 of [0-9]* points' $(POWER_FAULT_DIR)/shifted.log
@@ -496,9 +501,11 @@ model-test:
 	python3 -m unittest discover -s model
 
 # Function checks of the sign-off command on the RTL and testbench
+# of both speed grades, each at its own core period
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/sibuyan_scb.toml -D build=$(BUILD) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/function
+	signoff run signoff/sibuyan_scb_100.toml -D build=$(BUILD) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/function_100
 
 # Every landing: model, function checks, flow through placement with its
 # checks, equivalence of the stitched netlist and the early sign-off run
@@ -627,6 +634,22 @@ stage-margins-fault:
 	  > $(SHORT_REPORTS)/routed_timing.txt
 	! cmp -s $(CHECKED_LAYOUT)/reports/routed_timing.txt $(SHORT_REPORTS)/routed_timing.txt
 	python3 scripts/stage_margins.py $(SHORT_REPORTS) --expect-short grt
+
+# Setup slack by path class on a placed or clock-tree database against
+# FUNC_SDC at the slow corner: registers by unit, chain ports with the parts
+# of their paths, SRAM reads, reset bounds, crossings and link ports
+GRADE_STAGE ?= placed
+GRADE_LAYOUT ?= $(LAYOUT_DIR)/$(if $(filter cts,$(GRADE_STAGE)),4_cts.odb,3_4_placed.odb)
+GRADE_DIR ?= $(LAYOUT_DIR)/grade_paths
+.PHONY: grade-paths
+grade-paths:
+	test -f $(GRADE_LAYOUT)
+	mkdir -p $(GRADE_DIR)
+	LAYOUT=$(GRADE_LAYOUT) REPORT=$(GRADE_DIR)/$(GRADE_STAGE)_paths.txt CLOCK_TREE=$(if $(filter cts,$(GRADE_STAGE)),1,0) \
+	  $(LAYOUT_RUN) scripts/grade_paths.tcl > $(GRADE_DIR)/$(GRADE_STAGE).log 2>&1 || (tail -20 $(GRADE_DIR)/$(GRADE_STAGE).log; exit 1)
+	$(LOG_CHECK) $(GRADE_DIR)/$(GRADE_STAGE).log
+	python3 scripts/grade_paths.py $(GRADE_DIR)/$(GRADE_STAGE)_paths.txt --stage $(GRADE_STAGE) \
+	  --out $(GRADE_DIR)/$(GRADE_STAGE)_summary.txt
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff_early \

@@ -20,6 +20,11 @@ source $constraints_dir/chains.sdc
 # paths timed without pulling the chain ends toward the west edge.
 set scan_port_delay 2.0
 source $constraints_dir/test.sdc
+# The reset pins reach only the synchronizers in this mode, within one core
+# period.
+set reset_delay 12.5
 source $constraints_dir/resets.sdc
+# One period of the faster clock, the core's.
+set crossing_delay 12.5
 source $constraints_dir/crossings.sdc
 source $constraints_dir/derates.sdc

@@ -19,6 +19,13 @@ source $constraints_dir/link.sdc
 source $constraints_dir/chains.sdc
 set scan_port_delay 10.0
 source $constraints_dir/test.sdc
+# In test mode the resets reach every register's clear, the channel clock
+# gates' too (about 10.2 ns at the slow corner), so shift keeps 12.5 ns at
+# both speed grades rather than a core period of the faster one.
+set reset_delay 12.5
 source $constraints_dir/resets.sdc
+# Both grades share this file, and it keeps the 12.5 ns crossing bound of
+# the 80 MHz grade, tighter than a shift period.
+set crossing_delay 12.5
 source $constraints_dir/crossings.sdc
 source $constraints_dir/derates.sdc

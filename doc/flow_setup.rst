@@ -238,6 +238,22 @@ because the incremental route had sent one repaired net on a 2.5 mm
 detour that cost the estimate 2.1 ns of WNS. ``make flow-setup`` runs the
 check on the run's layout reports and stops if any report is missing.
 
+Constraints of a speed grade
+----------------------------
+
+Synthesis and every layout stage read the functional constraints that the
+make variable ``FUNC_SDC`` names, ``constraints/func.sdc`` by default, and
+the shift constraints as they are. A trial at another grade therefore runs
+the same flow in a build folder of its own, for example ``make place
+BUILD=build_100 FUNC_SDC=constraints/func_100.sdc`` for the 100 MHz grade,
+and no flow setting changes with it. The stage margins stay in ns, so at
+10 ns they take a larger share of the period. A layout script started by
+hand without the variable reads ``constraints/func.sdc``. ``make
+grade-paths`` (with ``GRADE_STAGE=placed`` or ``cts``) then sorts the slow
+corner's setup slack of that folder's database by path class against the
+same constraints, with each chain port's path split into its parts
+(``runs/grade_100_trial.rst``).
+
 Clock tree
 ----------
 

@@ -195,12 +195,13 @@ Clocks
 
 .. table:: Clocks
 
-   ============ ============= ============== =========================================
-   clock        ``func``      ``shift``      drives
-   ============ ============= ============== =========================================
-   ``clk_core`` 12.5 ns       40 ns          everything but the link side of the FIFOs
-   ``clk_link`` 20 ns         40 ns          link ports, link side of both FIFOs
-   ============ ============= ============== =========================================
+   ============ ============= ============== ============== =========================================
+   clock        ``func``      ``func``,      ``shift``      drives
+                              100 MHz grade
+   ============ ============= ============== ============== =========================================
+   ``clk_core`` 12.5 ns       10 ns          40 ns          everything but the link side of the FIFOs
+   ``clk_link`` 20 ns         20 ns          40 ns          link ports, link side of both FIFOs
+   ============ ============= ============== ============== =========================================
 
 The two clocks are asynchronous. Every crossing between them is inside the
 block and bounded by its own constraints, so the top times no path from one
@@ -261,6 +262,12 @@ In the functional mode the reset pins reach only the synchronizers. In test
 mode they bypass the synchronizers and reach every register's clear, and the
 constraints bound that path to 12.5 ns from the pin.
 
+At the 100 MHz speed grade the functional bound is one core period, 10 ns,
+and shift keeps 12.5 ns, because the test-mode reset reaches the channels'
+clock gates through about 10.2 ns of buffers. The minimum reset lengths
+stay at 80 ns and 160 ns, since ``clk_link`` is the slower clock in both
+grades.
+
 Modes
 -----
 
@@ -269,7 +276,8 @@ Modes
    ========= ============ ========== =========================== ============================
    mode      ``dft_mode`` ``dft_se`` clocks                      use
    ========= ============ ========== =========================== ============================
-   ``func``  0            0          80 MHz core, 50 MHz link    normal operation
+   ``func``  0            0          80 MHz core (100 MHz in the normal operation
+                                     faster grade), 50 MHz link
    ``shift`` 1            1          25 MHz both                 shifting the bridge's chains
    ========= ============ ========== =========================== ============================
 
@@ -339,7 +347,9 @@ Exceptions in the timing models
 The constraints of both modes hold four path exceptions: a 12.5 ns bound
 with the clock latency ignored on the crossings from ``clk_core`` to
 ``clk_link`` and back, a hold cut on the same crossings, the same 12.5 ns
-bound from the reset pins, and a hold cut from them. A Liberty model can only
+bound from the reset pins, and a hold cut from them. In the 100 MHz grade's
+functional constraints both bounds are 10 ns; the models below are those of
+the 80 MHz grade. A Liberty model can only
 hold what fits on the arcs of its pins, so we checked what each exception
 leaves in the models. We wrote the models again from constraints with the
 crossing exceptions or the reset exceptions taken out, and compared them,
@@ -390,6 +400,21 @@ models' headers) that slack is:
    ``rst_core_n`` 10.631   2.452
    ``rst_link_n`` 10.617   7.009
    ============== ======== =========
+
+The same layout signed off at the 100 MHz grade keeps its arrivals, so the
+functional slack shrinks by the 2.5 ns that the bound loses and shift's
+stays as it is. These figures follow from run 54's and were not read from
+models of the grade:
+
+.. table:: Slack on the reset bound at the 100 MHz grade, slow corner (ns,
+   from run 54)
+
+   ============== ================ ==================
+   pin            ``func``, 10 ns  ``shift``, 12.5 ns
+   ============== ================ ==================
+   ``rst_core_n`` 8.131            2.452
+   ``rst_link_n`` 8.117            7.009
+   ============== ================ ==================
 
 The shift figures are the smaller because the resets reach every register's
 clear in test mode. The arrival at the pin can be read with

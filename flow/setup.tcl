@@ -147,6 +147,12 @@ proc set_layers {} {
 }
 
 # Both constraint files are read again after the tree, with ::clock_tree_built set.
+# FUNC_SDC (from make) can name another speed grade's functional constraints.
+# A session started without it reads the 80 MHz ones.
 proc read_constraints {} {
-  read_sdc constraints/func.sdc
+  if {[info exists ::env(FUNC_SDC)]} {
+    read_sdc $::env(FUNC_SDC)
+  } else {
+    read_sdc constraints/func.sdc
+  }
 }
