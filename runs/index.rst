@@ -88,6 +88,7 @@ that decided something.
    62    placed to GDS   +2.010     0         +0.049    n/a         0          442,636    eco_4.rst
    63    metal-only ECO  +1.890     0         +0.049    n/a         0          442,636    eco_4.rst
    64    release         +1.890     0         +0.049    n/a         0          442,636    eco_4.rst
+   65    tree, 10 ns     +0.394     0         +0.080    n/a         n/a        463,330    grade_100_trial.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -179,3 +180,9 @@ alone. Run 64 rebuilt the base and the patch from a clean clone of release
 1.5 (commit cdc99f1) with ``make signoff SIGNOFF_FLAGS=--record`` and ran
 both whole sign-offs, followed by the release run on the patched layout,
 which failed on the die-area goal alone (``eco_4.rst``).
+Run 65 is a trial of the 100 MHz grade that only measures: the sources
+after release 1.5 (its function in ``rtl/``) through synthesis, placement
+and the clock tree stage with ``constraints/func_100.sdc``, timed at 10 ns.
+Its slack and hold are the tree stage's at the slow and fast corner with
+placement's wire estimates, and its area is the cell area after the tree
+(``grade_100_trial.rst``).
