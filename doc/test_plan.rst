@@ -6,9 +6,9 @@ access controller would, and answers the scan chains with fourteen core-group
 models (``scb_core_group``) that shift, capture and return scan-out bits the
 way a core does. It was written from the specification and the interface
 specification, not from the RTL. Each check compares what leaves the ports
-with the reference model's answer, and assertions inside the bench hold the
-fixed latencies and the credit rule. The sign-off command runs every run
-below in Verilator on the RTL and on the netlists, and draws the mutants.
+with the reference model's answer, or holds a timing rule that the ports
+show. The sign-off command runs every run below in Verilator on the RTL and
+on the netlists, and draws the mutants.
 
 Runs
 ----
@@ -25,10 +25,89 @@ Runs
    ``masks``              static and per-shift masks, the compactor and the compare
    ``config_order``       register writes in every order around START, and mode changes
    ``resets``             each reset alone in the middle of traffic, then in test mode
-   ``reset_sweep``        a link reset with shifts in flight, swept over the shift
-   ``burst_reset``        resets at their minimum length across the clock crossing
+   ``reset_sweep``        resets at their minimum length swept across the clock crossing,
+                          and a second reset swept over the first one's handshake
+   ``burst_reset``        a link reset with shifts in flight, then core resets while
+                          the records of shifts that fail in every channel are written
    ``random_start`` (x3)  random register state at power-up, both reset orders
    ====================== ==================================================================
+
+Speed grades
+------------
+
+Every run passes at both grades. The sign-off command adds ``+period_ns``
+last, 12.5 ns from ``design.json`` and 10 ns from ``design_100.json``, and
+``clk_link`` stays at 20 ns. The bench takes the grade from the period
+(within 1%) and fails the run at any other period, because it has no limits
+for it.
+
+.. table:: What depends on the grade
+
+   ===================================== ====================== ======================
+   item                                  80 MHz (12.5 ns)       100 MHz (10 ns)
+   ===================================== ====================== ======================
+   ``stream_clocks_per_shift`` limit     7.0                    8.75
+   patterns that give the stream figure  every measured one     64 rows or more
+   ``buffer_clocks_per_shift`` limit     1.0                    1.0
+   core clock edges per link period      1 or 2 (1.6 average)   2
+   ===================================== ====================== ======================
+
+A figure is the number of core clocks from the first to the last shift of a
+pattern, divided by the shifts less one, and the run prints the largest. The
+buffer figure comes from the workload's buffered burst of three 64-row
+patterns. The stream figure comes from its streaming phase, three 64-row
+patterns in three-row packets, in both grades. At 12.5 ns the engine's
+spacing of seven clocks sets it (7.000). At 10 ns the link sets it, because a
+row arrives every 86.7 ns on average (8.667). The figure is taken over 64-row
+patterns in both grades so that one workload serves both. At 10 ns a shorter
+pattern would not count, and a workload with none leaves the figure at 0,
+which fails.
+
+Everything else that the bench times in core clocks follows the period: the
+stream spacing, the buffer-mode spacing, the figures and the link reset
+window below. Times in nanoseconds come from the link or from the minimum
+reset length (80 ns in ``func``), which are the same in both grades. The
+watchdog (800 us) is about twice the longest run's simulated time.
+
+Timing at the ports
+-------------------
+
+The specification lets either grade add a fifth clock between the buffer
+read and the scan-in port, the same for every shift. No check of the bench
+counts clocks from a row's arrival, a START or a reset to a shift, a compare
+or a record, so no expected value depends on the depth, and a bridge with
+five clocks passes the same checks as one with four. The depth itself, the
+compare's single cycle from the C0 register to the C1 flag, the cycle that
+the mismatch vectors take to the logger, and the credit counts (S, C, D,
+in flight and queued) are inside the block, and the bench does not assert
+them. What the ports show is checked instead:
+
+.. table:: Timing checks
+
+   ===================================== ==============================================================
+   check                                 rule
+   ===================================== ==============================================================
+   buffer-mode spacing                   Shifts of a pattern come on consecutive core clocks while no
+                                         failing shift can be waiting. The bench counts the records of
+                                         failing shifts that have reached the ports until they arrive on
+                                         ``link_out``, and holds the rule once there has been none from
+                                         eight clocks before the previous shift on, which covers the read
+                                         pipeline with a fifth register and the credit register.
+   stream spacing                        At least seven core clocks between shifts of one test.
+   link reset                            ``chN_se`` and ``chN_ce`` are low from the fourth core edge
+                                         after ``rst_link_n`` falls: two synchronizer stages, the core
+                                         side's move from RUN to STOP at the third edge, and the
+                                         registered output. Shifts in flight never reach the ports, so
+                                         the depth does not enter. The RTL's last shift comes at the
+                                         third edge in every run at both grades.
+   core reset                            ``chN_se`` and ``chN_ce`` are low while ``rst_core_n`` is low.
+   full fail buffer                      The engine stops, and no record is lost.
+   ===================================== ==============================================================
+
+The buffer-mode rule is how the ports see the credit rule: the engine never
+waits on credit while no failing shift is queued. It holds in the workload's
+burst and in every buffer-mode pattern before its first failing shift, and
+again once the failing shifts' records have all been sent.
 
 Mutants
 -------
@@ -68,52 +147,124 @@ CLEARED clear was removed as well. The ``read_addr`` copy then failed all
 twelve runs, and the ``work_pending`` copy failed the extra run with an
 unexpected record and a FAIL_COUNT of 2.
 
-Known weakness
---------------
+Pending channels at a core reset
+--------------------------------
 
-A copy with both the reset and the CLEARED clear of ``work_pending`` removed
-passes all twelve runs. It is no drawn mutant, but it is a real fault that the
-bench does not catch: the logger drains ``work_pending`` one channel a cycle
-while the record register is empty, so most resets hide it. Only a 5 ns
-pulse, shorter than the minimum reset length, caught it. A core reset that
-lands while about thirteen channels are still pending behind a full fail
-buffer would probably catch it at the full reset length. No run sets up that
-case, and it is not tested.
+With both the reset and the CLEARED clear of ``work_pending`` removed
+(``tests/faults/work_pending_no_clear.patch``), the channels still to be
+written at a core reset leave as records after the handshake. The logger
+drains ``work_pending`` one channel a cycle while the record register is
+empty, so most resets hide it. ``burst_reset`` therefore ends with fourteen
+core resets of 80 ns, each 300 ns after the first shift of a 17-row
+buffer-mode test whose first row fails in 1 to 14 channels and whose other
+rows fail in all of them. The records are then being written with
+``link_out`` open, and over the fourteen the reset lands at every point of a
+shift's fourteen records. A record or a FAIL_COUNT other than 0 after the
+NOTICE fails the run. The fault copy fails 4 of the 14 at 12.5 ns and 3 at
+10 ns. The case that the plan first suggested, the reset behind a full fail
+buffer with ``link_out`` stalled, showed the fault at neither grade with a
+core reset, and only at 10 ns with a link reset.
 
 Release 1.5: the fail flag
 --------------------------
 
-Release 1.5's testbench is the locked one with ``eco/fail_seen_tb.diff``
-applied to a copy (``make metal-eco-sources``), still twelve runs. Its new
-checks sit in existing runs: ID in every read of all registers, STATUS
-bit 4 on every read where the interface specification fixes it, and
-directed phases in errors (set, sticky across tests, kept by refused and
-accepted STARTs and by writes with bit 4 clear, refused in mid-pattern,
-cleared by writing 1), masks (READs of STATUS and FAIL_COUNT around the
-first record, and a READ in the cycle of a set), config_order (a clear at a
-boundary with records pending, and a clear in the cycle of a record) and
-resets (link reset alone idle and in mid-test, core reset idle and in
-mid-test, both). The full fail buffer with ``link_out_ready`` low has no
-directed phase, and backpressure does not check bit 4. The two same-cycle cases are reached by replaying one
-test with a probe word one link edge later each time, and a replay whose
-probe is not taken at its own edge fails the run. Fourteen of the 517
-STATUS reads of the release 1.4 phases fall where the specification leaves
-bit 4 to timing, and those check every other bit but not bit 4.
+The checks of STATUS.fail_seen sit in the existing runs: ID in every read of
+all registers, STATUS bit 4 on every read, and directed phases in errors
+(set, sticky across tests, kept by refused and accepted STARTs and by writes
+with bit 4 clear, refused in mid-pattern, cleared by writing 1), masks (READs
+of STATUS and FAIL_COUNT around the first record, and a READ in the clock of
+a set), config_order (a clear at a boundary with records pending, and a
+clear in the clock of a record) and resets (link reset alone idle and in
+mid-test, core reset idle and in mid-test, both).
 
-On copies of the changed RTL, built and run in a scratch folder by the
-engineer who wrote the testbench patch (no make target repeats them), a
-clear that beats the set failed
-config_order, START clearing the flag failed errors and resets, a reset
-value of 1 or no reset failed up to eight runs, the flush's clear clearing
-the flag failed resets and the random_start runs, a clear on ``data[3]``
-failed errors, masks and config_order, and ID revision 0 failed all twelve.
-The first of these is the patch's planted fault. Only one of the three
-replays in config_order catches it at the present clock ratio, so its
-margin is thin.
+While a test's records are still to be counted, the model cannot give bit 4
+alone, and a READ of STATUS is held to what the ports show:
 
-Known weakness: ``record_counted`` ignoring the flush's clear passes every
-run. It matters only for a record written in the first cycle of the clear,
-and at the ports that looks exactly like a record written one cycle
-earlier: both are discarded with the fail buffer and FAIL_COUNT is cleared.
-That the RTL's line is right rests on reading it and on the model's unit
-test; the equivalence proof shows only that the netlist follows the line.
+* 0 when its reply arrived before the test's first failing shift reached the
+  ports, since a record is counted only after its shift.
+* 1 when the link took the READ after a FAIL word of the test had arrived,
+  or after the test's thirteenth failing shift had reached the ports. The
+  credit rule lets at most D = 10 results wait uncounted, with one more in
+  the record register and one in the credit register, so by then the first
+  failing shift's records have been counted.
+* After a link reset alone, 1 when a record was so counted before the
+  reset, because the reset keeps the flag.
+
+In between, the specification leaves the bit to timing, and the phases that aim
+there check their invariants instead (a READ of STATUS shows the flag only
+once FAIL_COUNT has counted, and a clear followed by more counting leaves
+it set). After a clear in mid-test the records of two stretches mix, and
+the same holds.
+
+Release 1.4's phases read STATUS 517 times, and 14 of those reads fell
+where release 1.5's bench left bit 4 unchecked. Each now has a value. Five
+of them the model gives outright, because the link reset before them keeps
+a flag that a counted record had set, and the other nine are held by the
+rules above.
+
+.. table:: The 14 reads of release 1.4's phases
+
+   ============================= ============================================= =======================================
+   run                           read                                          bit 4 now
+   ============================= ============================================= =======================================
+   ``backpressure``              after the engine stopped on a full fail       1: thirteen failing shifts had reached
+                                 buffer                                        the ports long before
+   ``backpressure``              after 30 records, with ``link_out`` stalled   1: as above, and FAIL words had arrived
+                                 for 50 link cycles
+   ``burst_reset``               after the link reset in the buffer-mode       1: a FAIL word arrived before the reset
+                                 burst
+   ``burst_reset``               after the link reset in the stream            1: kept from the burst
+   ``burst_reset``               in the test after the resets                  1: kept from the burst
+   ``resets``                    on offer during the link reset with records   1: 19 (12.5 ns) or 26 (10 ns) failing
+                                 queued                                        shifts reached the ports before it
+   ``resets``                    after that link reset                         1: as above
+   ``resets``                    in the test after test mode, after its rows   1: FAIL words had arrived
+   ``random_start`` (x3)         in the test after power-up, after the rows    1: FAIL words had arrived
+   ``random_start`` (x3)         in the test after the core reset              1: FAIL words had arrived
+   ============================= ============================================= =======================================
+
+Replays and the clock of a record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two clock-exact cases, a READ of STATUS in the clock of a set and a
+clear in the clock of the last record, are reached by replaying one test
+started on the grid where both clocks repeat (100 ns at 12.5 ns, 20 ns at
+10 ns), with a probe word one link edge later each time. A replay whose
+probe is not taken at its own edge fails the run. A binary search finds the
+last edge at which a READ of FAIL_COUNT still misses the record, and the
+READ of STATUS and the clear are tried at that edge and the next.
+
+The decoder takes each edge's probe a fixed number of core clocks after the
+edge, so the probes of neighbouring edges are one or two clocks apart. When
+they are two apart, the record can fall in the clock between them, and the
+probe then does not meet it. This is always so at 10 ns, where the clocks
+keep a 2:1 ratio, and it was why only one of the three clear replays met the
+record at 12.5 ns. The bench now knows which replay meets it. Where the
+found edge is one clock from the next, it is met. Otherwise the failing rows
+move one row back, which moves the record one clock back, and a second
+search decides. If it ends one edge earlier, the first row was met. If it
+ends at the same edge, the earlier row is met there, and the pair of probes
+is tried at that row too. For example, at 10 ns the clear sweep from row 11
+ends at edge 136, the search from row 10 ends there as well, and the clear
+of row 10 at edge 136 lands in the last record's clock. Each of the three
+READ sweeps (rows 8 to 10) and three clear sweeps (rows 11 to 13) therefore
+has one replay that meets its record by construction, at both grades.
+
+On ``tests/faults/fail_seen_clear_wins.patch`` (a clear that beats a set in
+the same clock) config_order fails all three of its met replays at 12.5 ns
+and at 10 ns.
+
+Still not tested
+~~~~~~~~~~~~~~~~
+
+The full fail buffer with ``link_out_ready`` low, where failing shifts wait
+in the staging queue uncounted and fail_seen can read 0 with failures
+queued, has no directed phase. Its reads in backpressure fall after the
+first records are counted.
+
+``record_counted`` ignoring the flush's clear passes every run. It matters
+only for a record written in the first cycle of the clear, and at the ports
+that looks exactly like a record written one cycle earlier: both are
+discarded with the fail buffer and FAIL_COUNT is cleared. That the RTL's
+line is right rests on reading it and on the model's unit test; the
+equivalence proof shows only that the netlist follows the line.

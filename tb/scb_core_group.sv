@@ -21,6 +21,8 @@ module scb_core_group #(
   bit          settled;
   real         last_shift_ns;
   int          last_shift_test;
+  int          last_shift_pattern;
+  int          last_shift_row;
   real         pattern_start_ns;
   bit          trace;
 
@@ -35,6 +37,8 @@ module scb_core_group #(
     settled = 0;
     last_shift_ns = -1.0e9;
     last_shift_test = -1;
+    last_shift_pattern = -1;
+    last_shift_row = -1;
     pattern_start_ns = 0.0;
   end
 
@@ -64,8 +68,24 @@ module scb_core_group #(
 
     if (entry.stream && last_shift_test == entry.test && now - last_shift_ns < 7.0 * core_period_ns - 0.01)
       scoreboard::bench_fail($sformatf("%s: stream shifts %0.1f ns apart", where(entry), now - last_shift_ns));
+
+    // Buffer mode shifts every clock of a pattern unless a failing shift
+    // waits in the staging queue. The ports show that none waits when every
+    // record of the failing shifts so far has left on the link, eight clocks
+    // before the previous shift (the read pipeline and the credit register).
+    if (!entry.stream && last_shift_test == entry.test && last_shift_pattern == entry.pattern
+        && entry.row == last_shift_row + 1 && records_pending == 0
+        && records_busy_ns < last_shift_ns - 8.0 * core_period_ns
+        && now - last_shift_ns > core_period_ns + 0.01)
+      scoreboard::bench_fail($sformatf("%s: buffer-mode shifts %0.1f ns apart with no failing shift waiting",
+                                       where(entry), now - last_shift_ns));
+    if (CHANNEL == 0 && entry.records > 0)
+      scoreboard::note_failing_shift(entry.test, entry.records);
+
     last_shift_ns = now;
     last_shift_test = entry.test;
+    last_shift_pattern = entry.pattern;
+    last_shift_row = entry.row;
 
     if (entry.measure != 0) begin
       if (entry.row == 0)
@@ -74,7 +94,7 @@ module scb_core_group #(
         real figure = (now - pattern_start_ns) / core_period_ns / real'(entry.length - 1);
         if (entry.measure == 1 && figure > buffer_figure)
           buffer_figure = figure;
-        if (entry.measure == 2 && figure > stream_figure)
+        if (entry.measure == 2 && entry.length >= stream_min_rows && figure > stream_figure)
           stream_figure = figure;
       end
     end

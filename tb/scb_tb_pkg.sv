@@ -90,6 +90,7 @@ package scb_tb_pkg;
     bit          stream;
     int          measure;
     int          force_one;
+    int          records;
   } core_event_t;
 
   typedef struct {
@@ -103,10 +104,17 @@ package scb_tb_pkg;
     logic [63:0] care;
     logic [63:0] other;
     bit          either;
+    int          window_id;
+    int          window_epoch;
   } reply_t;
 
-  // core groups and link
+  // speed grade of the core period
   real         core_period_ns;
+  int          grade_mhz;
+  real         stream_limit;
+  int          stream_min_rows;
+
+  // core groups and link
   // Sixteen queues rather than CHANNELS: the simulator loses pushes into an
   // array of queues whose size is not a power of two.
   core_event_t core_events [16][$];
@@ -133,6 +141,10 @@ package scb_tb_pkg;
   logic [39:0] reply_log [$];
   int          records_seen;
   real         first_fail_ns;
+  // records of failing shifts that have left the ports but not the link,
+  // and the last time there were any
+  int          records_pending;
+  real         records_busy_ns;
 
   // results
   int          failures;
@@ -156,6 +168,16 @@ package scb_tb_pkg;
   bit          model_fail_seen;
   bit          model_fail_unsure;
   int          model_fail_records;
+  // While fail_seen waits on the records of one test, a READ of STATUS is
+  // held to what the ports show: 0 if its reply left before the first failing
+  // shift, 1 if it was taken after a record was surely counted. A clear in
+  // mid-test mixes two tests' records, and then only the invariants hold.
+  int          window_epoch;
+  int          window_test;
+  bit          window_mixed;
+  int          window_fail_shifts;
+  real         window_first_fail_ns;
+  real         window_certain_ns;
   bit          model_active;
   int          model_length;
   int          model_count;
@@ -233,6 +255,25 @@ package scb_tb_pkg;
       failures++;
       if (failures <= 40)
         $display("BENCH FAIL at %0.3f ns: %s", $realtime, reason);
+    endfunction
+
+    // Streaming is paced by the link in both grades, so the 100 MHz grade
+    // keeps 87.5 ns a shift, and packet phase makes short patterns slower.
+    static function automatic void set_grade(real period);
+      core_period_ns = period;
+      grade_mhz = 0;
+      if (period > 12.5 * 0.99 && period < 12.5 * 1.01) begin
+        grade_mhz = 80;
+        stream_limit = 7.0;
+        stream_min_rows = 0;
+      end
+      else if (period > 10.0 * 0.99 && period < 10.0 * 1.01) begin
+        grade_mhz = 100;
+        stream_limit = 8.75;
+        stream_min_rows = 64;
+      end
+      else
+        bench_fail($sformatf("no speed grade has a core period of %0.3f ns", period));
     endfunction
 
     // ---------------------------------------------------------------------
@@ -331,6 +372,9 @@ package scb_tb_pkg;
       model_fail_seen = 0;
       model_fail_unsure = 0;
       model_fail_records = 0;
+      window_epoch = 0;
+      window_test = -1;
+      window_mixed = 1;
       model_active = 0;
       model_rows_sent = 0;
       model_fail_count = 0;
@@ -346,6 +390,8 @@ package scb_tb_pkg;
       records_seen = 0;
       reply_logging = 0;
       first_fail_ns = -1.0;
+      records_pending = 0;
+      records_busy_ns = 0.0;
       words_accepted = 0;
       buffer_figure = 0.0;
       stream_figure = 0.0;
@@ -377,6 +423,8 @@ package scb_tb_pkg;
       entry.care = care;
       entry.other = word;
       entry.either = 0;
+      entry.window_id = -1;
+      entry.window_epoch = -1;
       expected_replies.push_back(entry);
     endfunction
 
@@ -386,6 +434,8 @@ package scb_tb_pkg;
       entry.care = '1;
       entry.other = other;
       entry.either = 1;
+      entry.window_id = -1;
+      entry.window_epoch = -1;
       expected_replies.push_back(entry);
     endfunction
 
@@ -427,6 +477,8 @@ package scb_tb_pkg;
           model_fail_seen = 0;
           model_fail_unsure = model_active && test_records > 0;
           model_fail_records = 0;
+          if (model_fail_unsure)
+            window_mixed = 1;
         end
       end
       else if (address >= REG_MASK_HI)
@@ -475,6 +527,8 @@ package scb_tb_pkg;
     static function automatic void send_read(int address, int row = -1);
       logic [31:0] value;
       logic [31:0] care;
+      if (address == REG_STATUS && row < 0)
+        row = next_row_id++;
       push_word(read_word(address), 1, row);
       if (!valid_address(address)) begin
         expect_error(ERR_BAD_ADDRESS, OP_READ, address);
@@ -482,6 +536,10 @@ package scb_tb_pkg;
       end
       value = predicted_register(address, care);
       expect_reply(reply_word(address, value), {16'hFFFF, 16'hFFFF, care});
+      if (address == REG_STATUS && !care[4] && !window_mixed) begin
+        expected_replies[expected_replies.size() - 1].window_id = row;
+        expected_replies[expected_replies.size() - 1].window_epoch = window_epoch;
+      end
     endfunction
 
     static function automatic void send_read_value(int address, logic [31:0] value, logic [31:0] care = '1);
@@ -602,6 +660,8 @@ package scb_tb_pkg;
         logic [255:0] row;
         bit compare;
         int row_id = next_row_id++;
+        int row_records = 0;
+        core_event_t row_events [CHANNELS];
         row = '0;
         compare = !chance(plan_compare_off_percent);
         row[252] = compare;
@@ -649,8 +709,20 @@ package scb_tb_pkg;
             expected_records.push_back(fail_word(pattern, n, c, mismatch));
             test_records++;
             model_fail_records++;
-            if (!model_fail_seen)
+            row_records++;
+            if (!model_fail_seen) begin
+              if (!model_fail_unsure) begin
+                window_epoch++;
+                window_test = test_number;
+                window_mixed = 0;
+                window_fail_shifts = 0;
+                window_first_fail_ns = -1.0;
+                window_certain_ns = -1.0;
+              end
+              else if (window_test != test_number)
+                window_mixed = 1;
               model_fail_unsure = 1;
+            end
           end
           row[18 * c +: 18] = {code, expected, injects[c][n]};
           ref_chains[c] = shift_chains(ref_chains[c], scan_in);
@@ -666,7 +738,11 @@ package scb_tb_pkg;
           event_entry.stream = model_stream;
           event_entry.measure = c == 0 ? plan_measure : 0;
           event_entry.force_one = (c == plan_force_channel && n == plan_force_row) ? plan_force_chain : -1;
-          core_events[c].push_back(event_entry);
+          row_events[c] = event_entry;
+        end
+        for (int c = 0; c < CHANNELS; c++) begin
+          row_events[c].records = row_records;
+          core_events[c].push_back(row_events[c]);
         end
         batch_rows.push_back(row);
         batch_ids.push_back(row_id);
@@ -682,6 +758,7 @@ package scb_tb_pkg;
           event_entry.row = length;
           event_entry.measure = 0;
           event_entry.force_one = -1;
+          event_entry.records = 0;
           core_events[c].push_back(event_entry);
         end
 
@@ -768,9 +845,14 @@ package scb_tb_pkg;
         model_fail_seen = 0;
         model_fail_unsure = 0;
       end
-      else if (model_fail_records > 0 && !model_fail_seen)
-        model_fail_unsure = 1;
+      else if (model_fail_records > 0 && !model_fail_seen) begin
+        model_fail_seen = !window_mixed && window_test == test_number && window_certain_ns >= 0.0;
+        model_fail_unsure = !model_fail_seen;
+        window_mixed = 1;
+      end
       model_fail_records = 0;
+      records_pending = 0;
+      records_busy_ns = $realtime;
       model_status_unsure = link && core;
       model_active = 0;
       model_fail_count = 0;
@@ -796,6 +878,44 @@ package scb_tb_pkg;
       foreach (core_events[c])
         while (core_events[c].size() > 0 && core_events[c][0].test <= test)
           void'(core_events[c].pop_front());
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // failing shifts at the ports and fail_seen
+
+    // Called once for every failing shift, from channel 0's core group. The
+    // credit rule lets at most D = 10 results wait uncounted behind the
+    // logger, so a record of the test has surely been counted once thirteen
+    // failing shifts have reached the ports.
+    static function automatic void note_failing_shift(int test, int records);
+      records_pending += records;
+      records_busy_ns = $realtime;
+      if (window_mixed || test != window_test)
+        return;
+      window_fail_shifts++;
+      if (window_first_fail_ns < 0.0)
+        window_first_fail_ns = $realtime;
+      if (window_fail_shifts == 13 && window_certain_ns < 0.0)
+        window_certain_ns = $realtime;
+    endfunction
+
+    // fail_seen in a REPLY of STATUS while the model cannot say it alone
+    static function automatic void check_window(reply_t entry, logic seen);
+      int expected = -1;
+      real taken_from;
+      if (entry.window_epoch != window_epoch || window_mixed)
+        return;
+      if (!row_accept_ns.exists(entry.window_id)) begin
+        bench_fail("bench: a READ of STATUS was answered but never taken from the link");
+        return;
+      end
+      taken_from = row_accept_ns[entry.window_id];
+      if (window_certain_ns >= 0.0 && window_certain_ns < taken_from)
+        expected = 1;
+      else if (window_first_fail_ns < 0.0 || window_first_fail_ns > $realtime)
+        expected = 0;
+      if (expected >= 0 && seen !== 1'(expected))
+        bench_fail($sformatf("fail_seen read %0b in a REPLY of STATUS, where the ports show it %0d", seen, expected));
     endfunction
 
     // ---------------------------------------------------------------------
@@ -856,6 +976,8 @@ package scb_tb_pkg;
             if (!reply_matches(entry, word))
               bench_fail($sformatf("reply: expected %h (care %h%s), seen %h", entry.word, entry.care,
                                    entry.either ? $sformatf(" or %h", entry.other) : "", word));
+            else if (entry.window_id >= 0)
+              check_window(entry, word[4]);
             if (word[63:60] == OP_REPLY)
             reply_values[word[47:40]] = word[31:0];
             if (word[63:60] == OP_REPLY && reply_logging)
@@ -864,6 +986,13 @@ package scb_tb_pkg;
         end
         OP_FAIL, OP_DONE: begin
           records_seen++;
+          if (opcode == OP_FAIL) begin
+            if (records_pending > 0)
+              records_pending--;
+            records_busy_ns = $realtime;
+            if (!window_mixed && window_test == test_number && window_certain_ns < 0.0)
+              window_certain_ns = $realtime;
+          end
           if (opcode == OP_FAIL && first_fail_ns < 0.0)
             first_fail_ns = $realtime;
           if (expected_records.size() == 0)

@@ -189,10 +189,13 @@ module sibuyan_scb_tb;
       rst_core_n = 0;
       scoreboard::flush_core_events(aborted);
     end
+    // The core side sees the link side's stop after two synchronizer stages
+    // and leaves RUN at the third core edge, so chN_se and chN_ce are low
+    // from the fourth edge on. Later shifts of the aborted test are unexpected.
     else
       fork
         begin
-          repeat (8)
+          repeat (4)
             @(posedge clk_core);
           scoreboard::flush_core_events(aborted);
         end
@@ -273,10 +276,11 @@ module sibuyan_scb_tb;
     scoreboard::send_patterns(2, 40);
     settle("buffered test with fails");
 
+    // 64-row patterns, so that one figure serves both grades
     scoreboard::send_write(REG_CONTROL, 1);
-    begin_test(48, 4);
+    begin_test(64, 3);
     plan_measure = 2;
-    scoreboard::send_patterns(4, 3);
+    scoreboard::send_patterns(3, 3);
     settle("streaming");
     scoreboard::clear_plan();
 
@@ -288,8 +292,9 @@ module sibuyan_scb_tb;
     $display("FIGURE cycles %0d", longint'($realtime / period_ns));
     if (buffer_figure == 0.0 || buffer_figure > 1.0 + 1.0e-9)
       scoreboard::bench_fail($sformatf("buffer_clocks_per_shift %0.3f, limit 1.0", buffer_figure));
-    if (stream_figure == 0.0 || stream_figure > 7.0 + 1.0e-9)
-      scoreboard::bench_fail($sformatf("stream_clocks_per_shift %0.3f, limit 7.0", stream_figure));
+    if (stream_figure == 0.0 || stream_figure > stream_limit + 1.0e-9)
+      scoreboard::bench_fail($sformatf("stream_clocks_per_shift %0.3f, limit %0.2f at %0d MHz", stream_figure,
+                                       stream_limit, grade_mhz));
   endtask
 
   // ---------------------------------------------------------------------
@@ -861,6 +866,43 @@ module sibuyan_scb_tb;
     scoreboard::clear_plan();
     scoreboard::send_read_all();
     settle("test after the resets");
+
+    for (int first_channels = 1; first_channels <= CHANNELS; first_channels++)
+      pending_core_reset(first_channels);
+  endtask
+
+  // Core reset at the minimum length while the logger writes the records of
+  // shifts that fail in every channel. The first row fails in 'first_channels'
+  // channels and every later one in all of them, so over the sweep the reset
+  // lands at every point of a shift's fourteen records. No channel still to
+  // be written may leave as a record after the reset.
+  task automatic pending_core_reset(int first_channels);
+    int count_then;
+    scoreboard::send_write(REG_CONTROL, 0);
+    settle("configuration");
+
+    begin_test(17, 1);
+    plan_fails(0, 0, 1, first_channels);
+    plan_fails(0, 1, 16, CHANNELS);
+    scoreboard::send_patterns(1, 17);
+    scoreboard::clear_plan();
+    count_then = shifts_seen[0];
+    while (shifts_seen[0] == count_then)
+      @(negedge clk_core);
+    wait_ns(300.0);
+    if (expected_records.size() < CHANNELS)
+      scoreboard::bench_fail($sformatf("pending reset %0d: the test was not writing records at the reset", first_channels));
+    link_sync();
+    reset_pulse(0, 1, 80.0);
+    scoreboard::send_read_all();
+    settle($sformatf("core reset with records of the first row's %0d channels and more pending", first_channels));
+
+    begin_test(17, 1);
+    plan_fails(0, 5, 1, 1);
+    scoreboard::send_patterns(1, 17);
+    scoreboard::clear_plan();
+    scoreboard::send_read(REG_FAIL_COUNT);
+    settle("test after a core reset with records pending");
   endtask
 
   // ---------------------------------------------------------------------
@@ -1015,6 +1057,7 @@ module sibuyan_scb_tb;
     logic [31:0] status;
     int          total;
     real         first_fail_ns;
+    real         taken_ns;
   } replay_t;
 
   real grid_ns = 0.0;
@@ -1113,6 +1156,7 @@ module sibuyan_scb_tb;
     result.probe = reply_values[probe == PROBE_STATUS ? REG_STATUS : REG_FAIL_COUNT];
     result.total = model_fail_count;
     result.first_fail_ns = first_fail_ns - start_ns;
+    result.taken_ns = taken_ns;
 
     scoreboard::send_read(REG_STATUS);
     settle("replay status");
@@ -1125,93 +1169,142 @@ module sibuyan_scb_tb;
                                        sweep, reference.first_fail_ns, trial.first_fail_ns));
   endfunction
 
-  // READ of STATUS in the cycle of a set. The last edge where a READ of
-  // FAIL_COUNT still returns 0 is found by replay, and a READ of STATUS at
-  // that edge must show fail_seen 0 (exact cycle, forced by replay).
+  // core clock edges from a link edge at 'edge_ns' to the next one
+  function automatic int clocks_per_link_edge(real edge_ns);
+    real first_ns = 0.37 + period_ns / 2.0;
+    return int'($floor((edge_ns + LINK_PERIOD_NS - first_ns) / period_ns)) - int'($floor((edge_ns - first_ns) / period_ns));
+  endfunction
+
+  // The last link edge at which a READ of FAIL_COUNT still misses the record
+  // looked for (the first of the test, or with 'last' the last one), found by
+  // replay between 'low_edge' and 'high_edge'. Returns -1 when it lies outside.
+  task automatic search_record(int first_row, int rows, int channels, bit last, int low_edge, int high_edge,
+                               output int found_edge, output replay_t low, output replay_t high);
+    replay_t trial;
+    found_edge = -1;
+    replay_trial(first_row, rows, channels, low_edge, PROBE_COUNT, low);
+    replay_trial(first_row, rows, channels, high_edge, PROBE_COUNT, high);
+    if (!record_missed(low, last) || record_missed(high, last))
+      return;
+    while (high_edge - low_edge > 1) begin
+      int middle = (low_edge + high_edge) / 2;
+      replay_trial(first_row, rows, channels, middle, PROBE_COUNT, trial);
+      if (record_missed(trial, last)) begin
+        low_edge = middle;
+        low = trial;
+      end
+      else begin
+        high_edge = middle;
+        high = trial;
+      end
+    end
+    found_edge = low_edge;
+  endtask
+
+  function automatic bit record_missed(replay_t trial, bit last);
+    return last ? trial.probe < trial.total : trial.probe == 0;
+  endfunction
+
+  // Tells whether the record found at 'found_edge' for 'first_row' is counted
+  // in the very clock that the decoder takes that edge's probe in, and if not,
+  // finds the row before it, which then is. The decoder takes each edge's
+  // probe a fixed number of core clocks after it, so probes of neighbouring
+  // edges are one or two clocks apart. With one, the search alone pins the
+  // record's clock. With two, the failing rows move one row back, which moves
+  // the record one clock back, and a second search shows which of the two
+  // rows put it in a probe's clock: the later row if the second search ends
+  // one edge earlier, the earlier row if it ends at the same edge.
+  task automatic pin_record(string sweep, int first_row, int rows, int channels, bit last, int found_edge,
+                            replay_t found, output int row, output replay_t low, output replay_t high);
+    int next_edge;
+    row = first_row;
+    if (clocks_per_link_edge(found.taken_ns) == 1)
+      return;
+    search_record(first_row - 1, rows, channels, last, found_edge - 2, found_edge + 1, next_edge, low, high);
+    if (next_edge == found_edge)
+      row = first_row - 1;
+    else if (next_edge != found_edge - 1) begin
+      row = -1;
+      scoreboard::bench_fail($sformatf("%s: moving the failing rows one row back moved the record from edge %0d to %0d",
+                                       sweep, found_edge, next_edge));
+    end
+  endtask
+
+  // READ of STATUS in the cycle of a set. At the last edge where FAIL_COUNT
+  // still reads 0, fail_seen must read 0 too, and 1 one edge later. Where the
+  // first record is counted in the clock that takes the READ (the pinned
+  // row), the 0 is the value before the set's own edge.
   task automatic sweep_status_read(int first_row);
     string sweep = $sformatf("READ of STATUS at the first record, row %0d", first_row);
     replay_t low;
     replay_t high;
-    replay_t trial;
+    int found_edge;
+    int row;
     // first edge behind the 70 words of the test
-    int low_edge = 78;
-    int high_edge = 136;
-
-    replay_trial(first_row, 1, 2, low_edge, PROBE_COUNT, low);
-    replay_trial(first_row, 1, 2, high_edge, PROBE_COUNT, high);
-    if (low.probe != 0 || high.probe == 0) begin
-      scoreboard::bench_fail($sformatf("%s: first record outside edges %0d to %0d", sweep, low_edge, high_edge));
+    search_record(first_row, 1, 2, 0, 78, 136, found_edge, low, high);
+    if (found_edge < 0) begin
+      scoreboard::bench_fail($sformatf("%s: first record outside edges 78 to 136", sweep));
       return;
     end
-    while (high_edge - low_edge > 1) begin
-      int middle = (low_edge + high_edge) / 2;
-      replay_trial(first_row, 1, 2, middle, PROBE_COUNT, trial);
-      if (trial.probe == 0) begin
-        low_edge = middle;
-        low = trial;
-      end
-      else begin
-        high_edge = middle;
-        high = trial;
-      end
-    end
-
-    replay_trial(first_row, 1, 2, low_edge, PROBE_STATUS, trial);
-    check_replay(trial, low, sweep);
-    if (trial.probe[4] !== 1'b0)
-      scoreboard::bench_fail($sformatf("%s: fail_seen read 1 at edge %0d, where FAIL_COUNT still read 0", sweep, low_edge));
-    replay_trial(first_row, 1, 2, high_edge, PROBE_STATUS, trial);
-    check_replay(trial, high, sweep);
-    if (trial.probe[4] !== 1'b1)
-      scoreboard::bench_fail($sformatf("%s: fail_seen read 0 at edge %0d, where FAIL_COUNT read %0d", sweep, high_edge, high.probe));
+    status_read_pair(sweep, first_row, found_edge, low, high);
+    pin_record(sweep, first_row, 1, 2, 0, found_edge, low, row, low, high);
+    if (row >= 0 && row != first_row)
+      status_read_pair(sweep, row, found_edge, low, high);
   endtask
 
-  // Clear of fail_seen against the last record of a test. The last edge
-  // where a READ of FAIL_COUNT returns less than the DONE count is found by
-  // replay. A clear taken at that edge meets a record counted in the same
-  // cycle or later, so fail_seen must read 1 (the set wins), and a clear one
-  // edge later must leave it 0 (exact cycle, forced by replay).
+  task automatic status_read_pair(string sweep, int row, int found_edge, replay_t low, replay_t high);
+    replay_t trial;
+    replay_trial(row, 1, 2, found_edge, PROBE_STATUS, trial);
+    check_replay(trial, low, sweep);
+    if (trial.probe[4] !== 1'b0)
+      scoreboard::bench_fail($sformatf("%s: fail_seen read 1 at edge %0d of row %0d, where FAIL_COUNT still read 0",
+                                       sweep, found_edge, row));
+    replay_trial(row, 1, 2, found_edge + 1, PROBE_STATUS, trial);
+    check_replay(trial, high, sweep);
+    if (trial.probe[4] !== 1'b1)
+      scoreboard::bench_fail($sformatf("%s: fail_seen read 0 at edge %0d of row %0d, where FAIL_COUNT read %0d",
+                                       sweep, found_edge + 1, row, high.probe));
+  endtask
+
+  // Clear of fail_seen against the last record of a test. At the last edge
+  // where FAIL_COUNT still reads less than the DONE count, a clear meets a
+  // record counted in its own clock or later, so fail_seen must read 1, and a
+  // clear one edge later leaves it 0. At the pinned row the clear lands in
+  // the last record's own clock, where the set must win.
   task automatic sweep_status_clear(int first_row);
     string sweep = $sformatf("clear of fail_seen at the last record, rows %0d to %0d", first_row, first_row + 3);
     replay_t low;
     replay_t high;
-    replay_t trial;
+    int found_edge;
+    int row;
     // first edge behind the 70 words of the test
-    int low_edge = 78;
-    int high_edge = 264;
-
-    replay_trial(first_row, 4, CHANNELS, low_edge, PROBE_COUNT, low);
-    replay_trial(first_row, 4, CHANNELS, high_edge, PROBE_COUNT, high);
-    if (low.probe >= low.total || high.probe != high.total) begin
-      scoreboard::bench_fail($sformatf("%s: last record outside edges %0d to %0d", sweep, low_edge, high_edge));
+    search_record(first_row, 4, CHANNELS, 1, 78, 264, found_edge, low, high);
+    if (found_edge < 0) begin
+      scoreboard::bench_fail($sformatf("%s: last record outside edges 78 to 264", sweep));
       return;
     end
-    while (high_edge - low_edge > 1) begin
-      int middle = (low_edge + high_edge) / 2;
-      replay_trial(first_row, 4, CHANNELS, middle, PROBE_COUNT, trial);
-      if (trial.probe < trial.total) begin
-        low_edge = middle;
-        low = trial;
-      end
-      else begin
-        high_edge = middle;
-        high = trial;
-      end
-    end
+    status_clear_pair(sweep, first_row, found_edge, low, high);
+    pin_record(sweep, first_row, 4, CHANNELS, 1, found_edge, low, row, low, high);
+    if (row >= 0 && row != first_row)
+      status_clear_pair(sweep, row, found_edge, low, high);
+  endtask
 
-    replay_trial(first_row, 4, CHANNELS, low_edge, PROBE_CLEAR, trial);
+  task automatic status_clear_pair(string sweep, int row, int found_edge, replay_t low, replay_t high);
+    replay_t trial;
+    replay_trial(row, 4, CHANNELS, found_edge, PROBE_CLEAR, trial);
     check_replay(trial, low, sweep);
     if (trial.status[4] !== 1'b1)
-      scoreboard::bench_fail($sformatf("%s: fail_seen read 0 after a clear at edge %0d, where FAIL_COUNT read %0d of %0d",
-                                       sweep, low_edge, low.probe, low.total));
+      scoreboard::bench_fail($sformatf("%s: fail_seen read 0 after a clear at edge %0d of row %0d, where FAIL_COUNT read %0d of %0d",
+                                       sweep, found_edge, row, low.probe, low.total));
     // invariant: a record counted after the READ that follows the clear
     if (trial.probe < trial.total && trial.status[4] !== 1'b1)
       scoreboard::bench_fail($sformatf("%s: fail_seen read 0, but FAIL_COUNT read %0d after the clear and %0d at DONE",
                                        sweep, trial.probe, trial.total));
-    replay_trial(first_row, 4, CHANNELS, high_edge, PROBE_CLEAR, trial);
+    replay_trial(row, 4, CHANNELS, found_edge + 1, PROBE_CLEAR, trial);
     check_replay(trial, high, sweep);
     if (trial.status[4] !== 1'b0)
-      scoreboard::bench_fail($sformatf("%s: fail_seen read 1 after a clear at edge %0d, behind every record", sweep, high_edge));
+      scoreboard::bench_fail($sformatf("%s: fail_seen read 1 after a clear at edge %0d of row %0d, behind every record",
+                                       sweep, found_edge + 1, row));
   endtask
 
   // READs of STATUS and FAIL_COUNT in turn while the first records are
@@ -1458,13 +1551,15 @@ module sibuyan_scb_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 12.5;
-    core_period_ns = period_ns;
     scoreboard::seed_random(longint'(seed));
     for (int c = 0; c < CHANNELS; c++)
       for (int j = 0; j < 64; j++)
         core_chains[c][j] = CHAIN_LENGTH'(scoreboard::random64());
-    watchdog_ns = 400000.0;
+    watchdog_ns = 800000.0;
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+    scoreboard::set_grade(period_ns);
+    if (grade_mhz == 0)
+      finish_bench();
 
     case (test_name)
       "workload": test_workload();
