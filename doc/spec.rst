@@ -221,8 +221,10 @@ else changes with it: the shift pattern at the ports, the compare and every
 record stay as they are, one clock later. Release 1.5's RTL has four. The compare takes exactly one
 cycle, from the C0 register through mask, compactor, compare and the OR
 across the die into the C1 flag. The per-channel mismatch vectors are
-registered in the channel at C1 and reach the logger one cycle later. The
-testbench asserts both latencies.
+registered in the channel at C1 and reach the logger one cycle later. Both
+latencies lie inside the block, and the ports show neither, so the
+testbench does not check them. Equivalence with the synthesized and laid-out
+netlists holds them once the RTL is right.
 
 Credit rule and staging queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,8 +241,9 @@ mode then needs
    D = S + C + 1 = 9
 
 entries. The staging queue has D = 10 entries, which also covers the spare
-distribution register (S = 8). The testbench asserts that the engine never
-waits on credit while no failing shift is queued.
+distribution register (S = 8). What the ports show of this rule is checked
+by the testbench: in buffer mode the shifts of a pattern come on consecutive
+core clocks while no failing shift can be waiting.
 
 Throughput
 ~~~~~~~~~~

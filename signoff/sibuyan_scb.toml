@@ -60,3 +60,15 @@ built = "$build/views/sibuyan_scb_shift__tt_025C_1v80.lib"
 [[rebuilt]]
 committed = "views/release_1.4/sibuyan_scb_shift__ff_n40C_1v95.lib"
 built = "$build/views/sibuyan_scb_shift__ff_n40C_1v95.lib"
+
+# Planted faults that the bench must catch at this grade's core period: a
+# clear of STATUS.fail_seen that beats a record counted in the same cycle,
+# and the fail logger's pending channels kept through a core reset and the
+# flush's clear
+[[fault]]
+patch = "tests/faults/fail_seen_clear_wins.patch"
+fails = "bench:run/test=config_order"
+
+[[fault]]
+patch = "tests/faults/work_pending_no_clear.patch"
+fails = "bench:run/test=burst_reset"

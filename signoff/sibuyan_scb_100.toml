@@ -31,3 +31,15 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$build/platform/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # No [[rebuilt]] entries: this grade's hand-off views come with its own layout.
+
+# Planted faults that the bench must catch at this grade's core period: a
+# clear of STATUS.fail_seen that beats a record counted in the same cycle,
+# and the fail logger's pending channels kept through a core reset and the
+# flush's clear
+[[fault]]
+patch = "tests/faults/fail_seen_clear_wins.patch"
+fails = "bench:run/test=config_order"
+
+[[fault]]
+patch = "tests/faults/work_pending_no_clear.patch"
+fails = "bench:run/test=burst_reset"
