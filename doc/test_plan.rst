@@ -20,7 +20,8 @@ Runs
    ====================== ==================================================================
    ``workload``           a buffered burst, then streaming at the full link rate
    ``idle``               a short test, then the link at rest with the root gate shut
-   ``errors``             refused packets of every kind, each with its error word
+   ``errors``             refused packets of every kind, each with its error word, and a
+                          packet one row too long after every row of a test
    ``backpressure``       ``link_out`` stalled and released while records are sent
    ``masks``              static and per-shift masks, the compactor and the compare
    ``config_order``       register writes in every order around START, and mode changes
@@ -147,6 +148,15 @@ CLEARED clear was removed as well. The ``read_addr`` copy then failed all
 twelve runs, and the ``work_pending`` copy failed the extra run with an
 unexpected record and a FAIL_COUNT of 2.
 
+At 10 ns the same bench let a third mutant through, control mutant 96, which
+inverts bit 7 of ``u_decoder.rows_low`` after its decrement
+(``rtl/scb_decoder.sv``, line 288). It is not equivalent. At 12.5 ns the
+workload's buffered burst caught it: the bridge refused the last eight ROWS
+packets of the burst with ERROR words 0x9540000000000000 (no_test, opcode
+ROWS), so the burst stalled. The count of rows that the test still expects
+had gone wrong, and no check at 10 ns met it. The errors run now checks that
+count at every row of a test (see Rows still expected).
+
 Pending channels at a core reset
 --------------------------------
 
@@ -164,6 +174,49 @@ NOTICE fails the run. The fault copy fails 4 of the 14 at 12.5 ns and 3 at
 10 ns. The case that the plan first suggested, the reset behind a full fail
 buffer with ``link_out`` stalled, showed the fault at neither grade with a
 core reset, and only at 10 ns with a link reset.
+
+Rows still expected
+-------------------
+
+A test expects exactly P x L rows, and a ROWS packet with more rows than the
+test still expects is refused whole with no_test (interface specification,
+Tests and Error codes). The decoder keeps that count, and a wrong count shows
+only when a ROWS header meets it. Elsewhere a test's rows mostly go in
+packets of several rows, and only three tests of the errors run send a packet
+that is too long, so a count that goes wrong where no such packet follows
+goes unseen.
+
+The errors run therefore starts a test of two 17-row patterns in buffer mode
+from an idle bridge and sends its 34 rows one per packet. Right behind each
+row comes a ROWS packet one row longer than the rest of the test, with no
+idle link cycle between them: 34 rows after the first row, down to 1 row after
+the last. Each must be refused with its ERROR word, which the bench waits for
+(at most 40 link cycles after the packet's last word) before it sends the next
+row. The count is thus checked at all 34 rows, starting with the first one
+written into an empty buffer, and the rows are accepted exactly up to P x L.
+The registers are read once the DONE has arrived.
+
+.. table:: The case on control mutant 96
+
+   ======= =========================================================================
+   grade   result
+   ======= =========================================================================
+   12.5 ns errors fails at 22,888 ns: the 34-row packet after the first row is
+           accepted, its rows complete pattern 0, and the engine shifts them
+           ("shift before the last row of its pattern was taken from the link"),
+           885 checks in all
+   10 ns   errors fails the same way at 20,760 ns, 978 checks in all
+   ======= =========================================================================
+
+In trials on the mutant at 10 ns, the count went wrong only around a
+pattern's first row written into an empty buffer with the engine idle, and
+not in every such case. A one-row packet followed at once by a ROWS header
+met it at the first row of a test every time. The test therefore starts from
+an idle bridge, so that its first row is such a row at either grade,
+whichever core clock the header reaches the decoder in. Started 0 to 113 ns
+later, which covers every link phase of the 12.5 ns clock (the edges repeat
+every 100 ns), the case failed the mutant at the first row each time, and at
+10 ns as well. The design passes every run at both grades with it.
 
 Release 1.5: the fail flag
 --------------------------

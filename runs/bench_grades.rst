@@ -88,6 +88,9 @@ Checks added, tightened or changed
    core reset with channels pending         added: fourteen 80 ns core resets in          Resets (what each reset does,
                                             burst_reset, no record or FAIL_COUNT after    minimum reset length)
                                             the NOTICE
+   rows still expected                      added: in errors, a ROWS packet one row too   interface, Tests and Error codes
+                                            long after every row of a 17 x 2 test, each   (no_test)
+                                            refused with its ERROR word
    ======================================== ============================================= ======================================
 
 No check was removed or eased. Four changes could look like easing, and
@@ -186,7 +189,73 @@ bench with one wrong expectation each.
    core reset with channels pending       ``work_pending_no_clear.patch``                            burst_reset, above
    records still coming at that reset     1,000 records expected outstanding                         burst_reset: "the test was not writing records at
                                                                                                      the reset"
+   rows still expected                    control mutant 96 (mutant build, ``+signoff_mutant=96``)   errors at both grades: the 34-row packet after the
+                                                                                                     first row is taken, below
    ====================================== ========================================================== ======================================================
+
+Rows still expected
+-------------------
+
+With the bench above, the sign-off command's mutant check gave 29 of 30 and
+19 of 20 at 12.5 ns but 29 of 30 and 18 of 20 at 10 ns. The new survivor was
+control mutant 96:
+
+.. code-block:: text
+
+   96,control,survived: rtl/scb_decoder.sv:288: bit 7 of the value after 'rows_low <= rows_low - 10'd1;' inverted,
+   in the logic of u_decoder.rows_low
+
+At 12.5 ns the workload caught it. The bridge answered the last eight ROWS
+packets of the buffered burst with ERROR words 0x9540000000000000 (no_test,
+opcode ROWS), so the count of rows that the test still expects had fallen
+short, and the burst stalled. At 10 ns no run met a wrong count. Most phases
+send a test's rows in packets of several rows, and only three tests send a
+packet that is too long, so the count is seen at few points.
+
+We rebuilt the sign-off command's mutant bench with our copy of ``tb/`` and
+tried short tests on it at both grades. At 10 ns the count went wrong only
+around a pattern's first row written into an empty buffer with the engine
+idle, and a one-row packet followed at once by a ROWS header one row too
+long met it at the first row of a test every time. The errors run now has
+such a test: two 17-row patterns in buffer mode from an idle bridge, each
+row in a packet of its own, followed with no idle link cycle by a packet
+one row longer than the rest of the test (34 rows down to 1). Each must be
+refused with its ERROR word before the next row goes, which checks the count
+at all 34 rows and the refusal after the last one.
+
+.. table:: Control mutant 96 (runs that fail; the other runs pass)
+
+   ======================= ======================================== ========================================
+   bench                   12.5 ns                                  10 ns
+   ======================= ======================================== ========================================
+   before                  workload (9 checks), errors (1 check:    none
+                           the 512-row test's 70-row packet was
+                           not refused)
+   with the new phase      workload (9 checks), errors (885 checks) errors (978 checks)
+   ======================= ======================================== ========================================
+
+In errors the first failure is now the new phase's first row at both grades:
+
+.. code-block:: text
+
+   12.5 ns: BENCH FAIL at 22887.870 ns: channel 7 test 2 pattern 0 row 0: shift before the last row of its pattern was taken from the link
+   10 ns:   BENCH FAIL at 20760.370 ns: channel 7 test 2 pattern 0 row 0: shift before the last row of its pattern was taken from the link
+
+The 34-row packet after the first row was taken, its rows completed
+pattern 0, and the engine shifted them. The run then stops on the phase's
+own check, "ROWS of 34 rows with 33 rows still expected: no ERROR word". A
+scratch copy of the bench started the test 0, 20, 40, 60, 80, 37 and 113 ns
+later, which covers every link phase of the 12.5 ns clock. The mutant failed
+at the first row every time at both grades, and the design passed. Without
+``+verilator+rand+reset+1``, as in the mutant check's second run, the
+result was the same. The mutant check itself was not run again here.
+
+Through the sign-off command, design and bench pass in both configurations:
+
+.. code-block:: text
+
+   signoff/sibuyan_scb.toml      PASS  design  14 of 14 items passed    PASS  bench  16 of 16 items passed
+   signoff/sibuyan_scb_100.toml  PASS  design  14 of 14 items passed    PASS  bench  16 of 16 items passed
 
 Run times
 ---------
@@ -198,6 +267,7 @@ Run times
    ========================= ============= ==========================
    release 1.5               2.3           2.6 (workload failing)
    this work                 4.1 to 4.9    3.0 to 4.8
+   with rows still expected  3.0 to 4.0    3.3 to 4.0
    ========================= ============= ==========================
 
 Release 1.5's figures are one measurement each. The ranges are over the
@@ -207,6 +277,14 @@ config_order (0.8 to 1.4 s). Simulated time grew in config_order (316 us to
 117 us, 18 us to 106 us). The workload's ``FIGURE cycles`` went from
 3,856 to 3,864 at 12.5 ns, because its streamed patterns changed. Design and
 bench through the sign-off command, coverage and mutants were not run here.
+
+The row-count phase was timed later on a less loaded machine, where the
+bench without it took 3.3 to 3.6 s at both grades. It takes errors from
+193 us to 248 us of simulated time at 12.5 ns and from 187 us to 242 us at
+10 ns, and its wall time from 0.37 s to 0.44 s and from 0.40 s to 0.50 s.
+The upper figures of the new row are the sign-off command's bench logs, with
+both configurations running at once. Coverage and mutants were not run for
+it.
 
 Still not tested
 ----------------

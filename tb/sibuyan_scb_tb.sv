@@ -398,6 +398,35 @@ module sibuyan_scb_tb;
     scoreboard::send_read_all();
     settle("registers after the test");
 
+    // From an idle bridge, every row in a packet of its own, each followed at
+    // once by a packet one row longer than the rest of the test, which must be
+    // refused whole. The count of rows still expected is then checked at every
+    // row, including the first one written into an empty buffer.
+    begin_test(17, 2);
+    plan_flip_percent = 2;
+    repeat (2)
+      scoreboard::generate_pattern();
+    scoreboard::clear_plan();
+    for (int left = 33; left >= 0; left--) begin
+      int last_count;
+      real limit = $realtime + 20000.0;
+      scoreboard::send_batch(1, 1);
+      scoreboard::send_refused_rows(left + 1);
+      last_count = words_accepted + link_queue.size();
+      while (words_accepted < last_count && $realtime < limit)
+        @(negedge clk_link);
+      repeat (40)
+        if (expected_replies.size() > 0)
+          @(negedge clk_link);
+      if (expected_replies.size() > 0) begin
+        scoreboard::bench_fail($sformatf("ROWS of %0d rows with %0d rows still expected: no ERROR word", left + 1, left));
+        finish_bench();
+      end
+    end
+    settle("rows up to the last one expected");
+    scoreboard::send_read_all();
+    settle("registers after rows one by one");
+
     // the longest pattern fills the buffer before it starts
     begin_test(512, 1);
     plan_flip_percent = 1;
