@@ -286,6 +286,41 @@ The upper figures of the new row are the sign-off command's bench logs, with
 both configurations running at once. Coverage and mutants were not run for
 it.
 
+Sign-off function checks
+------------------------
+
+Runs 66 and 67 are the sign-off command's function checks of the final
+bench (commit 5a60837) on both configurations, started together from the
+project root with ``signoff run CONFIG --only
+lock,design,bench,coverage,mutants,faults``, each with its own output
+folder. Both ended SIGNOFF PARTIAL with every run check passed.
+
+.. table:: Function checks of both grades (runs 66 and 67)
+
+   ============================== ========================= =========================
+   figure                         run 66, 12.5 ns           run 67, 10 ns
+                                  (``sibuyan_scb``)         (``sibuyan_scb_100``)
+   ============================== ========================= =========================
+   lock, design, bench            pass, 14 of 14, 16 of 16  pass, 14 of 14, 16 of 16
+   buffer clocks per shift        1.000 (limit 1.0)         1.000 (limit 1.0)
+   stream clocks per shift        7.000 (limit 7.0)         8.667 (limit 8.75)
+   ``bench_cycles``               3,864                     4,650
+   coverage, lines and branches   99.66%, 99.27%            99.66%, 99.27%
+   mutants, all and control       29 of 30, 19 of 20        29 of 30, 19 of 20
+   faults                         2 of 2                    2 of 2
+   ============================== ========================= =========================
+
+The survivors are the same in both, mutant 1 (``work_pending`` without its
+reset) and control mutant 92 (``read_addr`` without its reset), which the
+test plan shows equivalent at the ports. Before the row-count phase, the
+same checks at 10 ns left control mutant 96 alive (18 of 20), and at
+12.5 ns the workload caught it. Release 1.5's figures were 99.66% and
+99.27%, 29 of 30 and 19 of 20, at 12.5 ns only.
+
+``bench_grades_tb.diff`` beside this record is the whole change of ``tb/``
+against release 1.5's patched bench, which ``tb/`` equalled at commit
+d1c2c48.
+
 Still not tested
 ----------------
 

@@ -89,6 +89,8 @@ that decided something.
    63    metal-only ECO  +1.890     0         +0.049    n/a         0          442,636    eco_4.rst
    64    release         +1.890     0         +0.049    n/a         0          442,636    eco_4.rst
    65    tree, 10 ns     +0.394     0         +0.080    n/a         n/a        463,330    grade_100_trial.rst
+   66    function only   n/a        n/a       n/a       n/a         n/a        n/a        bench_grades.rst
+   67    function only   n/a        n/a       n/a       n/a         n/a        n/a        bench_grades.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -185,4 +187,7 @@ after release 1.5 (its function in ``rtl/``) through synthesis, placement
 and the clock tree stage with ``constraints/func_100.sdc``, timed at 10 ns.
 Its slack and hold are the tree stage's at the slow and fast corner with
 placement's wire estimates, and its area is the cell area after the tree
-(``grade_100_trial.rst``).
+(``grade_100_trial.rst``). Runs 66 and 67 are the sign-off command's function
+checks of the testbench for both grades (lock, design, bench, coverage,
+mutants and the planted faults), at 12.5 ns and at 10 ns, with no layout
+(``bench_grades.rst``).

@@ -82,6 +82,43 @@ clone of each of releases 1.0 to 1.3 with the present tools, and after
 release 1.5 on a clean clone of release 1.4 (5 min 57 s). Their whole flows
 were not run again, except release 1.4's base, which run 64 rebuilt.
 
+## After release 1.5: the 100 MHz grade
+
+The next release is a faster grade: the same function closed with
+`clk_core` at 100 MHz, the link still at 50 MHz and shift at 25 MHz, laid
+out once and signed off twice, by `signoff/sibuyan_scb.toml` against the
+80 MHz limits and by `signoff/sibuyan_scb_100.toml` against the 100 MHz
+limits (the specification, Speed grades). So far only its sources and a
+measuring trial exist:
+
+- The specification and the interface specification state the grade: its
+  clocks and budgets, the stream limit of 8.75 core clocks per shift over
+  patterns of 64 rows or more, unchanged test time, and ID 0x5CB0110E in
+  both grades. The design review lists the grade's findings G1 to G6.
+- Release 1.5's three patches are applied to `rtl/`, `model/` and `tb/`,
+  which equal release 1.5's patched copies.
+- `constraints/func_100.sdc` holds the 100 MHz functional mode (reset and
+  crossing bounds of 10 ns; shift keeps 12.5 ns in both grades), and the
+  flow reads the file that `FUNC_SDC` names. The 80 MHz constraints time
+  exactly as before.
+- The testbench judges each grade at its own period, with the stream limit
+  of that grade; `design_100.json` runs it at 10 ns. It now checks the 14
+  STATUS reads that release 1.5 left open, catches release 1.5's planted
+  fault on every sweep and the fail logger's double fault that no run
+  caught, both planted as faults in both configurations
+  ([runs/bench_grades.rst](runs/bench_grades.rst)).
+- Run 65 took these sources through placement and the clock tree stage at
+  10 ns, with the flow unchanged, and only measured: nothing fails, and
+  the chain ports are short of their stage margins by up to 0.207 ns
+  ([runs/grade_100_trial.rst](runs/grade_100_trial.rst)).
+
+The sign-off command's function checks pass in both configurations (runs
+66 and 67, `--only lock,design,bench,coverage,mutants,faults`): coverage
+99.66% of lines and 99.27% of branches, mutants 29 of 30 and 19 of 20, both
+planted faults caught, stream figure 7.000 at 12.5 ns and 8.667 at 10 ns.
+Nothing of the grade is laid out or signed off, and `make ci` runs the
+function checks of both configurations.
+
 ## Targets and results
 
 Figures are from the whole sign-off run on release 1.4's layout, run 54,
