@@ -117,7 +117,8 @@ The sign-off command's function checks pass in both configurations (runs
 99.66% of lines and 99.27% of branches, mutants 29 of 30 and 19 of 20, both
 planted faults caught, stream figure 7.000 at 12.5 ns and 8.667 at 10 ns.
 Nothing of the grade is laid out or signed off, and `make ci` runs the
-function checks of both configurations.
+function checks of both configurations. `.ci/run` passed on a clean clone of
+commit bd384d9 with an empty HOME in 9 min 8 s.
 
 ## Targets and results
 
