@@ -44,7 +44,9 @@ Link handshake
 
 A word moves at a rising edge of ``clk_link`` where valid and ready are both
 high. ``link_in_ready`` may be high without ``link_in_valid``, and the
-controller may raise ``link_in_valid`` without waiting for ready. Once
+controller may raise ``link_in_valid`` without waiting for ready. It may
+also lower ``link_in_valid`` before the word is taken and offer another word
+later. Once
 ``link_out_valid`` is high, the bridge holds it and ``link_out_data`` until
 the word is taken, except that a reset closes the port at once.
 
@@ -118,13 +120,17 @@ Error codes
    ===== ================ ===========================================================================
 
 Every refused packet gives exactly one ERROR word and changes nothing else.
-The words of a discarded ROWS packet are taken from the link at full rate and
-dropped, and are never counted in the buffer's occupancy.
+Once the decoder reaches a discarded ROWS packet, its words are taken from
+the link at full rate and dropped, and are never counted in the buffer's
+occupancy. An accepted START holds the decoder for 12 core clocks while it
+forms the row count P x L, so a packet right behind a START waits in the
+receive FIFO, and ``link_in_ready`` can fall for a few link clocks.
 
 Registers
 ---------
 
-Registers are 32 bits wide. Reset values are zero unless given.
+Registers are 32 bits wide. Reset values are zero unless given. Bits outside
+the named fields read 0, and writes to them are ignored.
 
 .. table:: Registers
 
@@ -138,8 +144,8 @@ Registers are 32 bits wide. Reset values are zero unless given.
    0x02    STATUS        R/W1C   [0] test active (R), [1] link_abort, [2] core_reset (reset value 1),
                                  [3] error_seen, [4] fail_seen (release 1.5); bits 1 to 4 are sticky and
                                  cleared by writing 1
-   0x03    FAIL_COUNT    R       fail records of the active or last test
-   0x04    PATTERNS_DONE R       patterns completed in the active or last test
+   0x03    FAIL_COUNT    R       [28:0] fail records of the active or last test
+   0x04    PATTERNS_DONE R       [15:0] patterns completed in the active or last test
    0x05    OCCUPANCY     R       [9:0] rows in the pattern buffer
    0x10+N  MASK_LO N     RW      static mask of channel N, chains 31 to 0 (1 masks the chain)
    0x20+N  MASK_HI N     RW      static mask of channel N, chains 63 to 32
@@ -148,11 +154,11 @@ Registers are 32 bits wide. Reset values are zero unless given.
 FAIL_COUNT, PATTERNS_DONE and OCCUPANCY are cleared by an accepted START and
 by either reset. STATUS.error_seen is set by every ERROR word, and
 STATUS.fail_seen by every record that FAIL_COUNT counts (see Fail flag
-below). PATTERNS_DONE
-counts a pattern when its capture slot is issued, and FAIL_COUNT counts a
-record when it is written into the fail buffer. A WRITE to a read-only
-register or field is accepted and changes nothing. A mask address of a
-channel at or above CHANNELS is a bad address.
+below). PATTERNS_DONE counts a pattern when its capture slot is issued, a
+pattern whose last row has end_of_test included, although ``chN_ce`` stays
+low in that slot. FAIL_COUNT counts a record when it is written into the fail
+buffer. A WRITE to a read-only register or field is accepted and changes
+nothing. A mask address of a channel at or above CHANNELS is a bad address.
 
 Where a packet has two faults, one error is sent: bad_address before
 mid_pattern for WRITE, and test_active before bad_length for START.
@@ -288,7 +294,13 @@ Where requests meet
    replies against fail records on ``link_out``   order between a REPLY or ERROR and FAIL or DONE words is
                                                   free (replies go first when both wait); replies keep
                                                   their order among themselves, FAIL words keep theirs,
-                                                  and DONE follows every FAIL of its test
+                                                  and DONE follows every FAIL of its test; once a
+                                                  REPLY or ERROR is formed, at most nine FAIL or DONE
+                                                  words (the transmit FIFO's eight and the
+                                                  ``link_out`` register) leave ahead of it
+   link reset after a DONE is queued and before   the test is no longer active, so link_abort stays 0;
+   the controller takes it                        the DONE and any FAIL words still queued are lost,
+                                                  and FAIL_COUNT and PATTERNS_DONE are cleared
    NOTICE                                         the first word after every reset handshake
    ============================================== ==========================================================
 
@@ -299,8 +311,11 @@ The resets, their minimum length, the handshake and what a reset of each
 domain alone does are given in the specification (Resets). At the ports:
 
 * While either domain is in reset or the handshake has not finished,
-  ``link_in_ready`` and ``link_out_valid`` are low and ``chN_se`` and
-  ``chN_ce`` are low.
+  ``link_in_ready`` and ``link_out_valid`` are low. ``chN_se`` and
+  ``chN_ce`` are low from the fall of ``rst_core_n``, or from the fourth
+  ``clk_core`` edge after ``rst_link_n`` falls, until the handshake ends.
+  Shifts that the core side has already issued still reach the ports up
+  to the third edge.
 * After a core reset alone, every packet that was not wholly taken by the
   decoder is lost. Words still in the receive FIFO are emptied with it, and
   the rest of the packet in progress at the link port is taken and
@@ -313,9 +328,16 @@ domain alone does are given in the specification (Resets). At the ports:
 * After a link reset alone, a running test is aborted, STATUS.link_abort is
   set if a test was running, configuration is kept, and NOTICE with bit 1
   set is sent. No DONE is sent for the aborted test. STATUS.fail_seen is
-  kept (release 1.5).
+  kept (release 1.5). FAIL and DONE words not yet taken are dropped, those
+  of a test that has already ended included, and for such a test
+  STATUS.link_abort stays 0. A test whose DONE has not arrived by the NOTICE
+  is lost and must be run again.
 * A core reset clears STATUS.fail_seen (release 1.5).
-* The first word accepted after the handshake is always a header.
+* After a link reset the first word accepted is a header. After a core
+  reset alone the link side first takes and discards the rest of the packet
+  that the reset interrupted. A controller that was in mid-packet therefore
+  reads the NOTICE before it sends again, and completes that packet first
+  if bit 1 is clear.
 * ``chN_si`` may take its reset value during a reset or a handshake, and
   holds its value again from the next shift on.
 * The ERROR address field is zero for packets other than WRITE and READ.

@@ -55,11 +55,11 @@ A pattern has L rows (17 to 512). The ring generators are cleared at the
 first row of each pattern, and its first 16 rows initialize them. The chains
 shift through those rows too, so their bits leave the far end of a chain
 before capture when the chain is no longer than L - 16 cells. After the L-th
-shift the engine gives one capture cycle, unless the last row of the pattern
-has its end-of-test bit set. The engine finds pattern boundaries by counting
-rows against L, never from a row bit, so the buffer, which always holds a
-whole pattern in buffer mode, always drains while the controller takes
-``link_out`` words.
+shift the engine gives one capture cycle, in the next core clock, unless the
+last row of the pattern has its end-of-test bit set. The engine finds pattern
+boundaries by counting rows against L, never from a row bit, so the buffer,
+which always holds a whole pattern in buffer mode, always drains while the
+controller takes ``link_out`` words.
 
 Scan shift and capture
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +218,9 @@ register if the farthest channels need one, and either speed grade may add it
 where its placed paths give the reason. A testbench therefore accepts four or
 five clocks for this latency, the same for every shift of a run, and nothing
 else changes with it: the shift pattern at the ports, the compare and every
-record stay as they are, one clock later. Release 1.5's RTL has four. The compare takes exactly one
+record stay as they are, one clock later. Every channel shifts and captures
+in the same core clock, with or without the fifth register. Release 1.5's RTL
+has four. The compare takes exactly one
 cycle, from the C0 register through mask, compactor, compare and the OR
 across the die into the C1 flag. The per-channel mismatch vectors are
 registered in the channel at C1 and reach the logger one cycle later. Both
@@ -591,6 +593,7 @@ What each reset does
    configuration        kept                                        cleared to reset values
    STATUS.link_abort    set when a test was running                 cleared
    STATUS.core_reset    kept                                        set
+   STATUS.error_seen    kept                                        cleared
    STATUS.fail_seen     kept (release 1.5)                          cleared (release 1.5)
    pattern buffer       emptied                                     emptied
    staging queue        emptied                                     emptied
@@ -622,8 +625,9 @@ running. The slower clock is ``clk_link`` in both grades, so the figures are
 the same at 100 MHz. Assertion is asynchronous, so a shorter pulse still resets its own
 domain, but the four cycles cover the two synchronizer stages and the
 recovery time of every register. The handshake itself completes after the
-release, in at most 12 cycles of the slower clock, and needs no longer reset.
-Until it completes both link ports stay closed.
+release and needs no longer reset. ``link_in_ready`` rises at most 12
+``clk_link`` cycles after the later of the two reset pins rises. Until the
+handshake completes both link ports stay closed.
 
 Power
 -----
