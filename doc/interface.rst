@@ -48,7 +48,7 @@ controller may raise ``link_in_valid`` without waiting for ready. It may
 also lower ``link_in_valid`` before the word is taken and offer another word
 later. Once
 ``link_out_valid`` is high, the bridge holds it and ``link_out_data`` until
-the word is taken, except that a reset closes the port at once.
+the word is taken, except that either reset closes the port at once.
 
 Packets
 -------
@@ -82,7 +82,7 @@ long. An unknown opcode is a one-word packet that gets an error reply.
    0xA     FAIL     [59:44] pattern index, [43:35] shift (row index in the pattern), [34:31] channel,
                     [30:23] failing compactor outputs (mismatch bits 7 to 0)
    0xB     DONE     [47:32] patterns completed, [31:0] fail records of the test
-   0xC     NOTICE   [1] link reset seen, [0] core reset seen
+   0xC     NOTICE   [1] link reset not yet reported, [0] core reset not yet reported
    ======= ======== ==================================================================================
 
 Unnamed bits of every reply are zero.
@@ -301,7 +301,9 @@ Where requests meet
    link reset after a DONE is queued and before   the test is no longer active, so link_abort stays 0;
    the controller takes it                        the DONE and any FAIL words still queued are lost,
                                                   and FAIL_COUNT and PATTERNS_DONE are cleared
-   NOTICE                                         the first word after every reset handshake
+   NOTICE                                         the first word after every reset handshake; a cause stays
+                                                  set until a NOTICE carrying it is taken, so a reset during
+                                                  another reset's handshake still reaches the controller
    ============================================== ==========================================================
 
 Resets
@@ -310,8 +312,8 @@ Resets
 The resets, their minimum length, the handshake and what a reset of each
 domain alone does are given in the specification (Resets). At the ports:
 
-* While either domain is in reset or the handshake has not finished,
-  ``link_in_ready`` and ``link_out_valid`` are low. ``chN_se`` and
+* ``link_in_ready`` and ``link_out_valid`` fall at once when either reset
+  pin falls, and stay low until the handshake has finished. ``chN_se`` and
   ``chN_ce`` are low from the fall of ``rst_core_n``, or from the fourth
   ``clk_core`` edge after ``rst_link_n`` falls, until the handshake ends.
   Shifts that the core side has already issued still reach the ports up
@@ -320,11 +322,12 @@ domain alone does are given in the specification (Resets). At the ports:
   decoder is lost. Words still in the receive FIFO are emptied with it, and
   the rest of the packet in progress at the link port is taken and
   discarded by the link side (which knows the length of every packet from
-  its header), so the next word is taken as a header. The link side learns
-  of the core reset through a synchronizer, so ``link_in_ready`` can stay
-  high for up to three link clocks after ``rst_core_n`` falls, and words
-  taken then are lost in the same way. The controller sees NOTICE with
-  bit 0 set and must send those packets again.
+  its header), so the next word is taken as a header. A word offered while
+  ``link_in_ready`` is low is not taken, so the controller goes on with the
+  interrupted packet after the handshake from the first word that was not
+  taken, and the link side drops those words. A word waiting in
+  ``link_out`` is dropped. The controller sees NOTICE with bit 0 set and
+  must send the lost packets again.
 * After a link reset alone, a running test is aborted, STATUS.link_abort is
   set if a test was running, configuration is kept, and NOTICE with bit 1
   set is sent. No DONE is sent for the aborted test. STATUS.fail_seen is

@@ -521,8 +521,24 @@ released through a ``scb_reset_sync`` in its own domain, which asserts at
 once and releases after two edges of its clock. Each domain clears its own
 registers with its own reset, except the FIFO pointers and the pointer
 synchronizers, which are cleared only synchronously by the flush handshake
-below. The other domain never sees a reset asynchronously. It learns of it
-through the handshake flags and reacts in its own clock.
+below. The other domain learns of a reset through the handshake flags and
+reacts in its own clock. The one exception is a third ``scb_reset_sync``,
+which takes ``rst_core_n`` into ``clk_link``: it closes both link ports at
+once when ``rst_core_n`` falls and marks the core reset's NOTICE cause (see
+below).
+
+Because either reset can fall just before any edge of ``clk_link``, and a
+core reset just before any edge of ``clk_core``, no register that a reset
+clears asynchronously may decide a FIFO write. The receive side registers
+each transfer at the port once. It writes the word into the next free entry
+at the transfer whenever its ready register is set, and in the next link
+clock the tracker and the write pointer act on the registered transfer
+alone, so an entry is written before the pointer passes it. The transmit
+side loads each word into a stage register behind its own clock gate, which
+also toggles a flag. In the next core clock the flag alone writes the entry
+and advances the pointer. A word therefore spends one more clock of its
+writer's domain in each FIFO, and neither FIFO can show an entry that was
+not written, whatever the reset's timing.
 
 Flush handshake
 ~~~~~~~~~~~~~~~
@@ -579,7 +595,10 @@ the words already written are overwritten by a later row.
 
 No port accepts a transfer outside RUN. ``link_in_ready`` and
 ``link_out_valid`` are low unless the link side is in RUN and the core side's
-stop flag, as seen on the link side, is low.
+stop flag, as seen on the link side, is low. Both are also gated by the link
+domain's synchronized resets, so they fall at once when either pin falls,
+and they stay low until the handshake ends. A word waiting in ``link_out``
+when a reset falls is dropped.
 
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
@@ -607,11 +626,18 @@ What each reset does
 
 Both resets together act as both columns, and where the columns differ the
 core reset's column holds (STATUS.link_abort is then cleared). After every
-handshake the bridge sends one NOTICE word with the causes that it saw, so
-the controller learns of a core reset that it did not cause. The core side
-gives bit 0, and the link side adds bit 1 for a link reset that it has not
-yet reported. A second reset that lands during a handshake can give one
-NOTICE or two, and the controller must accept either.
+handshake the bridge sends one NOTICE word with the causes that are
+pending, so the controller learns of a core reset that it did not cause.
+Bit 0 stands for a core reset and bit 1 for a link reset. The link side
+keeps both causes. Each is set when its reset pin falls (the core reset's
+through the link domain's own synchronizer of ``rst_core_n``) and stays set
+until a NOTICE carrying it is taken on ``link_out``, with
+``link_out_valid`` and ``link_out_ready`` high at a ``clk_link`` edge. The
+link side writes the pending causes into the NOTICE as it loads
+``link_out``. A cause counts as reported only once its NOTICE is taken, so a
+NOTICE that a second reset drops leaves its causes to the next one, and every
+reset reaches the controller. A second reset that lands during a handshake
+can give one NOTICE or two, and the controller must accept either.
 
 At power-up both resets must be applied, together or one after the other,
 because the state of a domain that was never reset is not defined.

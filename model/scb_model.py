@@ -235,6 +235,32 @@ class Status:
         self.sticky = STATUS_RESET
 
 
+class NoticeCauses:
+    """The causes that a NOTICE reports, kept on the link side.
+
+    A reset pin's fall makes its cause pending, a core reset bit 0 and a link
+    reset bit 1. A NOTICE leaving the link_out register carries every pending
+    cause, and only the causes of a NOTICE that the controller takes are
+    cleared, so a NOTICE lost to a later reset leaves them for the next one.
+    Both resets at power-up leave both pending.
+    """
+
+    def __init__(self):
+        self.pending = 0b11
+
+    def reset(self, core=False, link=False):
+        self.pending |= int(link) << 1 | int(core)
+
+    def notice(self):
+        return encode("NOTICE", link_reset=self.pending >> 1, core_reset=self.pending & 1)
+
+    def taken(self, word):
+        name, fields = decode(word)
+        if name != "NOTICE":
+            raise ValueError(f"{word:016x} is not a NOTICE")
+        self.pending &= ~(fields["link_reset"] << 1 | fields["core_reset"])
+
+
 # core group
 def mix_response(chains):
     return [[cells[i] ^ cells[i - 1] ^ (i & 1) for i in range(len(cells))] for cells in chains]

@@ -516,5 +516,40 @@ class StatusTests(unittest.TestCase):
         self.assertEqual(status.read(), model.STATUS_RESET)
 
 
+
+class NoticeTests(unittest.TestCase):
+    def test_power_up_reports_both(self):
+        causes = model.NoticeCauses()
+        self.assertEqual(causes.notice(), model.encode("NOTICE", link_reset=1, core_reset=1))
+
+    def test_taken_notice_clears_its_causes(self):
+        causes = model.NoticeCauses()
+        causes.taken(causes.notice())
+        self.assertEqual(causes.pending, 0)
+
+    def test_lost_notice_keeps_the_core_cause(self):
+        # core reset, its NOTICE lost to a link reset before it was taken
+        causes = model.NoticeCauses()
+        causes.taken(causes.notice())
+        causes.reset(core=True)
+        lost = causes.notice()
+        causes.reset(link=True)
+        self.assertEqual(model.decode(lost)[1], {"link_reset": 0, "core_reset": 1})
+        causes.taken(causes.notice())
+        self.assertEqual(causes.pending, 0)
+
+    def test_reset_after_the_notice_left_stays_pending(self):
+        causes = model.NoticeCauses()
+        causes.taken(causes.notice())
+        causes.reset(link=True)
+        sent = causes.notice()
+        causes.reset(core=True)
+        causes.taken(sent)
+        self.assertEqual(causes.pending, 0b01)
+
+    def test_other_words_are_refused(self):
+        with self.assertRaises(ValueError):
+            model.NoticeCauses().taken(model.done_word(1, 0))
+
 if __name__ == "__main__":
     unittest.main()
