@@ -31,7 +31,16 @@ Runs
    ``burst_reset``        a link reset with shifts in flight, then core resets while
                           the records of shifts that fail in every channel are written
    ``random_start`` (x3)  random register state at power-up, both reset orders
+   ``notice_sweep``       a second reset swept in 3 ns steps over the first one's handshake,
+                          in four orders, with the causes of every NOTICE checked
+   ``port_close``         core resets swept across the link period against traffic in both
+                          directions, and across the words of multi-word packets
    ====================== ==================================================================
+
+The sign-off command takes at most twelve runs, so ``notice_sweep`` and
+``port_close`` follow ``resets`` in the same run
+(``+test=resets,notice_sweep,port_close``). The bench runs the tests of such
+a list in turn, and each starts from its own power-up.
 
 Speed grades
 ------------
@@ -68,7 +77,8 @@ Everything else that the bench times in core clocks follows the period: the
 stream spacing, the buffer-mode spacing, the figures and the link reset
 window below. Times in nanoseconds come from the link or from the minimum
 reset length (80 ns in ``func``), which are the same in both grades. The
-watchdog (800 us) is about twice the longest run's simulated time.
+watchdog (800 us) starts again with each test of a run, and no test takes
+more than 530 us.
 
 Timing at the ports
 -------------------
@@ -102,6 +112,11 @@ them. What the ports show is checked instead:
                                          the depth does not enter. The RTL's last shift comes at the
                                          third edge in every run at both grades.
    core reset                            ``chN_se`` and ``chN_ce`` are low while ``rst_core_n`` is low.
+   link ports in a reset                 ``link_in_ready`` and ``link_out_valid`` are low at every
+                                         ``clk_link`` edge from the fall of either reset pin to its
+                                         release, however close to the edge the pin falls. The bench
+                                         takes their values at the edge itself, not in mid-cycle, and
+                                         a word moves only where both were high there.
    full fail buffer                      The engine stops, and no record is lost.
    ===================================== ==============================================================
 
@@ -174,6 +189,75 @@ NOTICE fails the run. The fault copy fails 4 of the 14 at 12.5 ns and 3 at
 10 ns. The case that the plan first suggested, the reset behind a full fail
 buffer with ``link_out`` stalled, showed the fault at neither grade with a
 core reset, and only at 10 ns with a link reset.
+
+Reset causes and the closed link
+--------------------------------
+
+The bench keeps the two causes of a NOTICE apart, bit 0 for a core reset
+and bit 1 for a link reset. A cause is pending from its pin's fall until a
+NOTICE that carries it is taken. A NOTICE may carry pending causes only,
+and at least one. After a single handshake it must carry exactly the
+pending causes, so both resets together need NOTICE 0x3. Where a reset
+falls while a cause is still pending, the causes may come in one NOTICE or
+two, and the bench waits for the rest. A cause still pending when the bench
+settles fails the run. The bench used to accept NOTICE 0x1 alone after both
+resets, and let the NOTICE of a second reset clear the first one's cause
+as well, so a reset could go unreported without a failure.
+
+Both link ports close at the fall of either reset pin. The link driver
+takes ``link_in_ready``, ``link_out_valid`` and ``link_out_data`` as they
+were just before each rising edge, checks both flags low at every edge from
+a fall to the pin's release, and moves a word only where the flags were
+high at the edge. Between a fall and its NOTICE no other word may leave.
+The bench used to allow three link clocks after a core reset for the port
+to close, and accepted words queued before a reset until the NOTICE.
+
+``notice_sweep`` first measures, from an idle bridge, when the first
+reset's NOTICE is taken after its release. It then moves the second reset
+from 0.25 ns after that release to 100 ns past the NOTICE in 3 ns steps,
+with every pair started on the grid where both clocks repeat. The orders
+are core then link, link then core, and both together followed by a link
+or a core reset. After each pair the bench waits up to 1 us for the
+pending causes, then reads STATUS, a mask and OCCUPANCY, and it prints one
+line for each order with the gaps where the rule broke.
+
+``port_close`` sets the masks to known values and queues 48 READs of
+them, which the controller offers at every link edge while
+``link_out_ready`` stays high, so REPLY words leave as READs come in. Once
+the traffic flows, ``rst_core_n`` falls at a swept offset from the grid and
+is held for 80 ns. The controller goes on offering through the reset, first
+the word that was not taken and then seven more. After the handshake
+NOTICE 0x1 must come first, then the replies to those eight READs with the
+masks cleared, and no reply to a READ taken before the fall. The first
+sweep covers the link period in 0.5 ns steps (at 12.5 ns in 1 ns steps
+over the five link periods of the grid, every other period half a
+nanosecond later). The second puts a refused one-row ROWS packet ahead of
+each READ and moves the fall over 120 ns in 2 ns steps, so it lands on
+every word of a packet. The rest of the interrupted packet is then taken
+and discarded, and the next READ is answered. A point that does not settle
+within 2 us is reported, and both resets bring the bench and the bridge
+back in step for the next one.
+
+Release 1.5's RTL (commit c572c29) fails both tests at both grades. The
+``port_close`` bookkeeping passes at both grades when a link reset takes
+the place of the core reset, which that RTL already closes at once.
+
+.. table:: ``notice_sweep`` on release 1.5's RTL, second reset's gap after the first release
+
+   =========================== ========================= ========================= =========================================
+   order                       12.5 ns                   10 ns                     NOTICE causes taken
+   =========================== ========================= ========================= =========================================
+   core, then link             15 to 186 ns (58 of 97)   15 to 168 ns (52 of 90)   0x2 alone, the core reset's cause is lost
+   link, then core             114 to 126 ns (5 of 97)   105 to 108 ns (2 of 90)   0x1 alone, the link reset's cause is lost
+   both, then link             51 to 186 ns (46 of 97)   54 to 168 ns (39 of 90)   0x2 alone, the core reset's cause is lost
+   both, then core             114 to 126 ns, then 129   105 to 108 ns, then 111   0x1 alone, then 0x3 taken after the core
+                               to 186 ns (25 of 97)      to 168 ns (22 of 90)      reset fell and 0x1 with no cause pending
+   =========================== ========================= ========================= =========================================
+
+``port_close`` fails at every point of both sweeps at both grades.
+``link_in_ready`` or ``link_out_valid`` is high at link edges up to 60 ns
+after ``rst_core_n`` falls. A READ taken at such an edge is lost, so the
+replies after the NOTICE no longer match the READs.
 
 Rows still expected
 -------------------

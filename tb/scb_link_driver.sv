@@ -14,14 +14,33 @@ module scb_link_driver (
   import scb_tb_pkg::*;
 
   logic        sampled_in_ready;
-  logic        sampled_out_valid;
-  logic [63:0] sampled_out_data;
   bit          reset_seen;
   bit          word_held;
   logic [63:0] held_data;
-  int          core_reset_cycles;
   int          ready_low_cycles;
   bit          trace;
+
+  // port values at the rising edge: the last value before the edge's own
+  // time step, whatever order the simulator runs that step's processes in
+  logic        ready_now = 0;
+  logic        ready_before = 0;
+  real         ready_change_ns = -1.0;
+  logic        valid_now = 0;
+  logic        valid_before = 0;
+  real         valid_change_ns = -1.0;
+  logic [63:0] data_now = '0;
+  logic [63:0] data_before = '0;
+  real         data_change_ns = -1.0;
+
+  // Resets since the last rising edge, for the closed ports. The pins are
+  // low from time zero without an edge, so power-up is left to the check
+  // in mid-cycle.
+  bit          link_fell = 0;
+  bit          core_fell = 0;
+  bit          link_fell_once = 0;
+  bit          core_fell_once = 0;
+  real         link_fall_ns = 0.0;
+  real         core_fall_ns = 0.0;
 
   initial begin
     trace = $test$plusargs("trace");
@@ -29,17 +48,48 @@ module scb_link_driver (
     in_data = '0;
     out_ready = 0;
     sampled_in_ready = 0;
-    sampled_out_valid = 0;
-    sampled_out_data = '0;
     reset_seen = 0;
     word_held = 0;
     held_data = '0;
-    core_reset_cycles = 0;
     ready_low_cycles = 0;
   end
 
-  always @(negedge rst_link_n)
+  always @(negedge rst_link_n) begin
     reset_seen = 1;
+    link_fell = 1;
+    link_fell_once = 1;
+    link_fall_ns = $realtime;
+  end
+
+  always @(negedge rst_core_n) begin
+    core_fell = 1;
+    core_fell_once = 1;
+    core_fall_ns = $realtime;
+  end
+
+  always @(in_ready) begin
+    if ($realtime != ready_change_ns) begin
+      ready_before = ready_now;
+      ready_change_ns = $realtime;
+    end
+    ready_now = in_ready;
+  end
+
+  always @(out_valid) begin
+    if ($realtime != valid_change_ns) begin
+      valid_before = valid_now;
+      valid_change_ns = $realtime;
+    end
+    valid_now = out_valid;
+  end
+
+  always @(out_data) begin
+    if ($realtime != data_change_ns) begin
+      data_before = data_now;
+      data_change_ns = $realtime;
+    end
+    data_now = out_data;
+  end
 
   // a reset withdraws an offer that the controller has dropped
   always @(negedge rst_link_n or negedge rst_core_n)
@@ -51,11 +101,9 @@ module scb_link_driver (
     bit keep_offer;
     if ($realtime > 0.0) begin
       reset_seen = !rst_link_n;
-      core_reset_cycles = rst_core_n ? 0 : core_reset_cycles + 1;
 
-      // closed ports in reset; the link side learns of a core reset through
-      // a two-stage synchronizer, so it may take three link clocks to close
-      if (!rst_link_n || core_reset_cycles > 3) begin
+      // closed ports in reset
+      if (!rst_link_n || !rst_core_n) begin
         if (in_ready)
           scoreboard::bench_fail("link_in_ready high in reset");
         if (out_valid)
@@ -68,8 +116,6 @@ module scb_link_driver (
         scoreboard::bench_fail($sformatf("link_out word %h withdrawn before it was taken (now %b %h)", held_data, out_valid, out_data));
 
       sampled_in_ready = in_ready;
-      sampled_out_valid = out_valid;
-      sampled_out_data = out_data;
       ready_low_cycles = in_ready ? 0 : ready_low_cycles + 1;
 
       keep_offer = in_valid && link_queue.size() > 0 && in_data === link_queue[0].word;
@@ -94,8 +140,31 @@ module scb_link_driver (
   always @(posedge clk_link) begin
     bit live;
     link_word_t entry;
+    logic ready_at_edge;
+    logic valid_at_edge;
+    logic [63:0] data_at_edge;
+    ready_at_edge = ready_change_ns == $realtime ? ready_before : ready_now;
+    valid_at_edge = valid_change_ns == $realtime ? valid_before : valid_now;
+    data_at_edge = data_change_ns == $realtime ? data_before : data_now;
+
+    // Both ports are closed at every edge from a reset's fall, however
+    // close to the edge it falls, until the reset is released.
+    if (core_fell || link_fell || (!rst_core_n && core_fell_once) || (!rst_link_n && link_fell_once)) begin
+      string cause;
+      if (core_fell || (!rst_core_n && core_fell_once))
+        cause = $sformatf("%0.2f ns after rst_core_n fell", $realtime - core_fall_ns);
+      else
+        cause = $sformatf("%0.2f ns after rst_link_n fell", $realtime - link_fall_ns);
+      if (ready_at_edge !== 1'b0)
+        scoreboard::bench_fail($sformatf("link_in_ready %b at the clk_link edge %s", ready_at_edge, cause));
+      if (valid_at_edge !== 1'b0)
+        scoreboard::bench_fail($sformatf("link_out_valid %b at the clk_link edge %s", valid_at_edge, cause));
+    end
+    link_fell = 0;
+    core_fell = 0;
+
     live = rst_link_n && !reset_seen;
-    if (live && in_valid && sampled_in_ready) begin
+    if (live && in_valid && ready_at_edge === 1'b1) begin
       entry = link_queue.pop_front();
       if (entry.row >= 0)
         row_accept_ns[entry.row] = $realtime;
@@ -104,14 +173,14 @@ module scb_link_driver (
       words_accepted++;
     end
     word_held = 0;
-    if (live && sampled_out_valid === 1'b1) begin
+    if (live && valid_at_edge === 1'b1) begin
       if (trace && out_ready)
-        $display("%0.1f ns: link out %h", $realtime, sampled_out_data);
+        $display("%0.1f ns: link out %h", $realtime, data_at_edge);
       if (out_ready)
-        scoreboard::receive_word(sampled_out_data);
+        scoreboard::receive_word(data_at_edge);
       else begin
         word_held = 1;
-        held_data = sampled_out_data;
+        held_data = data_at_edge;
       end
     end
   end

@@ -129,13 +129,13 @@ package scb_tb_pkg;
   // words expected from the bridge
   reply_t      expected_replies [$];
   logic [63:0] expected_records [$];
-  reply_t      stale_replies [$];
-  logic [63:0] stale_records [$];
+  // reset causes not yet reported in a NOTICE
   bit          notice_pending;
   logic [1:0]  notice_causes;
-  bit          notice_link_optional;
   bit          notice_flexible;
-  logic [1:0]  notice_last;
+  logic [1:0]  notice_log [$];
+  int          notice_failures;
+  string       notice_failure;
   logic [31:0] reply_values [int];
   bit          reply_logging;
   logic [39:0] reply_log [$];
@@ -146,8 +146,11 @@ package scb_tb_pkg;
   int          records_pending;
   real         records_busy_ns;
 
-  // results
+  // results, and the first failure after a sweep point's mark, which is
+  // kept even when no more failures are printed
   int          failures;
+  int          failure_mark;
+  string       marked_failure;
   real         buffer_figure;
   real         stream_figure;
 
@@ -253,6 +256,8 @@ package scb_tb_pkg;
 
     static function automatic void bench_fail(string reason);
       failures++;
+      if (failures == failure_mark + 1)
+        marked_failure = reason;
       if (failures <= 40)
         $display("BENCH FAIL at %0.3f ns: %s", $realtime, reason);
     endfunction
@@ -386,7 +391,10 @@ package scb_tb_pkg;
       notice_pending = 0;
       notice_causes = '0;
       notice_flexible = 0;
+      notice_log.delete();
+      notice_failures = 0;
       failures = 0;
+      failure_mark = -1;
       records_seen = 0;
       reply_logging = 0;
       first_fail_ns = -1.0;
@@ -400,6 +408,12 @@ package scb_tb_pkg;
         shifts_seen[c] = 0;
       end
       clear_plan();
+    endfunction
+
+    static function automatic void notice_fail(string reason);
+      notice_failures++;
+      notice_failure = reason;
+      bench_fail(reason);
     endfunction
 
     static function automatic bit valid_address(int address);
@@ -808,24 +822,15 @@ package scb_tb_pkg;
     // resets
 
     static function automatic void reset_begin(bit link, bit core);
-      foreach (expected_replies[k])
-        stale_replies.push_back(expected_replies[k]);
-      foreach (expected_records[k])
-        stale_records.push_back(expected_records[k]);
       expected_replies.delete();
       expected_records.delete();
-      // A reset before the NOTICE of the last one may merge with its
-      // handshake or follow it, so one or two NOTICE words may come.
-      notice_flexible = notice_pending;
-      if (!notice_pending) begin
-        notice_causes = '0;
-        notice_link_optional = 0;
-      end
-      notice_pending = 1;
+      // A cause is pending from its reset's fall until a NOTICE carrying it
+      // is taken. A reset that falls while another cause is pending may
+      // share that NOTICE or get one of its own, so the causes may then come
+      // in one NOTICE or two.
+      notice_flexible = notice_causes != 2'b00;
       notice_causes |= {link, core};
-      notice_last = {link, core};
-      if (link && core)
-        notice_link_optional = 1;
+      notice_pending = 1;
 
       if (core) begin
         model_stream = 0;
@@ -931,38 +936,24 @@ package scb_tb_pkg;
       logic [3:0] opcode = word[63:60];
 
       if (opcode == OP_NOTICE) begin
+        notice_log.push_back(word[1:0]);
         if (!notice_pending) begin
-          bench_fail($sformatf("NOTICE %h without a reset", word));
+          notice_fail($sformatf("NOTICE %h without a reset cause pending", word));
           return;
         end
-        if (notice_flexible) begin
-          logic [1:0] needed = notice_last == 2'b11 ? 2'b01 : notice_last;
-          if (word[63:2] != notice_word(2'b00) >> 2 || word[1:0] == 2'b00 || (word[1:0] & ~notice_causes) != 2'b00)
-            bench_fail($sformatf("NOTICE %h after resets with causes %b", word, notice_causes));
-          else if ((word[1:0] & needed) != needed)
-            return;
-        end
-        else if (!(word == notice_word(notice_causes)
-                   || (notice_link_optional && word == notice_word(notice_causes & 2'b01))))
-          bench_fail($sformatf("NOTICE: expected %h, seen %h", notice_word(notice_causes), word));
-        notice_pending = 0;
-        notice_causes = '0;
-        stale_replies.delete();
-        stale_records.delete();
+        if (word[63:2] != notice_word(2'b00) >> 2 || word[1:0] == 2'b00 || (word[1:0] & ~notice_causes) != 2'b00)
+          notice_fail($sformatf("NOTICE %h after resets with causes %b pending", word, notice_causes));
+        else if (!notice_flexible && word != notice_word(notice_causes))
+          notice_fail($sformatf("NOTICE: expected %h, seen %h", notice_word(notice_causes), word));
+        notice_causes &= ~word[1:0];
+        notice_pending = notice_causes != 2'b00;
+        notice_flexible = notice_flexible && notice_pending;
         return;
       end
 
-      // words queued before a reset may still leave until the ports close
+      // The ports close at a reset's fall and open with the NOTICE, so no
+      // word queued before the reset may leave after it.
       if (notice_pending) begin
-        if ((opcode == OP_REPLY || opcode == OP_ERROR) && stale_replies.size() > 0
-            && reply_matches(stale_replies[0], word)) begin
-          void'(stale_replies.pop_front());
-          return;
-        end
-        if ((opcode == OP_FAIL || opcode == OP_DONE) && stale_records.size() > 0 && stale_records[0] == word) begin
-          void'(stale_records.pop_front());
-          return;
-        end
         bench_fail($sformatf("word %h before the NOTICE of a reset", word));
         return;
       end

@@ -25,10 +25,12 @@ module sibuyan_scb_tb;
   logic        ch_ce [CHANNELS];
 
   real         period_ns;
+  string       test_list;
   string       test_name;
   string       reset_order;
   int          seed;
   real         watchdog_ns;
+  real         watchdog_end_ns;
 
   sibuyan_scb dut (
     .clk_core       (clk_core),
@@ -107,9 +109,11 @@ module sibuyan_scb_tb;
     end
   end
 
+  // the end moves on with each test of a run
   initial begin
     #1;
-    #(watchdog_ns);
+    while ($realtime < watchdog_end_ns)
+      #(watchdog_end_ns - $realtime);
     scoreboard::bench_fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
     finish_bench();
   end
@@ -121,7 +125,7 @@ module sibuyan_scb_tb;
     if (failures == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d checks failed in test %s", failures, test_name);
+      $display("BENCH FAIL %0d checks failed in test %s", failures, test_list);
     $finish;
   endtask
 
@@ -134,14 +138,21 @@ module sibuyan_scb_tb;
     return 0;
   endfunction
 
+  function automatic string outstanding(string step);
+    string notice = "";
+    if (notice_pending)
+      notice = ", NOTICE missing";
+    return $sformatf("%s: stuck with %0d words to send, %0d replies, %0d records and %0d shifts of channel 0 outstanding%s",
+                     step, link_queue.size(), expected_replies.size(), expected_records.size(),
+                     core_events[0].size(), notice);
+  endfunction
+
   // wait until every queued word is sent and every expected word and shift seen
   task automatic settle(string step, real timeout_ns = 100000.0);
     real limit = $realtime + timeout_ns;
     while (busy()) begin
       if ($realtime > limit) begin
-        scoreboard::bench_fail($sformatf("%s: stuck with %0d words to send, %0d replies, %0d records and %0d shifts of channel 0 outstanding%s",
-                             step, link_queue.size(), expected_replies.size(), expected_records.size(),
-                             core_events[0].size(), notice_pending ? ", NOTICE missing" : ""));
+        scoreboard::bench_fail(outstanding(step));
         finish_bench();
       end
       @(negedge clk_link);
@@ -1562,6 +1573,272 @@ module sibuyan_scb_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // a second reset swept over the first one's handshake
+
+  function automatic string reset_kind(bit link, bit core);
+    if (link && core)
+      return "both resets";
+    return link ? "link reset" : "core reset";
+  endfunction
+
+  function automatic string cause_names(logic [1:0] causes);
+    case (causes)
+      2'b01: return "the core reset's cause (bit 0)";
+      2'b10: return "the link reset's cause (bit 1)";
+      default: return "both causes";
+    endcase
+  endfunction
+
+  function automatic string notice_list();
+    string text = "none";
+    foreach (notice_log[k])
+      if (k == 0)
+        text = $sformatf("%b", notice_log[k]);
+      else
+        text = $sformatf("%s %b", text, notice_log[k]);
+    return text;
+  endfunction
+
+  // release of a reset on the grid to the edge that takes its NOTICE
+  task automatic handshake_time(bit link, bit core, output real handshake_ns);
+    real start_ns;
+    real release_ns;
+    grid_sync(start_ns);
+    notice_log.delete();
+    reset_pulse(link, core, 80.0);
+    release_ns = $realtime;
+    while (notice_log.size() == 0 && $realtime < release_ns + 2000.0) begin
+      @(posedge clk_link);
+      #0.5;
+    end
+    handshake_ns = $realtime - 0.5 - release_ns;
+    settle("handshake before the sweep");
+  endtask
+
+  // The first reset falls on the grid and the second 'gap' ns after the
+  // first one's release. A cause still pending once both handshakes are
+  // over is reported, and dropped so that the sweep goes on.
+  task automatic notice_pair(bit first_link, bit first_core, bit second_link, bit second_core, real gap,
+                             output bit notice_failed);
+    int channel = scoreboard::random_below(CHANNELS);
+    int notice_failures_before = notice_failures;
+    real start_ns;
+    real limit;
+    string step;
+    step = $sformatf("%s, then %s %0.2f ns after its release", reset_kind(first_link, first_core),
+                     reset_kind(second_link, second_core), gap);
+    grid_sync(start_ns);
+    notice_log.delete();
+    reset_pulse(first_link, first_core, 80.0);
+    wait_ns(gap);
+    reset_pulse(second_link, second_core, 80.0);
+
+    limit = $realtime + 1000.0;
+    while (notice_pending && $realtime < limit)
+      @(negedge clk_link);
+    if (notice_pending) begin
+      scoreboard::notice_fail($sformatf("%s: %s was in no NOTICE taken after its reset fell (NOTICE causes taken: %s)",
+                                        step, cause_names(notice_causes), notice_list()));
+      notice_causes = '0;
+      notice_pending = 0;
+      notice_flexible = 0;
+    end
+
+    scoreboard::send_read(REG_STATUS);
+    scoreboard::send_read(REG_MASK_LO + channel);
+    scoreboard::send_read(REG_OCCUPANCY);
+    settle(step);
+    scoreboard::send_write(REG_MASK_LO + channel, 32'(scoreboard::random64()));
+    notice_failed = notice_failures > notice_failures_before;
+    if (notice_failed && notice_failure.substr(0, step.len() - 1) == step)
+      $display("notice_sweep failed: %s", notice_failure);
+    else if (notice_failed)
+      $display("notice_sweep failed: %s: %s", step, notice_failure);
+  endtask
+
+  task automatic test_notice_sweep();
+    // orders: first reset (link, core), then second reset (link, core)
+    bit [3:0] orders [4] = '{4'b01_10, 4'b10_01, 4'b11_10, 4'b11_01};
+    power_up();
+    for (int c = 0; c < CHANNELS; c++)
+      scoreboard::send_write(REG_MASK_LO + c, 32'(scoreboard::random64()));
+    settle("configuration");
+
+    foreach (orders[k]) begin
+      real handshake_ns;
+      int steps;
+      int failed = 0;
+      real gap;
+      real failed_from = -1.0;
+      string summary;
+      handshake_time(orders[k][3], orders[k][2], handshake_ns);
+      steps = int'($ceil((handshake_ns + 100.0) / 3.0));
+      summary = $sformatf("notice_sweep: %s, then %s: NOTICE %0.1f ns after the first release",
+                          reset_kind(orders[k][3], orders[k][2]), reset_kind(orders[k][1], orders[k][0]), handshake_ns);
+      for (int n = 0; n < steps; n++) begin
+        bit notice_failed;
+        gap = 0.25 + 3.0 * n;
+        notice_pair(orders[k][3], orders[k][2], orders[k][1], orders[k][0], gap, notice_failed);
+        if (notice_failed) begin
+          failed++;
+          if (failed_from < 0.0)
+            failed_from = gap;
+        end
+        if (failed_from >= 0.0 && (!notice_failed || n == steps - 1)) begin
+          summary = $sformatf("%s, failed from %0.2f to %0.2f ns", summary, failed_from, notice_failed ? gap : gap - 3.0);
+          failed_from = -1.0;
+        end
+      end
+      // one line an order, with the gaps whose NOTICE words broke the rule
+      $display("%s; %0d of %0d steps failed", summary, failed, steps);
+    end
+
+    clear_status();
+    scoreboard::send_write(REG_CONTROL, 0);
+    begin_test(20, 1);
+    plan_flip_percent = 10;
+    scoreboard::send_patterns(1, 10);
+    scoreboard::clear_plan();
+    settle("test after the sweep");
+    scoreboard::send_read_all();
+    settle("final reads");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // core reset against traffic in both directions
+
+  // Item 'index' of the traffic: READs of the masks in turn, and with
+  // 'packets' a refused one-row ROWS packet ahead of each READ.
+  function automatic void queue_traffic(int index, bit packets);
+    if (packets && index % 2 == 0)
+      scoreboard::send_refused_rows(1);
+    else
+      scoreboard::send_read(REG_MASK_LO + (packets ? index / 2 : index) % CHANNELS);
+  endfunction
+
+  // Like settle, but a stuck point is reported and both resets bring the
+  // bench and the bridge back in step, so that the sweep goes on.
+  task automatic settle_point(string step, real timeout_ns);
+    real limit = $realtime + timeout_ns;
+    while (busy() && $realtime <= limit)
+      @(negedge clk_link);
+    if (busy()) begin
+      scoreboard::bench_fail(outstanding(step));
+      link_sync();
+      reset_pulse(1, 1, 80.0);
+    end
+    settle(step);
+  endtask
+
+  // Core reset 'offset' ns after a grid point, with READs offered at every
+  // link edge and their REPLY words leaving. The controller keeps offering
+  // through the reset, the word at the port first.
+  task automatic port_close_point(real offset, bit packets);
+    int replies_queued;
+    real start_ns;
+    real fall_ns;
+    real phase_ns;
+    bit offered;
+    link_word_t head;
+    string step;
+    string name = "port_close";
+
+    if (packets)
+      name = "port_close in packets";
+    for (int c = 0; c < CHANNELS; c++)
+      scoreboard::send_write(REG_MASK_LO + c, {16'h5C00 + 16'(c), 16'(scoreboard::random64())});
+    settle("port_close set-up");
+    for (int k = 0; k < 48; k++)
+      queue_traffic(k, packets);
+    replies_queued = expected_replies.size();
+    repeat (16)
+      link_sync();
+    grid_sync(start_ns);
+    wait_ns(start_ns + offset - $realtime);
+
+    fall_ns = $realtime;
+    phase_ns = fall_ns - LINK_PERIOD_NS * $floor(fall_ns / LINK_PERIOD_NS);
+    step = $sformatf("%s: rst_core_n fell %0.2f ns before a clk_link edge (%0.2f ns after the grid point)",
+                     name, phase_ns < 10.0 ? 10.0 - phase_ns : 30.0 - phase_ns, offset);
+    failure_mark = failures;
+    if (link_queue.size() < 8 || expected_replies.size() >= replies_queued)
+      scoreboard::bench_fail($sformatf("bench: %s with traffic not flowing both ways", step));
+
+    offered = link_queue.size() > 0;
+    if (offered)
+      head = link_queue[0];
+    scoreboard::reset_begin(0, 1);
+    if (offered && head.header) begin
+      if (head.word[63:60] == OP_ROWS)
+        scoreboard::send_refused_rows(1);
+      else
+        scoreboard::send_read(head.word[47:40]);
+    end
+    for (int k = 1; k < 8; k++)
+      queue_traffic(k, packets);
+    rst_core_n = 0;
+    scoreboard::flush_core_events(test_number);
+    wait_ns(80.0);
+    rst_core_n = 1;
+
+    settle_point(step, 2000.0);
+    if (failures > failure_mark)
+      $display("port_close failed: %s, %0d checks, the first: %s", step, failures - failure_mark, marked_failure);
+    failure_mark = -1;
+  endtask
+
+  task automatic test_port_close();
+    real start_ns;
+    real step_ns;
+    power_up();
+    grid_sync(start_ns);
+
+    // Across the link period in half nanoseconds. At 12.5 ns the grid holds
+    // five link periods, and each is swept in 1 ns steps, the odd ones half
+    // a nanosecond later.
+    step_ns = grid_ns > LINK_PERIOD_NS ? 1.0 : 0.5;
+    for (int n = 0; n * step_ns < grid_ns; n++) begin
+      real offset = 0.25 + step_ns * n;
+      if (step_ns > 0.5 && int'($floor(offset / LINK_PERIOD_NS)) % 2 == 1)
+        offset += 0.5;
+      port_close_point(offset, 0);
+    end
+
+    // across the words of a packet, every 2 ns
+    for (int n = 0; n < 60; n++)
+      port_close_point(0.25 + 2.0 * n, 1);
+
+    scoreboard::send_read_all();
+    settle("final reads");
+  endtask
+
+  // ---------------------------------------------------------------------
+
+  // +test= may name several tests, separated by commas, run in turn
+  task automatic run_tests();
+    int first = 0;
+    for (int k = 0; k <= test_list.len(); k++)
+      if (k == test_list.len() || test_list[k] == ",") begin
+        test_name = test_list.substr(first, k - 1);
+        first = k + 1;
+        watchdog_end_ns = $realtime + watchdog_ns;
+        case (test_name)
+          "workload": test_workload();
+          "idle": test_idle();
+          "errors": test_errors();
+          "backpressure": test_backpressure();
+          "masks": test_masks();
+          "config_order": test_config_order();
+          "resets": test_resets();
+          "reset_sweep": test_reset_sweep();
+          "random_start": test_random_start();
+          "burst_reset": test_burst_reset();
+          "notice_sweep": test_notice_sweep();
+          "port_close": test_port_close();
+          default: scoreboard::bench_fail($sformatf("unknown test %s", test_name));
+        endcase
+      end
+  endtask
 
   initial begin
     rst_core_n = 0;
@@ -1572,8 +1849,8 @@ module sibuyan_scb_tb;
     for (int c = 0; c < CHANNELS; c++)
       core_events[c].delete();
     scoreboard::init_model();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     if (!$value$plusargs("order=%s", reset_order))
       reset_order = "both";
     if (!$value$plusargs("seed=%d", seed))
@@ -1585,24 +1862,13 @@ module sibuyan_scb_tb;
       for (int j = 0; j < 64; j++)
         core_chains[c][j] = CHAIN_LENGTH'(scoreboard::random64());
     watchdog_ns = 800000.0;
-    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+    watchdog_end_ns = watchdog_ns;
+    $display("test %s, seed %0d, core period %0.3f ns", test_list, seed, period_ns);
     scoreboard::set_grade(period_ns);
     if (grade_mhz == 0)
       finish_bench();
 
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "errors": test_errors();
-      "backpressure": test_backpressure();
-      "masks": test_masks();
-      "config_order": test_config_order();
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
-      "random_start": test_random_start();
-      "burst_reset": test_burst_reset();
-      default: scoreboard::bench_fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_tests();
 
     foreach (core_events[c])
       if (core_events[c].size() > 0)
