@@ -61,8 +61,13 @@ First review
      - serious
      - Each domain reacts to the other's reset in its own clock through the
        flush handshake. Pointers are cleared only after the other side stops
-       reading them. Writes complete in one cycle or do not start.
-     - bench ``test=reset_sweep``, three ``test=random_start`` runs: pass
+       reading them. Writes complete in one cycle or do not start. No
+       register that a reset clears asynchronously reaches a FIFO's entry
+       write or pointer advance, and a pointer passes an entry only after
+       the entry has been written.
+     - bench ``test=reset_sweep``, three ``test=random_start`` runs; timed
+       gate-level sweeps of both FIFOs across the reset's edge
+       (``make timed-fifo-check``, run 68): pass (bench in run 69)
    * - 6
      - Buffer mode deadlocks on a pattern longer than 512 rows, or when a row
        bit that ends the pattern is missing.
@@ -127,16 +132,24 @@ Second review
      - serious
      - FIFO pointers have no asynchronous reset. A reset is a request. The
        other side closes its ports and stops reading pointers, and only then
-       are pointers cleared (flush handshake).
-     - bench ``test=resets``, ``test=reset_sweep``: pass
+       are pointers cleared (flush handshake). The link side also has its own
+       synchronizer of ``rst_core_n``, which closes both link ports at once.
+     - bench ``test=resets``, ``test=port_close`` (both link ports sampled at
+       every ``clk_link`` edge while ``rst_core_n`` falls at offsets across
+       the link period, with traffic both ways), ``test=reset_sweep``: pass
+       (run 69)
    * - 13
      - After a core reset in mid-packet, the rest of the packet is decoded as
        a header.
      - serious
      - The link side tracks packet boundaries and discards the rest of the
-       interrupted packet. A NOTICE word tells the controller. A link reset
+       interrupted packet. A NOTICE word tells the controller, and each
+       cause stays set until a NOTICE carrying it is taken. A link reset
        clears the tracker and the decoder's packet state.
-     - bench ``test=resets`` (core reset after data word 5): pass
+     - bench ``test=resets`` (core reset after data word 5),
+       ``test=notice_sweep`` (a second reset swept over the first one's
+       handshake and past it, in four orders), ``test=port_close`` (a packet
+       in progress at the fall): pass (run 69)
    * - 14
      - A link reset while the bridge is idle hangs, because the core's flush
        logic has no clock behind the root gate.

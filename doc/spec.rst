@@ -625,7 +625,8 @@ What each reset does
    ==================== =========================================== ===========================================
 
 Both resets together act as both columns, and where the columns differ the
-core reset's column holds (STATUS.link_abort is then cleared). After every
+core reset's column holds (STATUS.link_abort is then cleared), except that
+the NOTICE carries both causes. After every
 handshake the bridge sends one NOTICE word with the causes that are
 pending, so the controller learns of a core reset that it did not cause.
 Bit 0 stands for a core reset and bit 1 for a link reset. The link side

@@ -108,7 +108,7 @@ proc channel_edge {index} {
 # handshakes, the spine the decoder, engine and fail logger. The row
 # registers count with the array, the edge registers and channels with their
 # edge.
-set link_units {u_link_rx u_link_tx u_core_handshake u_link_handshake u_core_reset_sync u_link_reset_sync u_root_gate}
+set link_units {u_link_rx u_link_tx u_core_handshake u_link_handshake u_core_reset_sync u_link_reset_sync u_link_core_reset_sync u_root_gate}
 set spine_units {u_decoder u_engine u_fail_logger u_pattern_buffer}
 array set region {}
 set unplaced {}

@@ -188,7 +188,6 @@ module scb_decoder #(
 
   // word acceptance
   logic       notice_pending;
-  logic       notice_core;
   logic       rows_open;
   logic [1:0] word_index;
   logic       mask_read;
@@ -320,7 +319,7 @@ module scb_decoder #(
       reply_code <= '0;
       reply_opcode <= '0;
       reply_address <= '0;
-      reply_value <= {31'd0, notice_core};
+      reply_value <= '0;
     end else if (reply_load) begin
       reply_valid <= 1'b1;
       reply_notice <= 1'b0;
@@ -335,17 +334,15 @@ module scb_decoder #(
 
   assign reply_word = {1'b1, reply_notice, 1'b0, reply_error, reply_code, reply_opcode, 4'd0, reply_address, 8'd0, reply_value};
 
-  // NOTICE after every handshake, ahead of any other reply
+  // NOTICE after every handshake, ahead of any other reply. The link side
+  // sets its causes as it leaves.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       notice_pending <= 1'b0;
-      notice_core <= 1'b1;
-    end else if (clear) begin
+    else if (clear)
       notice_pending <= 1'b1;
-    end else if (notice_load) begin
+    else if (notice_load)
       notice_pending <= 1'b0;
-      notice_core <= 1'b0;
-    end
   end
 
   // STATUS

@@ -6,9 +6,17 @@
 // interrupted packet is taken from the link and dropped, so the decoder always
 // starts on a header. Pointers are Gray-coded and have no reset, because the
 // flush handshake holds them at zero.
+//
+// Either reset closes link_in_ready at once, so a reset can land just before
+// any edge. We register the transfer once, in accepted, and let the tracker
+// and the write pointer act on that register one cycle later. The word itself
+// is written at the transfer into the next free entry whenever the port's
+// register is set, so an entry is always written before the pointer passes
+// it, and no asynchronous clear reaches the pointer or an entry's gate.
 module scb_link_rx (
   input  logic        link_clk,
   input  logic        link_rst_n,
+  input  logic        link_core_rst_n,
   input  logic        link_open_next,
   input  logic        link_hold,
   input  logic        link_cleared,
@@ -45,43 +53,76 @@ module scb_link_rx (
     return binary[2:0];
   endfunction
 
-  // packet tracker
-  logic        accept;
+  // port
+  logic ready;
+  logic accept;
+  logic accepted;
+  logic link_released;
+
+  assign link_in_ready = ready && link_rst_n && link_core_rst_n;
+  assign accept = link_in_valid && link_in_ready;
+
+  always_ff @(posedge link_clk) begin
+    accepted <= accept;
+    link_released <= link_rst_n;
+  end
+
+  // packet tracker, on the word taken at the last edge
+  logic [9:0]  rows_taken;
+  logic [3:0]  write_gray;
   logic        first_word;
   logic        discard;
   logic        push;
   logic [11:0] words_left;
+  logic [11:0] words_left_next;
+  logic        discard_next;
 
-  assign accept = link_in_valid && link_in_ready;
+  // row count of the last word offered while ready was set, zero unless ROWS
+  always_ff @(posedge link_clk) begin
+    if (!link_released)
+      rows_taken <= '0;
+    else if (link_in_valid && ready)
+      rows_taken <= link_in_data[63:60] == OP_ROWS ? link_in_data[9:0] : 10'd0;
+  end
+
   assign first_word = words_left == 12'd0;
-  assign push = accept && (first_word || !discard);
+  assign push = accepted && (first_word || !discard);
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      words_left <= '0;
-      discard <= 1'b0;
+  always_comb begin
+    words_left_next = words_left;
+    discard_next = discard;
+    if (!link_released) begin
+      words_left_next = '0;
+      discard_next = 1'b0;
     end else begin
       if (link_cleared)
-        discard <= 1'b1;
-      else if (accept && first_word)
-        discard <= 1'b0;
-      if (accept)
-        words_left <= first_word ? (link_in_data[63:60] == OP_ROWS ? {link_in_data[9:0], 2'b00} : 12'd0) : words_left - 12'd1;
+        discard_next = 1'b1;
+      else if (accepted && first_word)
+        discard_next = 1'b0;
+      if (accepted)
+        words_left_next = first_word ? {rows_taken, 2'b00} : words_left - 12'd1;
     end
   end
 
+  always_ff @(posedge link_clk) begin
+    words_left <= words_left_next;
+    discard <= discard_next;
+  end
+
   // write pointer and ready
-  logic [3:0] write_gray;
+  logic [3:0] write_gray_next;
   logic [3:0] write_gray_after;
   logic [3:0] read_gray;
   logic [3:0] read_gray_link;
   logic       full_after;
 
+  assign write_gray_next = push ? gray_increment(write_gray) : write_gray;
+
   always_ff @(posedge link_clk) begin
     if (link_hold)
       write_gray <= '0;
-    else if (push)
-      write_gray <= gray_increment(write_gray);
+    else
+      write_gray <= write_gray_next;
   end
 
   scb_sync #(
@@ -93,16 +134,13 @@ module scb_link_rx (
     .q    (read_gray_link)
   );
 
-  // link_in_ready is a register, so it looks one word ahead
-  assign write_gray_after = push ? gray_increment(write_gray) : write_gray;
+  // The entry after the one that a word taken now would fill must be free too,
+  // because that word is pushed only in the next cycle.
+  assign write_gray_after = accept ? gray_increment(write_gray_next) : write_gray_next;
   assign full_after = write_gray_after == {~read_gray_link[3:2], read_gray_link[1:0]};
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n)
-      link_in_ready <= 1'b0;
-    else
-      link_in_ready <= link_open_next && !full_after;
-  end
+  always_ff @(posedge link_clk)
+    ready <= link_open_next && !full_after;
 
   // entries, each behind its own clock gate
   logic [64:0] entry [DEPTH];
@@ -112,7 +150,7 @@ module scb_link_rx (
 
     scb_clock_gate u_gate (
       .clk        (link_clk),
-      .enable     (push && gray_index(write_gray) == 3'(e)),
+      .enable     (link_in_valid && ready && gray_index(write_gray_next) == 3'(e)),
       .test_enable(dft_se),
       .gated_clk  (entry_clk)
     );
@@ -120,7 +158,7 @@ module scb_link_rx (
     logic [64:0] word;
 
     always_ff @(posedge entry_clk)
-      word <= {first_word, link_in_data};
+      word <= {words_left_next == 12'd0, link_in_data};
 
     assign entry[e] = word;
   end

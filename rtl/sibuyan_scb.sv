@@ -113,6 +113,17 @@ module sibuyan_scb #(
     .rst_n_sync(link_rst_n)
   );
 
+  // The core reset also closes both link ports at once and marks its NOTICE
+  // cause, so the link side has a synchronizer of its own for it.
+  logic link_core_rst_n;
+
+  scb_reset_sync u_link_core_reset_sync (
+    .clk       (clk_link),
+    .rst_n     (rst_core_n),
+    .dft_mode  (dft_mode),
+    .rst_n_sync(link_core_rst_n)
+  );
+
   // flush handshake
   logic core_stop;
   logic core_clear;
@@ -185,23 +196,24 @@ module sibuyan_scb #(
   logic        rx_take;
 
   scb_link_rx u_link_rx (
-    .link_clk      (clk_link),
-    .link_rst_n    (link_rst_n),
-    .link_open_next(link_open),
-    .link_hold     (link_clear),
-    .link_cleared  (link_cleared),
-    .link_in_valid (link_in_valid),
-    .link_in_data  (link_in_data),
-    .link_in_ready (link_in_ready),
-    .core_clk      (clk_core),
-    .core_run      (core_run),
-    .core_hold     (core_clear),
-    .core_cleared  (core_cleared),
-    .read_valid    (rx_valid),
-    .read_word     (rx_word),
-    .read_take     (rx_take),
-    .has_data      (rx_has_data),
-    .dft_se        (dft_se)
+    .link_clk       (clk_link),
+    .link_rst_n     (link_rst_n),
+    .link_core_rst_n(link_core_rst_n),
+    .link_open_next (link_open),
+    .link_hold      (link_clear),
+    .link_cleared   (link_cleared),
+    .link_in_valid  (link_in_valid),
+    .link_in_data   (link_in_data),
+    .link_in_ready  (link_in_ready),
+    .core_clk       (clk_core),
+    .core_run       (core_run),
+    .core_hold      (core_clear),
+    .core_cleared   (core_cleared),
+    .read_valid     (rx_valid),
+    .read_word      (rx_word),
+    .read_take      (rx_take),
+    .has_data       (rx_has_data),
+    .dft_se         (dft_se)
   );
 
   // decoder and registers
@@ -537,25 +549,26 @@ module sibuyan_scb #(
   assign fail_word_taken = fail_word_valid & ~reply_valid & tx_ready;
 
   scb_link_tx u_link_tx (
-    .core_clk      (clk_core),
-    .entry_clk     (core_gclk),
-    .core_run      (core_run),
-    .core_hold     (core_clear),
-    .core_cleared  (core_cleared),
-    .write_valid   (tx_valid),
-    .write_word    (tx_word),
-    .write_ready   (tx_ready),
-    .has_data      (tx_has_data),
-    .link_clk      (clk_link),
-    .link_rst_n    (link_rst_n),
-    .link_run      (link_run),
-    .link_open_next(link_open),
-    .link_hold     (link_clear),
-    .link_cleared  (link_cleared),
-    .link_out_valid(link_out_valid),
-    .link_out_data (link_out_data),
-    .link_out_ready(link_out_ready),
-    .dft_se        (dft_se)
+    .core_clk       (clk_core),
+    .entry_clk      (core_gclk),
+    .core_run       (core_run),
+    .core_hold      (core_clear),
+    .core_cleared   (core_cleared),
+    .write_valid    (tx_valid),
+    .write_word     (tx_word),
+    .write_ready    (tx_ready),
+    .has_data       (tx_has_data),
+    .link_clk       (clk_link),
+    .link_rst_n     (link_rst_n),
+    .link_core_rst_n(link_core_rst_n),
+    .link_run       (link_run),
+    .link_open_next (link_open),
+    .link_hold      (link_clear),
+    .link_cleared   (link_cleared),
+    .link_out_valid (link_out_valid),
+    .link_out_data  (link_out_data),
+    .link_out_ready (link_out_ready),
+    .dft_se         (dft_se)
   );
 
   // latency checks
