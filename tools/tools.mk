@@ -78,3 +78,12 @@ endef
 # Metal-only changes route with the router's own option that keeps the
 # antenna cure to metal
 export ECO_HOOKS := $(abspath tools/eco_hooks.tcl)
+
+# Timed simulation of one unit: the unit synthesized alone
+# (tools/synth_unit.tcl PLATFORM_DIR OUT_DIR THREADS TOP LIBERTY SDC RTL_FILES..),
+# then run with the delays of an SDF file and the timing checks reported, not
+# turned into X. The script fills in {top}, {files}, {include}, {scope},
+# {sdf}, {checks} and {steps}.
+UNIT_SYNTH_RUN = $(SYNTHESIS) tools/synth_unit.tcl
+TIMED_SIM_RUN = $(SIMULATOR) sim --threads 1 --build-threads 1 --seed 1 --top {top} -I {include} \
+  -sdf max:{scope}={sdf} -tchk_report {checks} -f {files} +steps={steps}
