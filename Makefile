@@ -546,6 +546,43 @@ xprop-sim-fault: $(SIM_NETLIST)
 	python3 scripts/xprop_sim.py --metal-revision $(METAL_REVISION) --reset-ns 0 --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_fault_rtl --expect-failure
 	python3 scripts/xprop_sim.py $(SIM_NETLIST) --metal-revision $(METAL_REVISION) --reset-ns 0 --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/xprop_fault_netlist --expect-failure
 
+# Timed simulation of the receive FIFO with link reset falls swept across a
+# link clock edge, or of the transmit FIFO (TIMED_UNIT=tx) with write_valid
+# and core_run falls swept across a core clock edge, on one revision of its
+# RTL (a commit, or worktree). It fails when a stale word is read. Each
+# revision has its own bench wrapper, scripts/timed_fifo_REVISION.sv or
+# scripts/timed_fifo_tx_REVISION.sv.
+TIMED_UNIT ?= rx
+TIMED_REVISION ?= c572c29
+TIMED_WRAPPER ?=
+TIMED_RESET_PORT ?=
+TIMED_DIR ?= $(BUILD)/timed_fifo/$(if $(filter tx,$(TIMED_UNIT)),tx_)$(TIMED_REVISION)
+.PHONY: timed-fifo timed-fifo-check
+timed-fifo: $(PLATFORM_DIR)/done
+	python3 scripts/timed_fifo_sim.py --unit $(TIMED_UNIT) --revision $(TIMED_REVISION) --platform $(PLATFORM_DIR) \
+	  --threads 4 --corners ss tt ff --synthesis '$(UNIT_SYNTH_RUN)' --simulator '$(TIMED_SIM_RUN)' --out $(TIMED_DIR) \
+	  $(if $(TIMED_WRAPPER),--wrapper $(TIMED_WRAPPER)) $(if $(TIMED_RESET_PORT),--reset-port '$(TIMED_RESET_PORT)')
+
+# Both FIFOs before the repair of the reset races (commit c572c29), which must
+# read stale words (exit 1), and as they are now, which must read none: the
+# receive FIFO with a link reset and with a core reset swept, the transmit
+# FIFO with the core reset's clear of write_valid and core_run swept
+TIMED_CHECK_DIR = $(BUILD)/timed_fifo/check
+timed-fifo-check: $(PLATFORM_DIR)/done
+	rm -rf $(TIMED_CHECK_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory timed-fifo TIMED_DIR=$(TIMED_CHECK_DIR)/rx_c572c29; \
+	grep -q '^timed_fifo: FAILED: stale' $(TIMED_CHECK_DIR)/rx_c572c29/summary.txt || status=1; \
+	$(MAKE) --no-print-directory timed-fifo TIMED_UNIT=tx TIMED_DIR=$(TIMED_CHECK_DIR)/tx_c572c29; \
+	grep -q '^timed_fifo: FAILED: stale' $(TIMED_CHECK_DIR)/tx_c572c29/summary.txt || status=1; \
+	$(MAKE) --no-print-directory timed-fifo TIMED_REVISION=worktree TIMED_WRAPPER=scripts/timed_fifo_link_reset.sv \
+	  TIMED_DIR=$(TIMED_CHECK_DIR)/rx_link_reset || status=1; \
+	$(MAKE) --no-print-directory timed-fifo TIMED_REVISION=worktree TIMED_WRAPPER=scripts/timed_fifo_core_reset.sv \
+	  TIMED_RESET_PORT=link_core_rst_n TIMED_DIR=$(TIMED_CHECK_DIR)/rx_core_reset || status=1; \
+	$(MAKE) --no-print-directory timed-fifo TIMED_UNIT=tx TIMED_REVISION=worktree TIMED_WRAPPER=scripts/timed_fifo_tx_staged.sv \
+	  TIMED_DIR=$(TIMED_CHECK_DIR)/tx_staged || status=1; \
+	exit $$status
+
 # Idle power, estimate correlation and stage margins. They read the layout in
 # CHECKED_LAYOUT, the flow's own unless another folder is named.
 CHECKED_LAYOUT ?= $(LAYOUT_DIR)
