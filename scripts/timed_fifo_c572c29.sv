@@ -13,6 +13,9 @@ module timed_fifo_dut (
   output logic        read_valid,
   output logic [64:0] read_word
 );
+  // link clocks from a word's entry write to the pointer advance past it
+  localparam int POINTER_CYCLES = 0;
+
   scb_link_rx u_fifo (
     .link_clk      (link_clk),
     .link_rst_n    (link_rst_n),

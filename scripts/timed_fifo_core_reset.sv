@@ -14,6 +14,9 @@ module timed_fifo_dut (
   output logic        read_valid,
   output logic [64:0] read_word
 );
+  // link clocks from a word's entry write to the pointer advance past it
+  localparam int POINTER_CYCLES = 1;
+
   // The link side is reset once at power-up. It sees the core reset through
   // its two-stage flag synchronizer and then closes until the handshake ends,
   // here one link clock after the release.

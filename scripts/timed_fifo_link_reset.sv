@@ -14,6 +14,9 @@ module timed_fifo_dut (
   output logic        read_valid,
   output logic [64:0] read_word
 );
+  // link clocks from a word's entry write to the pointer advance past it
+  localparam int POINTER_CYCLES = 1;
+
   // The handshake closes the port at once with the reset and opens it again
   // at a link clock edge some time after the release.
   logic reopened_n = 1'b0;

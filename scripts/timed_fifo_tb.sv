@@ -115,6 +115,7 @@ module timed_fifo_tb;
     logic [3:0] pointer_after;
     logic [15:0] entry_before;
     logic [15:0] entry_after;
+    logic [15:0] entries_at_edge [8];
     int index;
 
     flush();
@@ -139,7 +140,22 @@ module timed_fifo_tb;
       end
       begin
         @(posedge link_clk);
-        sample_write(LINK_PERIOD / 2, index, pointer_before, pointer_after, entry_before, entry_after);
+        if (u_dut.POINTER_CYCLES == 0)
+          sample_write(LINK_PERIOD / 2, index, pointer_before, pointer_after, entry_before, entry_after);
+        else begin
+          // The word is written at the target edge into the entry that the
+          // pointer passes one link clock later.
+          for (int e = 0; e < 8; e++)
+            entries_at_edge[e] = entry_low[e];
+          #(LINK_PERIOD / 2);
+          index = gray_index(write_pointer);
+          entry_before = entries_at_edge[index];
+          entry_after = entry_low[index];
+          @(posedge link_clk);
+          pointer_before = write_pointer;
+          #(LINK_PERIOD / 2);
+          pointer_after = write_pointer;
+        end
       end
     join
 
