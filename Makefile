@@ -267,7 +267,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_COMMITTED := sibuyan_scb.lef $(foreach corner,$(VIEW_CORNERS),sibuyan_scb__$(corner).lib sibuyan_scb_shift__$(corner).lib)
-HANDOFF_RUN ?= run 54
+HANDOFF_RUN ?= run 70
 .PHONY: views-commit views-check-fault flow-setup rc-parts estimate-fit
 
 # VIEWS_SOURCE names another layout folder, such as a patched layout's.
@@ -288,11 +288,10 @@ views-of-layout:
 	$(LOG_CHECK) $(VIEWS_DIR)/views_*.log
 	cp constraints/*.sdc $(VIEWS_DIR)/constraints/
 
-# The abstract and the timing models of the base are committed under
-# views/release_1.4/ as built; views/ holds the delivered release's
+# The abstract and the timing models of the layout are committed in views/
+# as built
 views-commit: views
-	mkdir -p views/release_1.4
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/release_1.4/
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
 
 # The checks must fail on a copy of the views in which the fast model's
 # core clock is no clock, the slow shift model bears the functional model's

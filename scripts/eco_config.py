@@ -73,7 +73,7 @@ if args.synth:
 if args.patched_views:
     changes.append(('built = "$build/views/', f'built = "{args.layout}/views/'))
 if args.committed_views:
-    changes.append(('committed = "views/release_1.4/', f'committed = "{args.committed_views}/'))
+    changes.append(('committed = "views/', f'committed = "{args.committed_views}/'))
 for old, new in changes:
     if old not in text:
         sys.exit(f'{args.settings}: no line {old}')

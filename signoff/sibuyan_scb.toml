@@ -30,35 +30,35 @@ lef = "$build/platform/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$build/platform/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
-# Hand-off views of the base, committed as 'make views' builds them for its
-# signed-off layout ('make views-commit' copies them into views/release_1.4/;
-# a patched layout's configuration names the delivered views in views/)
+# Hand-off views, committed as 'make views' builds them for the layout
+# ('make views-commit' copies them into views/; a metal-only patch's
+# configuration names the folder of its own views)
 [[rebuilt]]
-committed = "views/release_1.4/sibuyan_scb.lef"
+committed = "views/sibuyan_scb.lef"
 built = "$build/views/sibuyan_scb.lef"
 
 [[rebuilt]]
-committed = "views/release_1.4/sibuyan_scb__ss_100C_1v60.lib"
+committed = "views/sibuyan_scb__ss_100C_1v60.lib"
 built = "$build/views/sibuyan_scb__ss_100C_1v60.lib"
 
 [[rebuilt]]
-committed = "views/release_1.4/sibuyan_scb__tt_025C_1v80.lib"
+committed = "views/sibuyan_scb__tt_025C_1v80.lib"
 built = "$build/views/sibuyan_scb__tt_025C_1v80.lib"
 
 [[rebuilt]]
-committed = "views/release_1.4/sibuyan_scb__ff_n40C_1v95.lib"
+committed = "views/sibuyan_scb__ff_n40C_1v95.lib"
 built = "$build/views/sibuyan_scb__ff_n40C_1v95.lib"
 
 [[rebuilt]]
-committed = "views/release_1.4/sibuyan_scb_shift__ss_100C_1v60.lib"
+committed = "views/sibuyan_scb_shift__ss_100C_1v60.lib"
 built = "$build/views/sibuyan_scb_shift__ss_100C_1v60.lib"
 
 [[rebuilt]]
-committed = "views/release_1.4/sibuyan_scb_shift__tt_025C_1v80.lib"
+committed = "views/sibuyan_scb_shift__tt_025C_1v80.lib"
 built = "$build/views/sibuyan_scb_shift__tt_025C_1v80.lib"
 
 [[rebuilt]]
-committed = "views/release_1.4/sibuyan_scb_shift__ff_n40C_1v95.lib"
+committed = "views/sibuyan_scb_shift__ff_n40C_1v95.lib"
 built = "$build/views/sibuyan_scb_shift__ff_n40C_1v95.lib"
 
 # Planted faults that the bench must catch at this grade's core period: a
