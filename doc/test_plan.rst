@@ -22,7 +22,8 @@ Runs
    ``idle``               a short test, then the link at rest with the root gate shut
    ``errors``             refused packets of every kind, each with its error word, and a
                           packet one row too long after every row of a test
-   ``backpressure``       ``link_out`` stalled and released while records are sent
+   ``backpressure``       ``link_out`` stalled and released while records are sent, and a
+                          full transmit FIFO emptied one word at a time
    ``masks``              static and per-shift masks, the compactor and the compare
    ``config_order``       register writes in every order around START, and mode changes
    ``resets``             each reset alone in the middle of traffic, then in test mode
@@ -172,6 +173,10 @@ ROWS), so the burst stalled. The count of rows that the test still expects
 had gone wrong, and no check at 10 ns met it. The errors run now checks that
 count at every row of a test (see Rows still expected).
 
+Mutant 8 breaks the transmit FIFO's full test in the clock after a push. It
+is not equivalent either, and the backpressure run now catches it at both
+grades (see A full transmit FIFO).
+
 Pending channels at a core reset
 --------------------------------
 
@@ -301,6 +306,57 @@ whichever core clock the header reaches the decoder in. Started 0 to 113 ns
 later, which covers every link phase of the 12.5 ns clock (the edges repeat
 every 100 ns), the case failed the mutant at the first row each time, and at
 10 ns as well. The design passes every run at both grades with it.
+
+A full transmit FIFO
+--------------------
+
+A word taken by the transmit FIFO is staged for one core clock before it is
+written into its entry. In that clock ``write_ready`` compares the write
+pointer one step ahead (``write_gray_staged``) with the full mark. Mutant 8
+sets the Gray-to-binary term ``binary[i+1] ^ gray[i]`` to 0 in that step
+(``rtl/scb_link_tx.sv``, line 43), so the step is wrong from every pointer
+but binary 0 and 8. With seven entries written and the eighth word staged,
+the mutant can then raise ``write_ready``, and a ninth word overwrites the
+oldest entry that the link has not read. Two conditions must meet for this
+to show at the ports. A second word must be offered in the clock right
+after the push into the last free entry, and the link must not have read
+that oldest entry yet. While the link drains, its read pointer reaches the
+core side two stages late, so the overwritten entry has usually been read
+already.
+
+A probe bound into the design found that the old backpressure run met the
+clock once, at about 14.7 us at both grades, but with ``link_out_ready``
+high. The link had already read the entry that the ninth word would
+overwrite, which is why the mutant survived.
+
+The run therefore ends with a phase that keeps ``link_out_ready`` low
+through a buffer-mode test of two 40-row patterns whose first pattern fails
+in channel 6 at every shift. ``link_out`` and all eight entries fill, and
+a FAIL word waits behind them. Eight rounds follow. Each queues a READ of a
+mask register, waits until the READ has been taken and 400 ns more so that
+its reply is waiting, and raises ``link_out_ready`` at exactly one
+``clk_link`` edge. The freed entry takes the reply, because replies go
+first, and the FAIL word is offered in the next core clock against a full
+FIFO. The read pointer moves one entry each round, so every entry is the
+freed one once. In seven of the eight rounds the mutant's step differs from
+the design's. A round in which more or fewer than one word leaves fails the
+run, and the order and completeness checks of replies and records apply as
+everywhere else.
+
+.. table:: The phase on mutant 8
+
+   ======= ==================================================================
+   grade   result
+   ======= ==================================================================
+   12.5 ns backpressure fails at 65,670 ns, a REPLY for address 0x11 where
+           0x10 was due, then FAIL records out of order, and 30 records
+           and 2 replies still due when the phase gave up
+   10 ns   backpressure fails at 59,530 ns, a FAIL record out of order, then
+           a DONE among the FAIL words and replies out of order
+   ======= ==================================================================
+
+The design passes the run at both grades. The phase adds 17 to 18 us of
+simulated time (75 us in all at 12.5 ns, 68 us at 10 ns).
 
 Release 1.5: the fail flag
 --------------------------

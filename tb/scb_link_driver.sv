@@ -18,6 +18,7 @@ module scb_link_driver (
   bit          word_held;
   logic [63:0] held_data;
   int          ready_low_cycles;
+  int          words_taken;
   bit          trace;
 
   // port values at the rising edge: the last value before the edge's own
@@ -52,6 +53,7 @@ module scb_link_driver (
     word_held = 0;
     held_data = '0;
     ready_low_cycles = 0;
+    words_taken = 0;
   end
 
   always @(negedge rst_link_n) begin
@@ -176,8 +178,10 @@ module scb_link_driver (
     if (live && valid_at_edge === 1'b1) begin
       if (trace && out_ready)
         $display("%0.1f ns: link out %h", $realtime, data_at_edge);
-      if (out_ready)
+      if (out_ready) begin
         scoreboard::receive_word(data_at_edge);
+        words_taken++;
+      end
       else begin
         word_held = 1;
         held_data = data_at_edge;

@@ -542,8 +542,49 @@ module sibuyan_scb_tb;
     out_ready_mode = 3;
     settle("replies under back-pressure");
     out_ready_mode = 0;
+
+    // A full transmit FIFO gives up one word at a time while a reply and a
+    // record both wait, so the two are offered on consecutive core clocks
+    // against a single free entry. Eight rounds free each entry in turn.
+    scoreboard::send_write(REG_CONTROL, 0);
+    settle("buffer mode");
+    out_ready_mode = 1;
+    begin_test(40, 2);
+    plan_fail_every_shift = 1 << 6;
+    plan_fail_patterns = 1;
+    scoreboard::send_patterns(2, 8);
+    scoreboard::clear_plan();
+    limit = $realtime + 20000.0;
+    while (link_queue.size() > 0 && $realtime < limit)
+      @(negedge clk_link);
+    wait_ns(2000.0);
+    for (int n = 0; n < 8; n++) begin
+      int taken;
+      scoreboard::send_read(REG_MASK_LO + n);
+      limit = $realtime + 2000.0;
+      while (link_queue.size() > 0 && $realtime < limit)
+        @(negedge clk_link);
+      wait_ns(400.0);
+      taken = link.words_taken;
+      take_one_word();
+      wait_ns(400.0);
+      if (link.words_taken != taken + 1)
+        scoreboard::bench_fail($sformatf("round %0d: %0d words left a full transmit FIFO for one edge of link_out_ready",
+                                         n, link.words_taken - taken));
+    end
+    out_ready_mode = 0;
+    settle("one word at a time from a full transmit FIFO");
+
     scoreboard::send_read_all();
     settle("final reads");
+  endtask
+
+  // link_out_ready high at exactly one clk_link edge
+  task automatic take_one_word();
+    link_sync();
+    out_ready_mode = 0;
+    link_sync();
+    out_ready_mode = 1;
   endtask
 
   // ---------------------------------------------------------------------
