@@ -327,7 +327,13 @@ domain alone does are given in the specification (Resets). At the ports:
   interrupted packet after the handshake from the first word that was not
   taken, and the link side drops those words. A word waiting in
   ``link_out`` is dropped. The controller sees NOTICE with bit 0 set and
-  must send the lost packets again.
+  must send the lost packets again. Note that ``rst_core_n`` is
+  asynchronous: if it falls within a few nanoseconds before a ``clk_link``
+  edge at which a word is offered, the controller and the link side can
+  disagree on whether that word was taken, and the link side then drops one
+  word too many or too few of the interrupted packet. A controller that
+  cannot exclude this follows a core reset in mid-packet with a link reset,
+  which clears the tracker.
 * After a link reset alone, a running test is aborted, STATUS.link_abort is
   set if a test was running, configuration is kept, and NOTICE with bit 1
   set is sent. No DONE is sent for the aborted test. STATUS.fail_seen is
