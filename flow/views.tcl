@@ -323,11 +323,8 @@ proc check_liberty {file mode corner block} {
     if {[dict get $pin direction] ne $direction} { fault "$file: pin $name is [dict get $pin direction]" }
     set clock [port_clock $name]
     # The core reset also enters the link domain through a synchronizer of
-    # its own, and in shift mode the synchronizers pass both reset pins
-    # straight to the gates that close the link ports.
+    # its own.
     if {$name eq "rst_core_n"} { set clock {clk_core clk_link} }
-    if {$mode eq "shift" && $name eq "link_in_ready"} { set clock {clk_link rst_core_n rst_link_n} }
-    if {$mode eq "shift" && $name eq "link_out_valid"} { set clock {clk_link rst_core_n} }
     set types [lmap arc [dict get $pin arcs] { lindex $arc 1 }]
     set clocks [lsort -unique [lmap arc [dict get $pin arcs] { lindex $arc 0 }]]
     if {[string match clk_* $name]} {

@@ -16,7 +16,7 @@
 module scb_link_rx (
   input  logic        link_clk,
   input  logic        link_rst_n,
-  input  logic        link_core_rst_n,
+  input  logic        link_ports_open,
   input  logic        link_open_next,
   input  logic        link_hold,
   input  logic        link_cleared,
@@ -59,7 +59,7 @@ module scb_link_rx (
   logic accepted;
   logic link_released;
 
-  assign link_in_ready = ready && link_rst_n && link_core_rst_n;
+  assign link_in_ready = ready && link_ports_open;
   assign accept = link_in_valid && link_in_ready;
 
   always_ff @(posedge link_clk) begin

@@ -24,6 +24,7 @@ module scb_link_tx (
   input  logic        link_clk,
   input  logic        link_rst_n,
   input  logic        link_core_rst_n,
+  input  logic        link_ports_open,
   input  logic        link_run,
   input  logic        link_open_next,
   input  logic        link_hold,
@@ -159,7 +160,7 @@ module scb_link_tx (
   end
 
   // link_out register, closed at once by either reset
-  assign link_out_valid = out_valid && link_core_rst_n;
+  assign link_out_valid = out_valid && link_ports_open;
   assign notice_taken = link_out_valid && link_out_ready && link_out_data[63:60] == OP_NOTICE;
 
   always_ff @(posedge link_clk or negedge link_rst_n) begin

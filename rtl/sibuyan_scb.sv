@@ -99,30 +99,45 @@ module sibuyan_scb #(
   logic core_rst_n;
   logic link_rst_n;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   scb_reset_sync u_core_reset_sync (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .dft_mode  (dft_mode),
-    .rst_n_sync(core_rst_n)
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .dft_mode   (dft_mode),
+    .rst_n_sync (core_rst_n),
+    .rst_n_stage()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  logic link_rst_stage_n;
 
   scb_reset_sync u_link_reset_sync (
-    .clk       (clk_link),
-    .rst_n     (rst_link_n),
-    .dft_mode  (dft_mode),
-    .rst_n_sync(link_rst_n)
+    .clk        (clk_link),
+    .rst_n      (rst_link_n),
+    .dft_mode   (dft_mode),
+    .rst_n_sync (link_rst_n),
+    .rst_n_stage(link_rst_stage_n)
   );
 
   // The core reset also closes both link ports at once and marks its NOTICE
   // cause, so the link side has a synchronizer of its own for it.
   logic link_core_rst_n;
+  logic link_core_rst_stage_n;
 
   scb_reset_sync u_link_core_reset_sync (
-    .clk       (clk_link),
-    .rst_n     (rst_core_n),
-    .dft_mode  (dft_mode),
-    .rst_n_sync(link_core_rst_n)
+    .clk        (clk_link),
+    .rst_n      (rst_core_n),
+    .dft_mode   (dft_mode),
+    .rst_n_sync (link_core_rst_n),
+    .rst_n_stage(link_core_rst_stage_n)
   );
+
+  // The link ports close on the synchronizers' own stages, which a reset
+  // clears at once in every mode. The test bypass would put the reset pins
+  // straight onto the ports in shift mode.
+  logic link_ports_open;
+
+  assign link_ports_open = link_rst_stage_n && link_core_rst_stage_n;
 
   // flush handshake
   logic core_stop;
@@ -198,7 +213,7 @@ module sibuyan_scb #(
   scb_link_rx u_link_rx (
     .link_clk       (clk_link),
     .link_rst_n     (link_rst_n),
-    .link_core_rst_n(link_core_rst_n),
+    .link_ports_open(link_ports_open),
     .link_open_next (link_open),
     .link_hold      (link_clear),
     .link_cleared   (link_cleared),
@@ -561,6 +576,7 @@ module sibuyan_scb #(
     .link_clk       (clk_link),
     .link_rst_n     (link_rst_n),
     .link_core_rst_n(link_core_rst_n),
+    .link_ports_open(link_ports_open),
     .link_run       (link_run),
     .link_open_next (link_open),
     .link_hold      (link_clear),

@@ -34,7 +34,7 @@ module timed_fifo_dut (
   scb_link_rx u_fifo (
     .link_clk       (link_clk),
     .link_rst_n     (power_up_n),
-    .link_core_rst_n(link_rst_n),
+    .link_ports_open(link_rst_n),
     .link_open_next (!core_stop_seen[1] && reopened_n && !link_hold),
     .link_hold      (link_hold),
     .link_cleared   (link_cleared),

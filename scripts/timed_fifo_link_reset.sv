@@ -27,7 +27,7 @@ module timed_fifo_dut (
   scb_link_rx u_fifo (
     .link_clk       (link_clk),
     .link_rst_n     (link_rst_n),
-    .link_core_rst_n(1'b1),
+    .link_ports_open(link_rst_n),
     .link_open_next (link_rst_n && reopened_n && !link_hold),
     .link_hold      (link_hold),
     .link_cleared   (link_cleared),

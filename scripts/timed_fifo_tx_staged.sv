@@ -32,6 +32,7 @@ module timed_fifo_dut (
     .link_clk       (link_clk),
     .link_rst_n     (link_rst_n),
     .link_core_rst_n(link_rst_n),
+    .link_ports_open(link_rst_n),
     .link_run       (1'b1),
     .link_open_next (1'b1),
     .link_hold      (link_hold),
