@@ -125,6 +125,44 @@ read_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
+# Scan enable leaves over the fanout limit
+# The repairs can join two leaves of the scan enable's tree (68 loads on one
+# net in run 73, against the limit of 64 that the check below holds). The
+# eastern half of such a leaf's loads gets a buffer of its own.
+set split_nets 0
+set front [list [$block findNet dft_se]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clk)?buf_} $master]} { lappend next [[$inst findITerm X] getNet] }
+      if {[regexp {__(clk)?inv_} $master]} { lappend next [[$inst findITerm Y] getNet] }
+      lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+    }
+    if {[llength $loads] <= 64} continue
+    set east [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $east {
+      lassign $load x y iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+    }
+    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_4 \
+      -location [list [um [expr {$sum_x / [llength $east]}]] [um [expr {$sum_y / [llength $east]}]]] \
+      -buffer_name scan_enable_split -net_name scan_enable_split
+    incr split_nets
+  }
+  set front $next
+}
+puts "cts: $split_nets scan enable leaves over 64 loads split"
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -241,6 +241,23 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 repair_design_test_ports -slew_margin 10
 incr changed [place_and_route_changes $before 2]
 
+# Round 3, only where round 2's repair, judged on the wires that it had not
+# yet routed, left limits missed on the new extraction (five in run 73, on
+# scan enable nets into channel 6's clock gates). The wider slew margin
+# covers the new wires' own edges.
+extract_corners eco_round2
+unset_case_analysis [get_ports {dft_se dft_mode}]
+set misses [limit_misses]
+set_case_analysis 0 [get_ports {dft_se dft_mode}]
+puts "eco: $misses slew, capacitance and fanout misses after round 2"
+if {$misses} {
+  set before [snapshot]
+  global_route -start_incremental
+  repair_design_test_ports -slew_margin 20
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  incr changed [place_and_route_changes $before 3]
+}
+
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
