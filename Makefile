@@ -267,7 +267,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_COMMITTED := sibuyan_scb.lef $(foreach corner,$(VIEW_CORNERS),sibuyan_scb__$(corner).lib sibuyan_scb_shift__$(corner).lib)
-HANDOFF_RUN ?= run 72
+HANDOFF_RUN ?= run 73
 .PHONY: views-commit views-check-fault flow-setup rc-parts estimate-fit
 
 # VIEWS_SOURCE names another layout folder, such as a patched layout's.
@@ -575,9 +575,9 @@ timed-fifo-check: $(PLATFORM_DIR)/done
 	$(MAKE) --no-print-directory timed-fifo TIMED_UNIT=tx TIMED_DIR=$(TIMED_CHECK_DIR)/tx_c572c29; \
 	grep -q '^timed_fifo: FAILED: stale' $(TIMED_CHECK_DIR)/tx_c572c29/summary.txt || status=1; \
 	$(MAKE) --no-print-directory timed-fifo TIMED_REVISION=worktree TIMED_WRAPPER=scripts/timed_fifo_link_reset.sv \
-	  TIMED_DIR=$(TIMED_CHECK_DIR)/rx_link_reset || status=1; \
+	  TIMED_RESET_PORT='link_rst_n link_ports_open' TIMED_DIR=$(TIMED_CHECK_DIR)/rx_link_reset || status=1; \
 	$(MAKE) --no-print-directory timed-fifo TIMED_REVISION=worktree TIMED_WRAPPER=scripts/timed_fifo_core_reset.sv \
-	  TIMED_RESET_PORT=link_core_rst_n TIMED_DIR=$(TIMED_CHECK_DIR)/rx_core_reset || status=1; \
+	  TIMED_RESET_PORT=link_ports_open TIMED_DIR=$(TIMED_CHECK_DIR)/rx_core_reset || status=1; \
 	$(MAKE) --no-print-directory timed-fifo TIMED_UNIT=tx TIMED_REVISION=worktree TIMED_WRAPPER=scripts/timed_fifo_tx_staged.sv \
 	  TIMED_DIR=$(TIMED_CHECK_DIR)/tx_staged || status=1; \
 	exit $$status
