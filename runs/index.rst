@@ -91,6 +91,13 @@ that decided something.
    65    tree, 10 ns     +0.394     0         +0.080    n/a         n/a        463,330    grade_100_trial.rst
    66    function only   n/a        n/a       n/a       n/a         n/a        n/a        bench_grades.rst
    67    function only   n/a        n/a       n/a       n/a         n/a        n/a        bench_grades.rst
+   68    timed sweeps    n/a        n/a       n/a       n/a         n/a        n/a        resets_1.rst
+   69    function only   n/a        n/a       n/a       n/a         n/a        n/a        resets_1.rst
+   70    placed to GDS   +1.879     0         +0.034    n/a         0          445,033    resets_1.rst
+   71    placed to GDS   +1.771     0         n/a       n/a         0          n/a        resets_1.rst
+   72    placed to GDS   -0.027     -0.027    +0.045    n/a         0          444,797    resets_1.rst
+   73    placed to GDS   +1.784     0         +0.037    n/a         0          444,807    resets_1.rst
+   74    function only   n/a        n/a       n/a       n/a         n/a        n/a        resets_1.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -190,4 +197,14 @@ placement's wire estimates, and its area is the cell area after the tree
 (``grade_100_trial.rst``). Runs 66 and 67 are the sign-off command's function
 checks of the testbench for both grades (lock, design, bench, coverage,
 mutants and the planted faults), at 12.5 ns and at 10 ns, with no layout
-(``bench_grades.rst``).
+(``bench_grades.rst``). Run 68 is the timed gate-level sweep of both link
+FIFOs before and after the reset repairs (``make timed-fifo-check``), and run
+69 the function checks of both grades on the repaired RTL. Runs 70, 72 and
+73 laid the repaired sources out from clean clones of commits 1b06458,
+adb1757 and 7636793 with ``make signoff SIGNOFF_FLAGS=--record`` and give
+the sign-off command's figures; run 72's slack is its one failing path, in
+``shift`` (``func`` +1.804 ns). Run 71 is a layout in the working build
+folder with a trial spare plan, judged by the own checks alone (its slack
+is the flow's). Run 73 is the layout of the present sources. Run 74 is the
+100 MHz configuration's function checks and planted faults on commit
+7636793 (``resets_1.rst``).

@@ -1,22 +1,22 @@
 name,figure,value
 sibuyan_scb,bench_buffer_clocks_per_shift,1
-sibuyan_scb,bench_cycles,3856
-sibuyan_scb,bench_idle_end_ns,25962
-sibuyan_scb,bench_idle_start_ns,5962
+sibuyan_scb,bench_cycles,3866
+sibuyan_scb,bench_idle_end_ns,26002
+sibuyan_scb,bench_idle_start_ns,6002
 sibuyan_scb,bench_stream_clocks_per_shift,7
-sibuyan_scb,cell_area_um2,442636
-sibuyan_scb,core_area_um2,4.46838e+06
-sibuyan_scb,die_area_um2,4.56152e+06
+sibuyan_scb,cell_area_um2,444807
+sibuyan_scb,core_area_um2,4.49059e+06
+sibuyan_scb,die_area_um2,4.58397e+06
 sibuyan_scb,excepted_endpoints,5242
 sibuyan_scb,exceptions,10
-sibuyan_scb,hold_slack_ns,0.049296
+sibuyan_scb,hold_slack_ns,0.036875
 sibuyan_scb,max_delays_ns,12.5
 sibuyan_scb,period_ns,12.5
-sibuyan_scb,power_mw,105.315
-sibuyan_scb,setup_slack_ns,2.01007
-sibuyan_scb,synth_cells,24822
-sibuyan_scb,timed_endpoints,45113
-sibuyan_scb,wire_length_um,3.22672e+06
+sibuyan_scb,power_mw,105.409
+sibuyan_scb,setup_slack_ns,1.78412
+sibuyan_scb,synth_cells,24773
+sibuyan_scb,timed_endpoints,45416
+sibuyan_scb,wire_length_um,3.26122e+06
 sibuyan_scb_credit,bench_buffer_clocks_per_shift,1
 sibuyan_scb_credit,bench_cycles,3856
 sibuyan_scb_credit,bench_idle_end_ns,25962
