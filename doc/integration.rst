@@ -11,56 +11,53 @@ specification (sections Ports, Packets, Registers and Timing at the ports),
 and is not repeated here.
 
 Every figure below names the run it comes from. The delivered views are
-those of run 63, the layout of release 1.5: release 1.4's layout (run 54,
-which adds spare cells to release 1.3) with the fail flag of STATUS and the
-metal revision of ID made on metal alone (the specification, Metal
-revisions). Only met1 to met4, their vias and the contacts to the used
-spares differ from run 54, so the pins, outline, straps and chains are run
-54's, and a figure that names run 54 or 56 holds for release 1.5 unless a
-run 63 or 64 figure beside it says otherwise. Runs 21,
-24, 32, 52 and 54 share the floorplan, so the outline, pins, supply straps
-and scan chains that name run 21 hold for run 54 too. Figures that name run
-52 or 53 were not measured again on run 54. Run 54's whole sign-off run
-passed every check but one goal: the die is 4.56 mm2 against the goal of at
-most 3.47 mm2, a listed miss whose cause the specification gives under
-Floorplan. The sign-off command therefore reports the block as open rather
-than signed off. Should the layout change again, the views and these
-figures are refreshed as described under Refreshing the figures.
+those of run 73, a new layout of the RTL that carries release 1.5's function
+and the repairs of the resets (the specification, Resets): either reset
+closes the link ports at once, ``rst_core_n`` has a synchronizer of its own
+in the link domain for this, and no reset can split a write into the
+transmit FIFO. Because the block was placed and routed again, its outline,
+pins, clock trees and spare cells differ from release 1.5's, and a figure of
+an earlier run holds for run 73 only where the text says so. Run 73's whole
+sign-off run passed every check but one goal: the die is 4.58 mm2 against
+the goal of at most 3.47 mm2, a listed miss whose cause the specification
+gives under Floorplan. The sign-off command therefore reports the block as
+open rather than signed off. Should the layout change again, the views and
+these figures are refreshed as described under Refreshing the figures.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the routed database, into the build
-folder's ``views/``, and ``make release-patch`` writes the same views of the
-patched layout into ``metal_eco/fail_seen/views/`` of the build folder. There is a timing model for each mode at each corner,
+``make views`` writes every view from the routed database into the build
+folder's ``views/``. There is a timing model for each mode at each corner,
 and each is written in a session of its own with only its corner loaded,
 since a session with several corners gives the fast model the slow
 clock-to-output delays. The models are written from the mode's constraints
 without the ports' driving cells, so that the top's own drivers are the only
-ones counted. The abstract and the six timing models of the delivered
-layout are committed in ``views/`` of the repository (``make
-patch-views-commit``), and those of release 1.4's base in
-``views/release_1.4/`` (``make views-commit``). Each layout's sign-off run
-checks that its committed copies equal a fresh build.
+ones counted. The abstract and the six timing models are committed directly
+in ``views/`` of the repository (``make views-commit``). The copies of
+release 1.4's base that stood in ``views/release_1.4/`` have been removed,
+because no layout of the present sources builds them. The views of releases
+1.4 and 1.5 remain in the repository's history. The sign-off run checks
+that the committed copies equal a fresh build (run 73, 7 of 7 equal).
 
-.. table:: Views (run 63, rebuilt by run 64)
+.. table:: Views (run 73)
 
-   ================================== ===================================================== =====================
-   view                               file                                                  where
-   ================================== ===================================================== =====================
-   layout                             ``metal_eco/fail_seen/final.gds``                     build folder
-   abstract                           ``sibuyan_scb.lef``                                   ``views/``, committed
-   timing model, ss 1.60 V 100 C      ``sibuyan_scb__ss_100C_1v60.lib``                     ``views/``, committed
-   timing model, tt 1.80 V 25 C       ``sibuyan_scb__tt_025C_1v80.lib``                     ``views/``, committed
-   timing model, ff 1.95 V -40 C      ``sibuyan_scb__ff_n40C_1v95.lib``                     ``views/``, committed
-   shift model, ss 1.60 V 100 C       ``sibuyan_scb_shift__ss_100C_1v60.lib``               ``views/``, committed
-   shift model, tt 1.80 V 25 C        ``sibuyan_scb_shift__tt_025C_1v80.lib``               ``views/``, committed
-   shift model, ff 1.95 V -40 C       ``sibuyan_scb_shift__ff_n40C_1v95.lib``               ``views/``, committed
-   netlist for LVS, with supplies     ``metal_eco/fail_seen/views/sibuyan_scb.pg.v``        build folder
-   netlist for timing and simulation  ``metal_eco/fail_seen/views/sibuyan_scb.v``           build folder
-   parasitics, max, nom and min RC    ``metal_eco/fail_seen/views/sibuyan_scb.max.spef``    build folder
-   constraints of each mode           ``metal_eco/fail_seen/views/sibuyan_scb.func.sdc``    build folder
-   ================================== ===================================================== =====================
+   ================================= ======================================= =====================
+   view                              file                                    where
+   ================================= ======================================= =====================
+   layout                            ``layout/final.gds``                    build folder
+   abstract                          ``sibuyan_scb.lef``                     ``views/``, committed
+   timing model, ss 1.60 V 100 C     ``sibuyan_scb__ss_100C_1v60.lib``       ``views/``, committed
+   timing model, tt 1.80 V 25 C      ``sibuyan_scb__tt_025C_1v80.lib``       ``views/``, committed
+   timing model, ff 1.95 V -40 C     ``sibuyan_scb__ff_n40C_1v95.lib``       ``views/``, committed
+   shift model, ss 1.60 V 100 C      ``sibuyan_scb_shift__ss_100C_1v60.lib`` ``views/``, committed
+   shift model, tt 1.80 V 25 C       ``sibuyan_scb_shift__tt_025C_1v80.lib`` ``views/``, committed
+   shift model, ff 1.95 V -40 C      ``sibuyan_scb_shift__ff_n40C_1v95.lib`` ``views/``, committed
+   netlist for LVS, with supplies    ``views/sibuyan_scb.pg.v``              build folder
+   netlist for timing and simulation ``views/sibuyan_scb.v``                 build folder
+   parasitics, max, nom and min RC   ``views/sibuyan_scb.max.spef``          build folder
+   constraints of each mode          ``views/sibuyan_scb.func.sdc``          build folder
+   ================================= ======================================= =====================
 
 The LVS netlist holds every cell of the GDS, taps and fill included, with
 ``VPWR`` and ``VPB`` of each cell and ``vccd1`` of each SRAM on ``VDD``, and
@@ -74,14 +71,14 @@ high). Both include the 5% on-chip variation derates. Each library has a
 name of its own (``sibuyan_scb__ss_100C_1v60`` and
 ``sibuyan_scb_shift__ss_100C_1v60``, for example), so the top can read both
 modes into one session. Both describe the same cell, ``sibuyan_scb``, with
-the same pins and arcs. Only the reset pins' arcs, because the resets reach
-every register in shift, and the clocks' minimum periods (by at most
-0.13 ns, typical corner) differ between them.
+the same pins. They differ in the reset pins' setup arcs, because the
+resets reach every register in shift, and at the typical and fast corners
+in the minimum period of ``clk_core``, by at most 0.03 ns (run 73).
 
 Outline and pins
 ----------------
 
-The outline is 2150.04 x 2121.60 um (run 21), a rectangle with the origin at
+The outline is 2160.62 x 2121.60 um (run 73), a rectangle with the origin at
 the south-west corner. Every signal pin is one shape on the die edge: on the
 north and south edges met2 shapes of 0.14 x 0.49 um, on the east and west
 edges met3 shapes of 0.80 x 0.30 um. The GDS draws each pin on its metal's
@@ -101,25 +98,25 @@ clockwise. The table gives each channel's span in um from the corner at
 which its edge starts, north-west for the north edge, north-east for the
 east edge and south-east for the south edge.
 
-.. table:: Channel pins (run 21)
+.. table:: Channel pins (run 73)
 
    ======= ====== ================ ===================== ==========
    channel edge   read from        span (um)             data pitch
    ======= ====== ================ ===================== ==========
-   0       north  west to east     12.65 to 434.93       3.27 um
-   1       north  west to east     438.15 to 860.43      3.27 um
-   2       north  west to east     863.65 to 1286.39     3.27 um
-   3       north  west to east     1289.61 to 1711.89    3.27 um
-   4       north  west to east     1715.11 to 2137.39    3.27 um
+   0       north  west to east     12.65 to 437.23       3.29 um
+   1       north  west to east     440.45 to 865.03      3.29 um
+   2       north  west to east     868.25 to 1292.37     3.29 um
+   3       north  west to east     1295.59 to 1720.17    3.29 um
+   4       north  west to east     1723.39 to 2147.97    3.29 um
    5       east   north to south   12.58 to 429.42       3.23 um
    6       east   north to south   432.14 to 848.98      3.23 um
    7       east   north to south   852.38 to 1269.22     3.23 um
    8       east   north to south   1272.62 to 1689.46    3.23 um
-   9       east   north to south   1692.18 to 2109.02    3.24 um
-   10      south  east to west     13.11 to 541.19       4.09 um
-   11      south  east to west     544.87 to 1072.95     4.09 um
-   12      south  east to west     1077.09 to 1605.17    4.09 um
-   13      south  east to west     1608.85 to 2136.93    4.09 um
+   9       east   north to south   1692.18 to 2109.02    3.23 um
+   10      south  east to west     13.11 to 543.49       4.11 um
+   11      south  east to west     547.63 to 1078.47     4.11 um
+   12      south  east to west     1082.15 to 1612.99    4.11 um
+   13      south  east to west     1617.13 to 2147.51    4.11 um
    ======= ====== ================ ===================== ==========
 
 The pitch is the mean over a channel's ``si`` and ``so`` pins. Each pin
@@ -130,7 +127,7 @@ south edge. The top should take each pin's position from the abstract.
 The west edge carries the link, the clocks, the resets and the test ports,
 read from north to south. Buses run from bit 0 to their top bit.
 
-.. table:: West edge pins, um from the north-west corner (run 21)
+.. table:: West edge pins, um from the north-west corner (run 73)
 
    ======================== ===================== ==========
    pins                     position (um)         pitch
@@ -171,7 +168,7 @@ met1 rails, met4 stripes and met5 straps, and the met5 straps cross the
 SRAMs to reach their met4 rings. The supply pins are the met5 straps
 themselves, each 1.6 um wide and running the whole width of the block.
 
-.. table:: Supply pins (run 21)
+.. table:: Supply pins (run 73)
 
    ====== ======= ======= ============================= ==========
    pin    layer   straps  strap centres (y, um)          pitch
@@ -182,13 +179,12 @@ themselves, each 1.6 um wide and running the whole width of the block.
 
 The sign-off run fed the grid at both ends of every met5 strap, on the west
 and the east edge (154 points on each net), so the top should feed it the
-same way. With that feed the static drop at the workload's power was 0.171% on
-``VDD`` (3.07 mV, worst at the fail macro at the spine's south end) and
-0.167% on ``VSS`` (3.01 mV, worst at a clock branch buffer at the spine's
-centre), in run 56 (sign-off ir check). The block thus
-uses 5.7% of the specification's 3% per rail. Where the same limit holds from
-the pads, 2.83% (51 mV at 1.80 V) remains for the top's grid up to the strap
-ends.
+same way. With that feed the static drop at the workload's power was 0.170%
+on ``VDD`` (3.06 mV) and 0.166% on ``VSS`` (2.99 mV), both worst at clock
+branch buffers at the spine's centre, in run 73 (sign-off ir check). The
+block thus uses 5.7% of the specification's 3% per rail. Where the same
+limit holds from the pads, 2.83% (51 mV at 1.80 V) remains for the top's
+grid up to the strap ends.
 
 Clocks
 ------
@@ -212,61 +208,76 @@ The top must balance its clock trees against the block's insertion delay:
 the registers at the block's ports are clocked that much after the edge
 reaches the clock pin. The table gives the mean arrival at the registers'
 clock pins from a sharp edge at the port, as each timing model states it in
-its header. The models' clock tree tables give the earliest and latest
-clock sink, the SRAMs included, against the transition at the port, which
-is what a timer reads. The sign-off run drove the clock ports with
+its header, with release 1.5's figures beside run 73's for a top that was
+balanced against them. The models' clock tree tables give the earliest and
+latest clock sink, the SRAMs included, against the transition at the port,
+which is what a timer reads. The sign-off run drove the clock ports with
 ``sky130_fd_sc_hd__buf_2`` and extracted the layout itself, and measured
-3.550 ns for ``clk_core`` at the slow corner (run 54; 3.551 ns on run 63,
-3.587 ns in run 53, 3.649 ns in run 33).
-Release 1.0's tree put 5.762 ns there.
+3.629 ns for ``clk_core`` at the slow corner (run 73, 3.551 ns on run 63).
 
 .. table:: Clock insertion delay, mean arrival at the registers from a sharp
    edge at the port (ns, the models' headers; run 63 is release 1.5)
 
    ============== ============ ============ ============ ============
    corner         ``clk_core`` ``clk_link`` ``clk_core`` ``clk_link``
-                  run 54       run 54       run 63       run 63
+                  run 73       run 73       run 63       run 63
    ============== ============ ============ ============ ============
-   ss, 1.60 V     3.358        2.329        3.351        2.325
-   tt, 1.80 V     1.839        1.296        1.834        1.293
-   ff, 1.95 V     1.216        0.846        1.211        0.843
+   ss, 1.60 V     3.445        2.293        3.351        2.325
+   tt, 1.80 V     1.888        1.269        1.834        1.293
+   ff, 1.95 V     1.248        0.829        1.211        0.843
    ============== ============ ============ ============ ============
 
-The models of run 63 count one register more (8,648 on ``clk_core``), the
-fail flag on its spare flip-flop, whose leaf is ``clknet_leaf_2_clock_leaf_spine_2_net``.
-
-Over the registers, ``clk_core`` arrives from 3.340 to 3.700 ns at the slow
-corner and ``clk_link`` from 2.349 to 2.610 ns (run 56, the clean-clone
-rebuild of run 54, from the sign-off timing's clock sinks with its own
-extraction and port drive). The registers at the channel ports lie within
-0.178 ns of the mean (``clk_core``, limit 0.5 ns) and those at the link
-ports within 0.163 ns (``clk_link``, limit 0.6 ns), both at the slow corner
-(run 56, sign-off clocks check). The
-clock slew at the registers is at most 140.5 ps (run 54, sign-off clocks
-check; 136 ps in run 53). The SRAM clock pins are clocked before the registers of their
-region on purpose, which the models' clock tree tables include.
+Run 73's models count 8,713 registers on ``clk_core`` and 647 on
+``clk_link``. From a sharp edge at the slow corner, ``clk_core`` arrives at
+them from 3.258 to 3.852 ns and ``clk_link`` from 2.125 to 2.369 ns (run 73,
+the slow models' headers). The registers at the channel ports lie within
+0.368 ns of the mean (``clk_core``, limit 0.5 ns) and those at the link
+ports within 0.215 ns (``clk_link``, limit 0.6 ns), both at the slow corner,
+and the clock slew at the registers is at most 128.3 ps (run 73, sign-off
+clocks check). The SRAM clock pins are clocked before
+the registers of their region on purpose, which the models' clock tree
+tables include.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_link_n`` are asynchronous and active low. Each is
-synchronized inside the block in its own domain, so the top need not
-synchronize them. The specification (Resets) gives what each does and the
-handshake after it.
+``rst_core_n`` and ``rst_link_n`` are asynchronous and active low, and both
+are synchronized inside the block, so the top need not synchronize them.
+``rst_link_n`` has one synchronizer, in the link domain. ``rst_core_n`` has
+one in the core domain and a second of its own in the link domain, which
+closes ``link_in_ready`` and ``link_out_valid`` at once and reports the core
+reset to the link side. The specification (Resets) gives what each reset does
+and the handshake after it.
 
 Either reset must be held low for four cycles of the slower clock of the
 mode, with both clocks running: 80 ns in ``func`` and 160 ns in ``shift``.
 At power-up both resets must be applied, together or one after the other.
 
-In the functional mode the reset pins reach only the synchronizers. In test
-mode they bypass the synchronizers and reach every register's clear, and the
-constraints bound that path to 12.5 ns from the pin.
+In the functional mode the reset pins reach only the synchronizers, and the
+constraints bound those paths to 12.5 ns from the pin. The timing models
+give each pin a setup arc against the clock of every synchronizer that it
+feeds (Exceptions in the timing models), so ``rst_core_n`` has arcs against
+both ``clk_core`` and ``clk_link``, and ``rst_link_n`` against ``clk_link``
+alone.
+
+The link ports close on the second stages of the link domain's two
+synchronizers, which a falling pin clears at once in either mode. Their
+fall at a reset thus passes through an asynchronous clear, for which
+neither model carries an arc, and the top must treat it as asynchronous to
+``clk_link``, as the interface specification (Resets) describes.
+
+In test mode the reset pins bypass the synchronizers and reach every
+register's clear, under the same 12.5 ns bound. The gates that close the
+link ports still take the second stages and never the bypass, so no path
+runs from a reset pin to a port in shift either. The views check fails on
+any arc from a reset pin to an output.
 
 At the 100 MHz speed grade the functional bound is one core period, 10 ns,
 and shift keeps 12.5 ns, because the test-mode reset reaches the channels'
-clock gates through about 10.2 ns of buffers. The minimum reset lengths
-stay at 80 ns and 160 ns, since ``clk_link`` is the slower clock in both
-grades.
+registers in about 11 ns at the slow corner (run 73, 1.93 ns of recovery
+slack on the 12.5 ns bound in the sign-off's shift timing). The minimum
+reset lengths stay at 80 ns and 160 ns, since ``clk_link`` is the slower
+clock in both grades.
 
 Modes
 -----
@@ -297,17 +308,17 @@ lockup latch, and no chain ends on the first stage of a synchronizer. The
 chains of the core groups (``chN_si`` and ``chN_so``) are the bridge's
 function, not its own test.
 
-.. table:: Bridge scan chains (run 21, ``make scan-sim``)
+.. table:: Bridge scan chains (run 73, ``make scan-sim`` on the routed netlist)
 
    ============================= ============ =====================
    chains                        clock        flip-flops per chain
    ============================= ============ =====================
-   0, 1, 3, 5, 7, 9, 11 and 13   ``clk_core`` 576
-   2, 4, 6, 8, 10, 12 and 14     ``clk_core`` 577
-   15                            ``clk_link`` 632
+   0 and 7                       ``clk_core`` 580
+   1 to 6 and 8 to 14            ``clk_core`` 581
+   15                            ``clk_link`` 647
    ============================= ============ =====================
 
-A full load takes 632 shifts, 25.3 us at 40 ns.
+A full load takes 647 shifts, 25.9 us at 40 ns.
 
 Port budgets
 ------------
@@ -336,10 +347,10 @@ pins too.
 
 ``dft_si[15]`` and ``dft_so[15]`` belong to ``clk_link`` and the other scan
 ports to ``clk_core``. The resets have no budget against a clock, only the
-12.5 ns bound inside the block. At the
-worst output, run 56 kept 2.499 ns of setup slack (``ch13_se``, slow corner)
-and 0.193 ns of hold slack (``ch1_si[1]``, fast corner) beyond these
-budgets, in ``func`` (the sign-off timing's output checks).
+12.5 ns bound inside the block. At the worst output, run 73 kept 2.293 ns
+of setup slack (``ch9_ce``, slow corner) and 0.184 ns of hold slack
+(``ch1_si[5]``, fast corner) beyond these budgets, in ``func`` (the
+sign-off timing's output checks).
 
 Exceptions in the timing models
 -------------------------------
@@ -351,9 +362,10 @@ bound from the reset pins, and a hold cut from them. In the 100 MHz grade's
 functional constraints both bounds are 10 ns; the models below are those of
 the 80 MHz grade. A Liberty model can only
 hold what fits on the arcs of its pins, so we checked what each exception
-leaves in the models. We wrote the models again from constraints with the
-crossing exceptions or the reset exceptions taken out, and compared them,
-and we read the slow models under a one-instance top in OpenSTA.
+leaves in the models. On run 21 we wrote the models again from constraints
+with the crossing exceptions or the reset exceptions taken out, and compared
+them, and we read the slow models under a one-instance top in OpenSTA. The
+exceptions have not changed since, and this was not repeated on run 73.
 
 .. table:: Exceptions and the timing models (run 21)
 
@@ -367,62 +379,71 @@ and we read the slow models under a one-instance top in OpenSTA.
    ================================= =============== ============================ ==================================
 
 The crossings lie wholly inside the block. Every data pin of the models is
-related to its own clock alone (``make views`` checks this), the slow models
-came out the same with and without the crossing exceptions, and OpenSTA
-found no path from one clock to the other through the model. The crossings
-were closed by the block's own sign-off, so the top adds nothing for them.
-The models' minimum periods are those of the routed block (10.69 ns for
-``clk_core`` and 9.49 ns for ``clk_link`` at the slow corner in ``func``,
-run 54's models, committed in ``views/release_1.4/``; not read again from run 63's).
+related to its own clock alone, apart from ``rst_core_n``, which has arcs
+against both clocks (Resets), and ``make views`` checks exactly these
+relations. On run 21 the slow models came out the same with and without the
+crossing exceptions, and OpenSTA found no path from one clock to the other
+through the model. The crossings were closed by the block's own sign-off,
+so the top adds nothing for them. The models' minimum periods are those of
+the routed block, 10.77 ns for ``clk_core`` and 10.38 ns for ``clk_link``
+at the slow corner in both modes (run 73's models).
 
 The reset bound has no form in Liberty. Each reset pin gets a setup arc
-against its own clock instead (``rst_core_n`` against ``clk_core`` and
-``rst_link_n`` against ``clk_link``), which is the recovery check of the
-registers behind it with their clock latency counted. The slow models' arcs
-came out the same with and without the bound. The hold cut is carried.
+instead against the clock of every synchronizer that it feeds
+(``rst_core_n`` against ``clk_core`` and ``clk_link``, ``rst_link_n``
+against ``clk_link``), which is the recovery check of the registers behind
+it with their clock latency counted. On run 21 the slow models' arcs came
+out the same with and without the bound. The hold cut is carried.
 Without it the models gain hold arcs on both pins, 5.05 ns on
 ``rst_core_n`` and 2.06 ns on ``rst_link_n`` in the slow ``func`` model
 (run 21).
 
 What the top adds for the resets depends on how it releases them. A reset
 released by a register on the pin's own clock needs only its input delay,
-and the setup arc times it. A reset from a pad or the tester has no clock,
-and the model leaves it untimed. The top must then keep its route from the
+and the setup arc times it. Note that ``rst_core_n`` has an arc against
+``clk_link`` as well, so a top that relates the two clocks also times a
+release on ``clk_core`` against the link clock. A reset from a pad or the
+tester has no clock, and the model leaves it untimed. The top must then keep its route from the
 source to the pin within the block's slack on the bound, which heads each
-model for its mode and corner. At the slow corner of run 54 (the committed
+model for its mode and corner. At the slow corner of run 73 (the committed
 models' headers) that slack is:
 
-.. table:: Slack on the reset bound, slow corner (ns, run 54)
+.. table:: Slack on the reset bound, slow corner (ns, run 73)
 
    ============== ======== =========
    pin            ``func`` ``shift``
    ============== ======== =========
-   ``rst_core_n`` 10.631   2.452
-   ``rst_link_n`` 10.617   7.009
+   ``rst_core_n`` 9.605    1.895
+   ``rst_link_n`` 8.761    6.089
    ============== ======== =========
 
 The same layout signed off at the 100 MHz grade keeps its arrivals, so the
 functional slack shrinks by the 2.5 ns that the bound loses and shift's
-stays as it is. These figures follow from run 54's and were not read from
+stays as it is. These figures follow from run 73's and were not read from
 models of the grade:
 
 .. table:: Slack on the reset bound at the 100 MHz grade, slow corner (ns,
-   from run 54)
+   from run 73)
 
    ============== ================ ==================
    pin            ``func``, 10 ns  ``shift``, 12.5 ns
    ============== ================ ==================
-   ``rst_core_n`` 8.131            2.452
-   ``rst_link_n`` 8.117            7.009
+   ``rst_core_n`` 7.105            1.895
+   ``rst_link_n`` 6.261            6.089
    ============== ================ ==================
 
-The shift figures are the smaller because the resets reach every register's
-clear in test mode. The arrival at the pin can be read with
+In shift every path from a reset pin ends at a register. The longest from
+``rst_core_n`` reach the clears of channel 13's mask registers, 10.98 ns
+after the pin, and those from ``rst_link_n`` end in the link receiver after
+6.19 ns (run 73, timed on the views with the shift constraints and the
+``sky130_fd_sc_hd__buf_2`` drive at the slow corner). A top that releases
+``rst_core_n`` from a pad or the tester in shift therefore has a little
+under 2 ns for its route. The arrival at the pin can be read with
 ``report_checks -unconstrained`` from the reset source. Note that the
 block's ``set_max_delay 12.5 -ignore_clock_latency`` placed on the model's
 reset pin is no substitute, because the setup arc is taken off the bound. On
 the slow ``shift`` model of run 21 it allowed 7.63 ns for the top's route to
-``rst_core_n`` instead of 3.21 ns.
+``rst_core_n`` instead of the 3.21 ns that run 21 had.
 
 The views check fails on any other exception with ``-to`` or ``-through``
 in a mode's constraints, since the models would drop it too. A new one must
@@ -432,22 +453,20 @@ check's list.
 Spare cells
 -----------
 
-The block carries 62 clusters of spare cells for metal-only fixes, each of
+The block carries 68 clusters of spare cells for metal-only fixes, each of
 18 cells (two inverters, two buffers, two NAND2, two NOR2, an AOI21, an
 OAI21, a 2:1 mux, an XOR2, an XNOR2, two delay cells, an asynchronous-reset
-flip-flop, a diode and a tie cell), 1,116 cells and 7,757 um2 in all. They
-lie where the logic is, along the three channel edges, in the row channels,
-on the spine and in the west link strip, within 200 um of every logic cell
-(199.5 um at worst on run 54). The clusters' centres are listed in
+flip-flop, a diode and a tie cell), 1,224 cells and 8,508 um2 in all, 1.95%
+of the cell area. They lie where the logic is, along the three channel
+edges, in the row channels, on the spine and in the west link strip, within
+200 um of every logic cell (182.8 um at worst on run 73, ``make
+spare-check``). The clusters' centres are listed in
 ``flow/spare_clusters.toml`` and their cells are named ``spare_cNN_MM``,
 with the tie cell ``spare_cNN_tie``. Their inputs are tied and their outputs
 open, and the flip-flops are held in reset with their clock tied low, so
 they draw leakage only and add nothing to the clock tree or the resets.
-Release 1.5 uses 15 of them, in clusters c29, c36, c23 and c15: its
-flip-flop adds one sink to a leaf of the core clock's tree and one load to
-the core reset net. Four clusters are then incomplete, and every logic cell
-still lies within 575 um of an unused spare of each type (316.5 um at worst,
-run 63), the rule for a patched layout.
+Release 1.5's fix is part of the RTL now, so run 73 uses no spare and every
+cluster is complete.
 
 Spare cells are inside the block's abstract and do not change its pins, its
 obstructions or its timing models. A metal-only fix changes met1 to met4
@@ -459,16 +478,16 @@ is a non-scan register to the test program.
 Power
 -----
 
-.. table:: Power (run 54; run 56 gave the same)
+.. table:: Power (run 73)
 
    ================================== ========== ============================================
    figure                             value      source
    ================================== ========== ============================================
-   workload, whole block, tt          105.3 mW   sign-off power check, ``test=workload``
-   of it, the nine SRAMs              79.6 mW    the same, from the SRAMs' stated power
-   standard cells, workload           27.962 mW  ``make idle-power``, first to last shift
-   standard cells, link idle          1.440 mW   ``make idle-power``, 5962 to 25962 ns
-   idle against workload              5.2%       limit 15% (the specification's)
+   workload, whole block, tt          105.4 mW   sign-off power check, ``test=workload``
+   of it, the nine SRAMs              79.5 mW    the same, from the SRAMs' stated power
+   standard cells, workload           28.228 mW  ``make idle-power``, first to last shift
+   standard cells, link idle          1.376 mW   ``make idle-power``, 6002 to 26002 ns
+   idle against workload              4.9%       limit 15% (the specification's)
    ================================== ========== ============================================
 
 The workload streams patterns at the full link rate with both clocks at
@@ -497,9 +516,11 @@ What rests on an estimate
 Refreshing the figures
 ----------------------
 
-The figures come from four places, all written by make targets on the
-routed layout, so a new run refreshes them without hand work beyond copying
-the numbers.
+The figures come from the places below. All but the arrivals of the reset
+paths in shift are written by make targets on the routed layout, so a new
+run refreshes them without hand work beyond copying the numbers. Those
+arrivals are read with ``report_checks`` from each reset pin on the views,
+with the shift constraints loaded at the slow corner.
 
 .. table:: Sources of the figures
 
@@ -511,12 +532,11 @@ the numbers.
                                               timing model
    IR drop, power, clocks, port skew, slack   the sign-off run's ``report.json``
    scan chain lengths                         ``checks/scan/scan_chains_pkg.sv`` (``make scan-sim``)
+   reset arrivals in shift                    timing of the views with the shift constraints
    idle power                                 the output of ``make idle-power``
    ========================================== =================================================
 
-For a new run, set ``HANDOFF_RUN`` for the base (``make views-commit
-HANDOFF_RUN='run N'``), or ``RELEASE_RUN`` for the delivered patched layout
-(``make release-patch RELEASE_RUN='run N'``, then ``make
-patch-views-commit``), commit the seven views, and update the run named in
-each caption above. The base's layout and views lie in ``layout/`` and
-``views/`` of the build folder.
+For a new run, make and commit the views with the run's name (``make
+views-commit HANDOFF_RUN='run N'``), and update the run named in each
+caption above. The layout and its views lie in ``layout/`` and ``views/`` of
+the build folder.

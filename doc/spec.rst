@@ -347,9 +347,9 @@ groups, which does not shrink with the period, so at 100 MHz 2.7 ns remain
 inside the block from the mean clock arrival to a chain port, or from a chain
 port to its first register. The reset bound is one core period in
 functional mode. In shift both grades keep 12.5 ns, because the test-mode
-reset reaches the channels' clock gates through about 10.2 ns of buffers. The
-SRAM outputs change after the falling clock edge, so a read register has half
-a period less the macro's clock-to-output.
+reset reaches the channels' clock gates through about 10.0 ns of buffers at
+the slow corner (run 73). The SRAM outputs change after the falling clock
+edge, so a read register has half a period less the macro's clock-to-output.
 
 ID reads 0x5CB0110E in both grades. The word names the function, which is
 the same, and released software compares its bits 31:16 and 11:8 and enables
@@ -595,9 +595,10 @@ the words already written are overwritten by a later row.
 
 No port accepts a transfer outside RUN. ``link_in_ready`` and
 ``link_out_valid`` are low unless the link side is in RUN and the core side's
-stop flag, as seen on the link side, is low. Both are also gated by the link
-domain's synchronized resets, so they fall at once when either pin falls,
-and they stay low until the handshake ends. A word waiting in ``link_out``
+stop flag, as seen on the link side, is low. Both are also gated by the
+second stages of the link domain's two reset synchronizers, which a falling
+pin clears at once in every mode, so they fall at once when either pin
+falls, and they stay low until the handshake ends. A word waiting in ``link_out``
 when a reset falls is dropped.
 
 What each reset does
@@ -871,9 +872,11 @@ which no spare position can give.
 
 A cluster is 18 cells of 125.1 um2 in two or three neighbouring rows. The
 clusters are placed where the logic is, by a greedy cover of the logic cells
-of a placed layout (``scripts/spare_plan.py`` on run 52, which writes
-``flow/spare_clusters.toml``). The cover radius is 185 um, so that a layout
-whose placement differs by a few cells still meets the rule below.
+of a layout (``scripts/spare_plan.py``, which writes
+``flow/spare_clusters.toml``). The present plan covers run 71's routed
+layout, so the repair buffers and antenna diodes near the pins count too.
+The cover radius is 175 um, so that a layout whose placement differs by a
+few cells still meets the rule below.
 
 .. table:: Clusters by region (the unit that most of the cells within reach
    belong to)
@@ -881,18 +884,19 @@ whose placement differs by a few cells still meets the rule below.
    ======================================== ========
    region                                   clusters
    ======================================== ========
-   north edge channels (0 to 4)             9
-   east edge channels (5 to 9)              18
+   north edge channels (0 to 4)             13
+   east edge channels (5 to 9)              17
    south edge channels (10 to 13)           8
    spine (decoder, engine, pattern buffer,  23
    fail logger) and the row channels
-   west link (link FIFOs, handshakes,       4
+   west link (link FIFOs, handshakes,       7
    reset synchronizers, root gate)
    ======================================== ========
 
-The 62 clusters hold 1,116 cells and 7,757 um2, which is 1.78% of the cell
-area of release 1.4's layout without them (434,878 um2, run 54). The
-budget is 1% to 2%.
+The 68 clusters hold 1,224 cells and 8,508 um2, which is 1.95% of the cell
+area of run 72's layout without them (436,288 um2). The budget is 1% to 2%.
+Release 1.4's plan had 62 clusters from run 52's placement at 185 um, which
+left 817 cells beyond 200 um in run 70, whose outline is 27.6 um wider.
 
 The distance rule is that every logic cell's centre lies within 200 um of
 the centre of a complete cluster, one that still holds its whole mix with
@@ -988,7 +992,10 @@ applied to a copy of that base's RTL, and a patched layout that
 so from release 1.4's commit. Its patches have since been applied to
 ``rtl/``, ``model/`` and ``tb/`` themselves, so the sources after release 1.5
 carry revision 1's function directly and the patches no longer apply to
-them. They stay under ``eco/`` as the record of release 1.5.
+them. They stay under ``eco/`` as the record of release 1.5. The layout of
+the present sources (run 73) is a new layout of every mask, not a metal
+change, and ID keeps metal revision 1, since the reset repairs change no
+register that software reads.
 
 Revision 1 (release 1.5): fail flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
