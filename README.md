@@ -16,12 +16,13 @@ between the two macro columns.
 **The design is not signed off.** The sources at the head of this branch
 carry release 1.5's function with three repairs of the reset handling at the
 link, and they are laid out as run 73. A clean clone of commit 7636793 ran
-`make signoff SIGNOFF_FLAGS=--record`: the sign-off command ended SIGNOFF OPEN with all 30 checks passed,
-and the one open item is the die-area goal, as in every release before. The
-project's own checks passed except the capacitance part of the estimate
-correlation, as before. Four of the project's earlier targets are missed on
-this layout and listed as open: the clock insertion (as before), the clock
-skew and chain-port register spread, and the workload power. No release has
+`make signoff SIGNOFF_FLAGS=--record`: the sign-off command ended SIGNOFF
+OPEN with all 30 checks passed, and the one open item is the die-area goal,
+as in every release before. The project's own checks passed except the
+capacitance part of the estimate correlation, as before. Three of the
+project's earlier targets are missed on this layout and listed as open: the
+clock insertion (as before), the clock skew with the chain-port register
+spread, and the workload power. No release has
 been cut from this layout.
 
 ## The reset repairs
@@ -211,3 +212,7 @@ any failed. On run 73 it exited non-zero for one known, listed miss: the own che
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
 content of its inputs changes, not their dates.
+
+`.ci/run` (model tests, the function checks of both grades, synthesis,
+placement with its checks, equivalence and the early sign-off) passed on a
+clean clone of commit 10834fe with an empty HOME in 7 min 1 s.
