@@ -34,10 +34,8 @@ since a session with several corners gives the fast model the slow
 clock-to-output delays. The models are written from the mode's constraints
 without the ports' driving cells, so that the top's own drivers are the only
 ones counted. The abstract and the six timing models are committed directly
-in ``views/`` of the repository (``make views-commit``). The copies of
-release 1.4's base that stood in ``views/release_1.4/`` have been removed,
-because no layout of the present sources builds them. The views of releases
-1.4 and 1.5 remain in the repository's history. The sign-off run checks
+in ``views/`` of the repository (``make views-commit``). The views of
+releases 1.4 and 1.5 are those at their own commits (a172f41 and cdc99f1). The sign-off run checks
 that the committed copies equal a fresh build (run 73, 7 of 7 equal).
 
 .. table:: Views (run 73)

@@ -214,8 +214,6 @@ takes ``link_in_ready``, ``link_out_valid`` and ``link_out_data`` as they
 were just before each rising edge, checks both flags low at every edge from
 a fall to the pin's release, and moves a word only where the flags were
 high at the edge. Between a fall and its NOTICE no other word may leave.
-The bench used to allow three link clocks after a core reset for the port
-to close, and accepted words queued before a reset until the NOTICE.
 
 ``notice_sweep`` first measures, from an idle bridge, when the first
 reset's NOTICE is taken after its release. It then moves the second reset
