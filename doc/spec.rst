@@ -894,7 +894,7 @@ few cells still meets the rule below.
    ======================================== ========
 
 The 68 clusters hold 1,224 cells and 8,508 um2, which is 1.95% of the cell
-area of run 72's layout without them (436,288 um2). The budget is 1% to 2%.
+area of run 73's layout without them (436,298 um2). The budget is 1% to 2%.
 
 The distance rule is that every logic cell's centre lies within 200 um of
 the centre of a complete cluster, one that still holds its whole mix with
