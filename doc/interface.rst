@@ -48,7 +48,8 @@ controller may raise ``link_in_valid`` without waiting for ready. It may
 also lower ``link_in_valid`` before the word is taken and offer another word
 later. Once
 ``link_out_valid`` is high, the bridge holds it and ``link_out_data`` until
-the word is taken, except that either reset closes the port at once.
+the word is taken, except that a link reset closes the port at once and a
+core reset at the third ``clk_link`` edge after it falls.
 
 Packets
 -------
@@ -312,28 +313,29 @@ Resets
 The resets, their minimum length, the handshake and what a reset of each
 domain alone does are given in the specification (Resets). At the ports:
 
-* ``link_in_ready`` and ``link_out_valid`` fall at once when either reset
-  pin falls, and stay low until the handshake has finished. ``chN_se`` and
-  ``chN_ce`` are low from the fall of ``rst_core_n``, or from the fourth
-  ``clk_core`` edge after ``rst_link_n`` falls, until the handshake ends.
-  Shifts that the core side has already issued still reach the ports up
-  to the third edge.
+* ``link_in_ready`` and ``link_out_valid`` fall at once when ``rst_link_n``
+  falls. After a fall of ``rst_core_n`` alone they fall at the third rising
+  ``clk_link`` edge, or at the fourth when the fall comes within the
+  synchronizer's resolution time before the first edge. Until then both
+  ports work as usual, so a word can still move at the edge where they fall
+  and at the edges before it. Both stay low until the handshake has
+  finished. ``chN_se`` and ``chN_ce`` are low from the fall of
+  ``rst_core_n``, or from the fourth ``clk_core`` edge after ``rst_link_n``
+  falls, until the handshake ends. Shifts that the core side has already
+  issued still reach the ports up to the third edge.
 * After a core reset alone, every packet that was not wholly taken by the
   decoder is lost. Words still in the receive FIFO are emptied with it, and
   the rest of the packet in progress at the link port is taken and
   discarded by the link side (which knows the length of every packet from
-  its header), so the next word is taken as a header. A word offered while
-  ``link_in_ready`` is low is not taken, so the controller goes on with the
-  interrupted packet after the handshake from the first word that was not
-  taken, and the link side drops those words. A word waiting in
-  ``link_out`` is dropped. The controller sees NOTICE with bit 0 set and
-  must send the lost packets again. Note that ``rst_core_n`` is
-  asynchronous: if it falls within a few nanoseconds before a ``clk_link``
-  edge at which a word is offered, the controller and the link side can
-  disagree on whether that word was taken, and the link side then drops one
-  word too many or too few of the interrupted packet. A controller that
-  cannot exclude this follows a core reset in mid-packet with a link reset,
-  which clears the tracker.
+  its header), so the next word is taken as a header. Words taken up to
+  the close count as taken, and the interrupted packet is the one in
+  progress when the ports close. A word offered while ``link_in_ready`` is
+  low is not taken, so the controller goes on with the interrupted packet
+  after the handshake from the first word that was not taken, and the link
+  side drops those words. A word that the controller takes from
+  ``link_out`` before the port closes counts as taken, a NOTICE included,
+  and a word still waiting when it closes is dropped. The controller sees
+  NOTICE with bit 0 set and must send the lost packets again.
 * After a link reset alone, a running test is aborted, STATUS.link_abort is
   set if a test was running, configuration is kept, and NOTICE with bit 1
   set is sent. No DONE is sent for the aborted test. STATUS.fail_seen is

@@ -523,11 +523,10 @@ registers with its own reset, except the FIFO pointers and the pointer
 synchronizers, which are cleared only synchronously by the flush handshake
 below. The other domain learns of a reset through the handshake flags and
 reacts in its own clock. The one exception is a third ``scb_reset_sync``,
-which takes ``rst_core_n`` into ``clk_link``: it closes both link ports at
-once when ``rst_core_n`` falls and marks the core reset's NOTICE cause (see
-below).
+which takes ``rst_core_n`` into ``clk_link`` and only sets the core reset's
+NOTICE cause (see below).
 
-Because either reset can fall just before any edge of ``clk_link``, and a
+Because a link reset can fall just before any edge of ``clk_link``, and a
 core reset just before any edge of ``clk_core``, no register that a reset
 clears asynchronously may decide a FIFO write. The receive side registers
 each transfer at the port once. It writes the word into the next free entry
@@ -593,13 +592,27 @@ does not start. A row counts in the buffer only in the cycle that its fourth
 word is written, so a clear in the middle of a row leaves nothing counted, and
 the words already written are overwritten by a later row.
 
-No port accepts a transfer outside RUN. ``link_in_ready`` and
-``link_out_valid`` are low unless the link side is in RUN and the core side's
-stop flag, as seen on the link side, is low. Both are also gated by the
-second stages of the link domain's two reset synchronizers, which a falling
-pin clears at once in every mode, so they fall at once when either pin
-falls, and they stay low until the handshake ends. A word waiting in ``link_out``
-when a reset falls is dropped.
+No port accepts a transfer outside RUN. The link side clocks its ready
+register and the valid register of ``link_out`` from its own state and the
+core side's stop flag as seen through the synchronizer, so both ports are
+open only while the link side is in RUN and that flag is low. The core
+side's stop flag is set as ``rst_core_n`` falls, and the two ports then fall
+at the third rising ``clk_link`` edge (the fourth when the fall comes within
+the synchronizer's resolution time before the first edge). A word can still
+move on either port at that edge and the ones before it, and counts as
+taken on both sides. An incoming word is counted by the link side's packet
+tracker and emptied with the receive FIFO, so the interrupted packet is the
+one in progress when the ports close. An outgoing NOTICE counts as taken
+too, and the new reset's core cause stays set for the next one. A core
+reset closes the ports only at an edge, because the test access controller
+is not reset with the core and samples both flags at its own ``clk_link``
+edges, behind up to 8 ns of delay outside the block. A flag that fell
+between edges could be seen high by one side and low by the other.
+
+A link reset closes both ports at once, through the second stage of the
+link domain's reset synchronizer, which a falling pin clears in every mode.
+Either way the ports stay low until the handshake ends, and a word still
+waiting in ``link_out`` when its port closes is dropped.
 
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
@@ -620,8 +633,10 @@ What each reset does
    fail buffer          emptied                                     emptied
    both FIFOs           emptied                                     emptied
    decoder packet state cleared                                     cleared
-   link packet tracker  cleared                                     keeps its position; the rest of the
-                                                                    interrupted packet is discarded
+   link ports           closed at once                              closed at the third ``clk_link`` edge
+   link packet tracker  cleared                                     counts the words taken until the ports
+                                                                    close, then discards the rest of the
+                                                                    interrupted packet
    NOTICE word          sent after the handshake, cause link        sent after the handshake, cause core
    ==================== =========================================== ===========================================
 
