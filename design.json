@@ -8,7 +8,7 @@
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_link_n", "active": "low", "sync": false}],
-  "bench": {"top": "sibuyan_scb_tb", "files": ["tb/scb_tb_pkg.sv", "tb/scb_core_group.sv", "tb/scb_link_driver.sv", "tb/sibuyan_scb_tb.sv"], "inc": [], "data": [], "seconds": 10, "plusargs": ["+test=workload", "+test=idle", "+test=errors", "+test=backpressure", "+test=masks", "+test=config_order", "+test=resets,notice_sweep,port_close", "+test=reset_sweep", "+test=random_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3", "+test=random_start +order=link_first +seed=5 +verilator+rand+reset+2 +verilator+seed+5", "+test=random_start +order=core_first +seed=6 +verilator+rand+reset+2 +verilator+seed+6", "+test=burst_reset"], "timescale": "1ns/1ps"},
+  "bench": {"top": "sibuyan_scb_tb", "files": ["tb/scb_tb_pkg.sv", "tb/scb_core_group.sv", "tb/scb_link_driver.sv", "tb/sibuyan_scb_tb.sv"], "inc": [], "data": [], "seconds": 10, "plusargs": ["+test=workload", "+test=idle", "+test=errors", "+test=backpressure", "+test=masks", "+test=config_order", "+test=resets,notice_sweep,port_close,core_reset_edge", "+test=reset_sweep", "+test=random_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3", "+test=random_start +order=link_first +seed=5 +verilator+rand+reset+2 +verilator+seed+5", "+test=random_start +order=core_first +seed=6 +verilator+rand+reset+2 +verilator+seed+6", "+test=burst_reset"], "timescale": "1ns/1ps"},
   "spec": "doc/spec.rst",
   "model": "model/scb_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],

@@ -36,12 +36,15 @@ Runs
                           in four orders, with the causes of every NOTICE checked
    ``port_close``         core resets swept across the link period against traffic in both
                           directions, and across the words of multi-word packets
+   ``core_reset_edge``    core resets in the last 3 ns of a link period, with the flags taken
+                          4 ns before each edge, in a refused ROWS packet with a REPLY or a
+                          NOTICE waiting on ``link_out``
    ====================== ==================================================================
 
-The sign-off command takes at most twelve runs, so ``notice_sweep`` and
-``port_close`` follow ``resets`` in the same run
-(``+test=resets,notice_sweep,port_close``). The bench runs the tests of such
-a list in turn, and each starts from its own power-up.
+The sign-off command takes at most twelve runs, so ``notice_sweep``,
+``port_close`` and ``core_reset_edge`` follow ``resets`` in the same run
+(``+test=resets,notice_sweep,port_close,core_reset_edge``). The bench runs
+the tests of such a list in turn, and each starts from its own power-up.
 
 Speed grades
 ------------
@@ -113,11 +116,21 @@ them. What the ports show is checked instead:
                                          the depth does not enter. The RTL's last shift comes at the
                                          third edge in every run at both grades.
    core reset                            ``chN_se`` and ``chN_ce`` are low while ``rst_core_n`` is low.
-   link ports in a reset                 ``link_in_ready`` and ``link_out_valid`` are low at every
-                                         ``clk_link`` edge from the fall of either reset pin to its
+   link ports in a link reset            ``link_in_ready`` and ``link_out_valid`` are low at every
+                                         ``clk_link`` edge from the fall of ``rst_link_n`` to its
                                          release, however close to the edge the pin falls. The bench
                                          takes their values at the edge itself, not in mid-cycle, and
                                          a word moves only where both were high there.
+   link ports in a core reset            After a fall of ``rst_core_n`` alone both flags may stay high
+                                         up to the third rising ``clk_link`` edge, and are low from
+                                         that edge on. The bench holds them low in mid-cycle after the
+                                         third edge, and at the fourth edge and every later one until
+                                         the pin is released (the fourth at least, however short the
+                                         reset).
+   link flags at the edges               While ``rst_link_n`` is high, ``link_in_ready`` and
+                                         ``link_out_valid`` change only at rising ``clk_link`` edges.
+                                         The link driver notes the time of every change and fails one
+                                         that no rising edge made. This holds in every run.
    full fail buffer                      The engine stops, and no record is lost.
    ===================================== ==============================================================
 
@@ -209,11 +222,26 @@ settles fails the run. The bench used to accept NOTICE 0x1 alone after both
 resets, and let the NOTICE of a second reset clear the first one's cause
 as well, so a reset could go unreported without a failure.
 
-Both link ports close at the fall of either reset pin. The link driver
-takes ``link_in_ready``, ``link_out_valid`` and ``link_out_data`` as they
-were just before each rising edge, checks both flags low at every edge from
-a fall to the pin's release, and moves a word only where the flags were
-high at the edge. Between a fall and its NOTICE no other word may leave.
+A link reset closes both link ports at its fall. A core reset alone closes
+them at the third rising ``clk_link`` edge after its fall, and the flags
+change only at rising edges, so a controller whose flops sample them up to
+8.0 ns ahead of the edge sees every transfer as the bridge does. The link
+driver takes ``link_in_ready``, ``link_out_valid`` and ``link_out_data`` as
+they were just before each rising edge and moves a word only where the
+flags were high there. In ``core_reset_edge`` it takes them 4 ns before the
+edge instead, and counts a transfer from that sample.
+
+Words still move at the first three edges after a core reset's fall, and
+each one counts as taken. On ``link_in`` the link side takes such words
+into its packet tracker and discards them with the packet in progress at
+the close, so every packet that has a word taken up to the third edge is
+lost, and the link side drops the rest of the interrupted packet after the
+handshake. On ``link_out`` the bench accepts, in order, the words that it
+expected at the fall, and the NOTICE of an earlier reset. That NOTICE
+carries some of the causes pending at the fall. When it was loaded after
+the fall it may carry bit 0 as well, and the core reset's own handshake
+still ends with a NOTICE carrying bit 0. From the close to that NOTICE no
+other word may leave.
 
 ``notice_sweep`` first measures, from an idle bridge, when the first
 reset's NOTICE is taken after its release. It then moves the second reset
@@ -228,10 +256,10 @@ line for each order with the gaps where the rule broke.
 them, which the controller offers at every link edge while
 ``link_out_ready`` stays high, so REPLY words leave as READs come in. Once
 the traffic flows, ``rst_core_n`` falls at a swept offset from the grid and
-is held for 80 ns. The controller goes on offering through the reset, first
-the word that was not taken and then seven more. After the handshake
-NOTICE 0x1 must come first, then the replies to those eight READs with the
-masks cleared, and no reply to a READ taken before the fall. The first
+is held for 80 ns. The controller goes on offering through the reset, the
+packet at the port and eight more. After the handshake NOTICE 0x1 must come
+first, then the replies to the READs that were not taken by the close, with
+the masks cleared, and no reply to a READ taken before the close. The first
 sweep covers the link period in 0.5 ns steps (at 12.5 ns in 1 ns steps
 over the five link periods of the grid, every other period half a
 nanosecond later). The second puts a refused one-row ROWS packet ahead of
@@ -239,11 +267,33 @@ each READ and moves the fall over 120 ns in 2 ns steps, so it lands on
 every word of a packet. The rest of the interrupted packet is then taken
 and discarded, and the next READ is answered. A point that does not settle
 within 2 us is reported, and both resets bring the bench and the bridge
-back in step for the next one.
+back in step for the next one. The run prints how many words moved between
+the fall and the close in each direction.
 
-Release 1.5's RTL (commit c572c29) fails both tests at both grades. The
-``port_close`` bookkeeping passes at both grades when a link reset takes
-the place of the core reset, which that RTL already closes at once.
+``core_reset_edge`` starts each point from known masks. The controller
+offers a READ of a mask, a ROWS packet of six rows (25 words), which the
+bridge refuses since no test is active, and READs of ID, CONTROL, two masks
+and STATUS, with ``link_in_valid`` high at every edge. ``rst_core_n`` falls
+0.5, 1.0, 1.5, 2.0, 2.5 or 3.0 ns before the edge that offers the ROWS
+header, its row words 12, 22 or 24, or the READ behind it, between the
+controller's sample and the edge, and is held for 80 ns. ``link_out_ready``
+is low from the start of a point, so the first READ's REPLY waits at the
+port, and rises for the first, second, third or fourth edge after the fall,
+or it is high throughout. In a further four points at each offset a link
+reset comes first, its NOTICE waits at the port, and the core reset falls
+before row word 22. In all 54 points NOTICE 0x1 (0x3 where the link
+reset's NOTICE was not taken by the close) must come first after the
+handshake, then the replies to the READs that the bridge had not taken by
+the close, each with its own address and the values after the reset. A
+failed point prints its first failure and, apart from that, its first one
+on the words, and the run prints how many words moved between the fall and
+the close.
+
+Release 1.5's RTL (commit c572c29) fails ``notice_sweep`` and
+``core_reset_edge`` at both grades. It passes ``port_close``, because its
+link ports also stay open up to the third ``clk_link`` edge after a core
+reset's fall and change only at edges, and the READs taken at those edges
+are lost with the interrupted packet as the bench expects.
 
 .. table:: ``notice_sweep`` on release 1.5's RTL, second reset's gap after the first release
 
@@ -253,14 +303,13 @@ the place of the core reset, which that RTL already closes at once.
    core, then link             15 to 186 ns (58 of 97)   15 to 168 ns (52 of 90)   0x2 alone, the core reset's cause is lost
    link, then core             114 to 126 ns (5 of 97)   105 to 108 ns (2 of 90)   0x1 alone, the link reset's cause is lost
    both, then link             51 to 186 ns (46 of 97)   54 to 168 ns (39 of 90)   0x2 alone, the core reset's cause is lost
-   both, then core             114 to 126 ns, then 129   105 to 108 ns, then 111   0x1 alone, then 0x3 taken after the core
-                               to 186 ns (25 of 97)      to 168 ns (22 of 90)      reset fell and 0x1 with no cause pending
+   both, then core             114 to 126 ns (5 of 97)   105 to 108 ns (2 of 90)   0x1 alone, the link reset's cause is lost
    =========================== ========================= ========================= =========================================
 
-``port_close`` fails at every point of both sweeps at both grades.
-``link_in_ready`` or ``link_out_valid`` is high at link edges up to 60 ns
-after ``rst_core_n`` falls. A READ taken at such an edge is lost, so the
-replies after the NOTICE no longer match the READs.
+``core_reset_edge`` fails its six points at each grade where the link
+reset's NOTICE still waits at the close. That RTL drops the NOTICE with the
+core reset and sends NOTICE 0x1 alone after the handshake, so the link
+reset is never reported.
 
 Rows still expected
 -------------------

@@ -136,6 +136,19 @@ package scb_tb_pkg;
   logic [1:0]  notice_log [$];
   int          notice_failures;
   string       notice_failure;
+  // A core reset alone closes the link ports at the third clk_link edge
+  // after its fall. Until then words still move: those expected at the
+  // fall may leave in order, and so may the NOTICE of an earlier reset.
+  bit          closing;
+  int          closing_edges;
+  reply_t      closing_replies [$];
+  logic [63:0] closing_records [$];
+  logic [1:0]  closing_causes;
+  int          closing_words_in;
+  int          closing_words_out;
+  int          closing_notices;
+  // the controller goes on after a core reset instead of stopping
+  bit          link_continue;
   logic [31:0] reply_values [int];
   bit          reply_logging;
   logic [39:0] reply_log [$];
@@ -151,6 +164,8 @@ package scb_tb_pkg;
   int          failures;
   int          failure_mark;
   string       marked_failure;
+  // the first failure after the mark that is not a port timing rule
+  string       marked_word_failure;
   real         buffer_figure;
   real         stream_figure;
 
@@ -254,10 +269,12 @@ package scb_tb_pkg;
       return random_below(100) < percent;
     endfunction
 
-    static function automatic void bench_fail(string reason);
+    static function automatic void bench_fail(string reason, bit port_rule = 0);
       failures++;
       if (failures == failure_mark + 1)
         marked_failure = reason;
+      if (failure_mark >= 0 && !port_rule && marked_word_failure == "")
+        marked_word_failure = reason;
       if (failures <= 40)
         $display("BENCH FAIL at %0.3f ns: %s", $realtime, reason);
     endfunction
@@ -393,7 +410,15 @@ package scb_tb_pkg;
       notice_flexible = 0;
       notice_log.delete();
       notice_failures = 0;
+      closing = 0;
+      closing_edges = 0;
+      closing_causes = '0;
+      closing_words_in = 0;
+      closing_words_out = 0;
+      closing_notices = 0;
+      link_continue = 0;
       failures = 0;
+      marked_word_failure = "";
       failure_mark = -1;
       records_seen = 0;
       reply_logging = 0;
@@ -822,6 +847,22 @@ package scb_tb_pkg;
     // resets
 
     static function automatic void reset_begin(bit link, bit core);
+      if (link) begin
+        closing = 0;
+        closing_replies.delete();
+        closing_records.delete();
+        closing_causes = '0;
+      end
+      else begin
+        if (!closing)
+          closing_causes = notice_causes;
+        closing = 1;
+        closing_edges = 0;
+        foreach (expected_replies[k])
+          closing_replies.push_back(expected_replies[k]);
+        foreach (expected_records[k])
+          closing_records.push_back(expected_records[k]);
+      end
       expected_replies.delete();
       expected_records.delete();
       // A cause is pending from its reset's fall until a NOTICE carrying it
@@ -864,18 +905,69 @@ package scb_tb_pkg;
       model_patterns_done = 0;
       // The controller stops at a reset. After a core reset alone it still
       // finishes the packet in progress, which the link side then discards.
+      // With link_continue it goes on, and the ports' close decides which
+      // packets are lost.
       if (link)
         link_queue.delete();
-      else if (link_queue.size() > 0 && link_queue[0].header)
-        link_queue.delete();
-      else
-        for (int k = 1; k < link_queue.size(); k++)
-          if (link_queue[k].header) begin
-            link_queue = link_queue[0:k-1];
-            break;
-          end
+      else if (!link_continue)
+        keep_words(packet_end());
       batch_rows.delete();
       batch_ids.delete();
+    endfunction
+
+    static function automatic void keep_words(int count);
+      while (link_queue.size() > count)
+        void'(link_queue.pop_back());
+    endfunction
+
+    // index of the first header behind the word at the port
+    static function automatic int packet_end();
+      if (link_queue.size() == 0 || link_queue[0].header)
+        return 0;
+      for (int k = 1; k < link_queue.size(); k++)
+        if (link_queue[k].header)
+          return k;
+      return link_queue.size();
+    endfunction
+
+    // Third clk_link edge after a core reset alone: the ports are closed.
+    // Every packet with a word taken up to here is lost, and the link side
+    // drops the rest of the one in progress. Packets not yet begun are lost
+    // too, unless the controller goes on, and then they are predicted again
+    // from the state after the reset.
+    static function automatic void close_core_window();
+      link_word_t rest [$];
+      int first = packet_end();
+      closing = 0;
+      closing_replies.delete();
+      closing_records.delete();
+      closing_causes = '0;
+      expected_replies.delete();
+      expected_records.delete();
+      for (int k = first; k < link_queue.size(); k++)
+        rest.push_back(link_queue[k]);
+      keep_words(first);
+      if (!link_continue)
+        return;
+      for (int k = 0; k < rest.size(); k++) begin
+        logic [63:0] word = rest[k].word;
+        case (word[63:60])
+          OP_READ: send_read(word[47:40]);
+          OP_WRITE: send_write(word[47:40], word[31:0]);
+          OP_START: void'(send_start(word[41:32], word[15:0]));
+          OP_ROWS: begin
+            if (model_active)
+              bench_fail("bench: rows of a test behind a core reset");
+            push_word(word);
+            while (k + 1 < rest.size() && !rest[k + 1].header) begin
+              k++;
+              push_word(rest[k].word, 0);
+            end
+            expect_error(ERR_NO_TEST, OP_ROWS, 0);
+          end
+          default: send_bad_opcode(word[63:60], word[59:0]);
+        endcase
+      end
     endfunction
 
     // drop the shifts of tests up to 'test'; a reset has aborted them
@@ -934,6 +1026,12 @@ package scb_tb_pkg;
 
     static function automatic void receive_word(logic [63:0] word);
       logic [3:0] opcode = word[63:60];
+
+      if (closing) begin
+        closing_words_out++;
+        take_while_closing(word);
+        return;
+      end
 
       if (opcode == OP_NOTICE) begin
         notice_log.push_back(word[1:0]);
@@ -1006,6 +1104,62 @@ package scb_tb_pkg;
                 model_fail_records = 0;
               end
             end
+          end
+        end
+        default:
+          bench_fail($sformatf("word with unknown opcode %h", word));
+      endcase
+    endfunction
+
+    // A word taken between a core reset's fall and the ports' close was
+    // waiting before the fall, so it is the next one expected then. A
+    // NOTICE there ends the handshake of an earlier reset, so it carries
+    // some of the causes pending at the fall. Loaded after the fall, it may
+    // carry the new core reset's cause too, but that cause stays pending
+    // for the NOTICE after the core reset's own handshake.
+    static function automatic void take_while_closing(logic [63:0] word);
+      logic [3:0] opcode = word[63:60];
+      if (opcode == OP_NOTICE) begin
+        closing_notices++;
+        notice_log.push_back(word[1:0]);
+        if (word[63:2] != notice_word(2'b00) >> 2 || (word[1:0] & closing_causes) == 2'b00
+            || (word[1:0] & ~(closing_causes | 2'b01)) != 2'b00)
+          notice_fail($sformatf("NOTICE %h taken before the ports closed on a core reset, with causes %b pending at its fall",
+                                word, closing_causes));
+        closing_causes &= ~word[1:0];
+        notice_causes = (notice_causes & ~word[1:0]) | 2'b01;
+        notice_pending = 1;
+        return;
+      end
+
+      if (closing_causes != 2'b00) begin
+        bench_fail($sformatf("word %h before the NOTICE of a reset", word));
+        return;
+      end
+
+      case (opcode)
+        OP_REPLY, OP_ERROR: begin
+          if (closing_replies.size() == 0)
+            bench_fail($sformatf("reply %h after a core reset fell, with no reply outstanding", word));
+          else begin
+            reply_t entry = closing_replies.pop_front();
+            if (!reply_matches(entry, word))
+              bench_fail($sformatf("reply after a core reset fell: expected %h (care %h%s), seen %h", entry.word, entry.care,
+                                   entry.either ? $sformatf(" or %h", entry.other) : "", word));
+            else if (entry.window_id >= 0)
+              check_window(entry, word[4]);
+            if (opcode == OP_REPLY)
+              reply_values[word[47:40]] = word[31:0];
+          end
+        end
+        OP_FAIL, OP_DONE: begin
+          records_seen++;
+          if (closing_records.size() == 0)
+            bench_fail($sformatf("record %h after a core reset fell, with no record outstanding", word));
+          else begin
+            logic [63:0] expected = closing_records.pop_front();
+            if (word != expected)
+              bench_fail($sformatf("record after a core reset fell: expected %h, seen %h", expected, word));
           end
         end
         default:

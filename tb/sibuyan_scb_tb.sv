@@ -1773,14 +1773,13 @@ module sibuyan_scb_tb;
 
   // Core reset 'offset' ns after a grid point, with READs offered at every
   // link edge and their REPLY words leaving. The controller keeps offering
-  // through the reset, the word at the port first.
+  // through the reset, the packet at the port and eight more.
   task automatic port_close_point(real offset, bit packets);
     int replies_queued;
+    int headers = 0;
     real start_ns;
     real fall_ns;
     real phase_ns;
-    bit offered;
-    link_word_t head;
     string step;
     string name = "port_close";
 
@@ -1805,18 +1804,15 @@ module sibuyan_scb_tb;
     if (link_queue.size() < 8 || expected_replies.size() >= replies_queued)
       scoreboard::bench_fail($sformatf("bench: %s with traffic not flowing both ways", step));
 
-    offered = link_queue.size() > 0;
-    if (offered)
-      head = link_queue[0];
     scoreboard::reset_begin(0, 1);
-    if (offered && head.header) begin
-      if (head.word[63:60] == OP_ROWS)
-        scoreboard::send_refused_rows(1);
-      else
-        scoreboard::send_read(head.word[47:40]);
-    end
-    for (int k = 1; k < 8; k++)
-      queue_traffic(k, packets);
+    for (int k = 1; k < link_queue.size(); k++)
+      if (link_queue[k].header) begin
+        headers++;
+        if (headers > 8) begin
+          scoreboard::keep_words(k);
+          break;
+        end
+      end
     rst_core_n = 0;
     scoreboard::flush_core_events(test_number);
     wait_ns(80.0);
@@ -1831,7 +1827,12 @@ module sibuyan_scb_tb;
   task automatic test_port_close();
     real start_ns;
     real step_ns;
+    int words_in;
+    int words_out;
     power_up();
+    link_continue = 1;
+    words_in = closing_words_in;
+    words_out = closing_words_out;
     grid_sync(start_ns);
 
     // Across the link period in half nanoseconds. At 12.5 ns the grid holds
@@ -1848,7 +1849,120 @@ module sibuyan_scb_tb;
     // across the words of a packet, every 2 ns
     for (int n = 0; n < 60; n++)
       port_close_point(0.25 + 2.0 * n, 1);
+    link_continue = 0;
+    $display("port_close: words taken between the fall of rst_core_n and the close: %0d in, %0d out",
+             closing_words_in - words_in, closing_words_out - words_out);
 
+    scoreboard::send_read_all();
+    settle("final reads");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // core reset in the last nanoseconds of a link period
+
+  // The controller takes the flags 4 ns before each edge and offers a READ
+  // of a mask, a refused ROWS packet of six rows and five READs. The core
+  // reset falls 'before_ns' ahead of the edge that offers word 'word' of
+  // the ROWS packet (25 is the READ behind it). link_out_ready is low from
+  // the start and rises for edge 'raise_edge' after the fall, or is high
+  // throughout at 0, so a REPLY, or with 'notice' a link reset's NOTICE,
+  // waits at the port.
+  task automatic edge_point(int word, real before_ns, int raise_edge, bit notice);
+    int target;
+    real edge_ns;
+    real fall_ns;
+    string place;
+    string step;
+    for (int c = 0; c < 6; c++)
+      scoreboard::send_write(REG_MASK_LO + c, {16'h5C00 + 16'(c), 16'(scoreboard::random64())});
+    settle("core_reset_edge set-up");
+
+    if (raise_edge > 0)
+      out_ready_mode = 1;
+    if (notice) begin
+      link_sync();
+      reset_pulse(1, 0, 80.0);
+    end
+    target = words_accepted + 2 + word;
+    scoreboard::send_read(REG_MASK_LO + 5);
+    scoreboard::send_refused_rows(6);
+    scoreboard::send_read(REG_ID);
+    scoreboard::send_read(REG_CONTROL);
+    scoreboard::send_read(REG_MASK_LO + 1);
+    scoreboard::send_read(REG_MASK_LO + 2);
+    scoreboard::send_read(REG_STATUS);
+    wait_last_word(target, edge_ns);
+
+    if (word == 0)
+      place = "the ROWS header";
+    else if (word < 25)
+      place = $sformatf("ROWS word %0d", word);
+    else
+      place = "the READ behind the ROWS packet";
+    step = $sformatf("core_reset_edge: rst_core_n fell %0.1f ns before the edge of %s, ", before_ns, place);
+    if (raise_edge == 0)
+      step = {step, "link_out_ready high"};
+    else begin
+      string waiting = notice ? "a NOTICE" : "a REPLY";
+      step = {step, $sformatf("%s waiting, link_out_ready raised for edge %0d after the fall", waiting, raise_edge)};
+    end
+
+    if (raise_edge == 1)
+      link.raise_out_ready();
+    wait_ns(edge_ns - before_ns - $realtime);
+    fall_ns = $realtime;
+    failure_mark = failures;
+    marked_word_failure = "";
+    scoreboard::reset_begin(0, 1);
+    rst_core_n = 0;
+    scoreboard::flush_core_events(test_number);
+    if (raise_edge > 1) begin
+      wait_ns(edge_ns + LINK_PERIOD_NS * (raise_edge - 1) - 8.5 - $realtime);
+      link.raise_out_ready();
+    end
+    wait_ns(fall_ns + 80.0 - $realtime);
+    rst_core_n = 1;
+
+    settle_point(step, 3000.0);
+    out_ready_mode = 0;
+    if (failures > failure_mark) begin
+      string words = "";
+      if (marked_word_failure != "" && marked_word_failure != marked_failure)
+        words = $sformatf("; the first on the words: %s", marked_word_failure);
+      $display("core_reset_edge failed: %s, %0d checks, the first: %s%s", step, failures - failure_mark,
+               marked_failure, words);
+    end
+    failure_mark = -1;
+  endtask
+
+  task automatic test_core_reset_edge();
+    real offsets [6] = '{0.5, 1.0, 1.5, 2.0, 2.5, 3.0};
+    int positions [5] = '{0, 12, 22, 24, 25};
+    int points = 0;
+    int failed_before = failures;
+    int words_in = closing_words_in;
+    int words_out = closing_words_out;
+    int notices = closing_notices;
+    power_up();
+    link_continue = 1;
+    link.sample_lead_ns = 4.0;
+
+    foreach (offsets[n]) begin
+      foreach (positions[k]) begin
+        edge_point(positions[k], offsets[n], points % 5, 0);
+        points++;
+      end
+      for (int raise_edge = 1; raise_edge <= 4; raise_edge++) begin
+        edge_point(22, offsets[n], raise_edge, 1);
+        points++;
+      end
+    end
+
+    link.sample_lead_ns = 0.0;
+    link_continue = 0;
+    $display("core_reset_edge: %0d points, %0d checks failed; taken between the fall and the close: %0d words in, %0d out, %0d of them NOTICE words",
+             points, failures - failed_before, closing_words_in - words_in, closing_words_out - words_out,
+             closing_notices - notices);
     scoreboard::send_read_all();
     settle("final reads");
   endtask
@@ -1876,6 +1990,7 @@ module sibuyan_scb_tb;
           "burst_reset": test_burst_reset();
           "notice_sweep": test_notice_sweep();
           "port_close": test_port_close();
+          "core_reset_edge": test_core_reset_edge();
           default: scoreboard::bench_fail($sformatf("unknown test %s", test_name));
         endcase
       end
