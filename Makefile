@@ -577,7 +577,7 @@ timed-fifo-check: $(PLATFORM_DIR)/done
 	$(MAKE) --no-print-directory timed-fifo TIMED_REVISION=worktree TIMED_WRAPPER=scripts/timed_fifo_link_reset.sv \
 	  TIMED_RESET_PORT='link_rst_n link_ports_open' TIMED_DIR=$(TIMED_CHECK_DIR)/rx_link_reset || status=1; \
 	$(MAKE) --no-print-directory timed-fifo TIMED_REVISION=worktree TIMED_WRAPPER=scripts/timed_fifo_core_reset.sv \
-	  TIMED_RESET_PORT=link_ports_open TIMED_DIR=$(TIMED_CHECK_DIR)/rx_core_reset || status=1; \
+	  TIMED_RESET_PORT=link_open_next TIMED_DIR=$(TIMED_CHECK_DIR)/rx_core_reset || status=1; \
 	$(MAKE) --no-print-directory timed-fifo TIMED_UNIT=tx TIMED_REVISION=worktree TIMED_WRAPPER=scripts/timed_fifo_tx_staged.sv \
 	  TIMED_DIR=$(TIMED_CHECK_DIR)/tx_staged || status=1; \
 	exit $$status

@@ -7,8 +7,8 @@
 // starts on a header. Pointers are Gray-coded and have no reset, because the
 // flush handshake holds them at zero.
 //
-// Either reset closes link_in_ready at once, so a reset can land just before
-// any edge. We register the transfer once, in accepted, and let the tracker
+// A link reset closes link_in_ready at once, so it can land just before any
+// edge. We register the transfer once, in accepted, and let the tracker
 // and the write pointer act on that register one cycle later. The word itself
 // is written at the transfer into the next free entry whenever the port's
 // register is set, so an entry is always written before the pointer passes

@@ -159,7 +159,7 @@ module scb_link_tx (
       read_gray <= gray_increment(read_gray);
   end
 
-  // link_out register, closed at once by either reset
+  // link_out register, closed at once by a link reset
   assign link_out_valid = out_valid && link_ports_open;
   assign notice_taken = link_out_valid && link_out_ready && link_out_data[63:60] == OP_NOTICE;
 

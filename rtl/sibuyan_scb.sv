@@ -119,25 +119,28 @@ module sibuyan_scb #(
     .rst_n_stage(link_rst_stage_n)
   );
 
-  // The core reset also closes both link ports at once and marks its NOTICE
-  // cause, so the link side has a synchronizer of its own for it.
+  // The core reset marks its NOTICE cause on the link side, so that side has a
+  // synchronizer of its own for it. The link ports close on a core reset only
+  // through the flush handshake, at a clk_link edge, because the controller is
+  // not reset with the core and must see every transfer as we do.
   logic link_core_rst_n;
-  logic link_core_rst_stage_n;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   scb_reset_sync u_link_core_reset_sync (
     .clk        (clk_link),
     .rst_n      (rst_core_n),
     .dft_mode   (dft_mode),
     .rst_n_sync (link_core_rst_n),
-    .rst_n_stage(link_core_rst_stage_n)
+    .rst_n_stage()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  // The link ports close on the synchronizers' own stages, which a reset
-  // clears at once in every mode. The test bypass would put the reset pins
-  // straight onto the ports in shift mode.
+  // A link reset closes the link ports at once, on the synchronizer's own
+  // stage, which the pin clears in every mode. The test bypass would put the
+  // reset pin straight onto the ports in shift mode.
   logic link_ports_open;
 
-  assign link_ports_open = link_rst_stage_n && link_core_rst_stage_n;
+  assign link_ports_open = link_rst_stage_n;
 
   // flush handshake
   logic core_stop;

@@ -1,5 +1,6 @@
 // Receive FIFO with two reset inputs in the timed testbench's ports; the swept
-// reset is a core reset, through the link domain's synchronizer of rst_core_n
+// reset is a core reset, which reaches the link side only through the flush
+// handshake's flag synchronizer, so the port stays open until ready falls
 module timed_fifo_dut (
   input  logic        link_clk,
   input  logic        link_rst_n,
@@ -34,7 +35,7 @@ module timed_fifo_dut (
   scb_link_rx u_fifo (
     .link_clk       (link_clk),
     .link_rst_n     (power_up_n),
-    .link_ports_open(link_rst_n),
+    .link_ports_open(1'b1),
     .link_open_next (!core_stop_seen[1] && reopened_n && !link_hold),
     .link_hold      (link_hold),
     .link_cleared   (link_cleared),
