@@ -656,6 +656,21 @@ rc-correlation-fault:
 	python3 scripts/rc_correlation.py $(RC_INPUTS) $(SCALED_SPEF) $(CHECKED_LAYOUT)/routed_fast.spef --layout-run '$(LAYOUT_RUN)' \
 	  --tolerance 0.3 --wns-limit 0.5 --out $(POWER_RC_DIR)/rc_correlation_fault --expect-failure
 
+# The clock branch check of the global route stage must fail on a copy of
+# the guides in which the first branch runs 2 mm further along met3
+TRUNK_FAULT_DIR = $(CHECKS_DIR)/trunk_routes_fault
+.PHONY: trunk-routes-fault
+trunk-routes-fault: $(LAYOUT_DIR)/5_grt.odb
+	rm -rf $(TRUNK_FAULT_DIR) && mkdir -p $(TRUNK_FAULT_DIR)
+	awk 'detour && $$0 == "(" { print; print "0 0 2000000 6900 met3"; detour = 0; next } \
+	  /^clock_branch_/ && !done { detour = 1; done = 1 } { print }' $(LAYOUT_DIR)/5_grt.guide > $(TRUNK_FAULT_DIR)/detour.guide
+	! cmp -s $(LAYOUT_DIR)/5_grt.guide $(TRUNK_FAULT_DIR)/detour.guide
+	! TRUNK_LAYOUT=$(LAYOUT_DIR)/5_grt.odb TRUNK_GUIDES=$(TRUNK_FAULT_DIR)/detour.guide TRUNK_REPORT=$(TRUNK_FAULT_DIR)/report.txt \
+	  $(LAYOUT_RUN) scripts/trunk_routes.tcl > $(TRUNK_FAULT_DIR)/check.log 2>&1
+	grep -q 'trunk routes: 1 clock branch nets detour' $(TRUNK_FAULT_DIR)/check.log
+	TRUNK_LAYOUT=$(LAYOUT_DIR)/5_grt.odb TRUNK_GUIDES=$(LAYOUT_DIR)/5_grt.guide TRUNK_REPORT=$(TRUNK_FAULT_DIR)/clean.txt \
+	  $(LAYOUT_RUN) scripts/trunk_routes.tcl > $(TRUNK_FAULT_DIR)/clean.log 2>&1
+
 # Each stage's setup margin against the slack lost at the next stage
 stage-margins:
 	python3 scripts/stage_margins.py $(CHECKED_LAYOUT)/reports

@@ -409,14 +409,26 @@ take the gate's enable net, and their test enable from the scan enable's leaf
 net of one of their own registers. Registers that hang on the root gate
 without a unit gate pass a leaf driver at their tap, which stands in for the
 gate level, and the SRAM clock pins of a tap have a leaf driver of their
-own. The root gate itself has one copy a branch, so that no copy drives
+own. A leaf group of more than 250 registers gets a third level of buffers
+from the tree builder, where the others have two, so it hangs from its
+branch instead of its tap, with its leaf driver at the group's centre. The
+fail logger's staging registers make two such groups on the spine, of about
+750 and 1,000 registers. The root gate itself has one copy a branch, so that no copy drives
 more than one buffer (one root gate driving nine branch buffers took
 0.74 ns at the slow corner, a copy with one takes 0.5 ns). A leaf driver
 that gets no sinks is removed, and with it any tap, branch and root gate
-copy that then drives nothing. Taps, SRAM leaf drivers and the free
-registers' stages take the smallest ``clkbuf`` whose loads stay within the
-tree's slew aim of 0.18 ns at the slow corner. The root, branch and tap
-nets are routed at twice the minimum spacing. Copies are made
+copy that then drives nothing. The strip taps stand at the ends of the
+longest branches and take the slowest edge, so a strip tap with more than
+eight loads is split into two ``clkbuf_16`` side by side on the branch
+wire, each driving the half of the loads on its side. Other taps, the SRAM
+leaf drivers and the free registers' stages take the smallest ``clkbuf``
+whose loads stay within the tree's slew aim of 0.18 ns at the slow corner.
+The root, branch and tap nets are routed at twice the minimum spacing. The
+global route takes the sixteen branches first, alone, and the other nets
+around them, because the row channels' mouths are the most crowded places
+on met3 and a branch routed with the rest could go round the macros. The
+stage fails if a branch's guides come out longer than 1.5 times its pins'
+half perimeter plus 200 um. Copies are made
 in the layout only, and the routed netlist is proven equal to the
 synthesized one after a reset (``make equiv-final``). A copy's latch powers
 up on its own, so the two netlists can differ before the first clock edges
@@ -430,16 +442,23 @@ below, and it takes its delay ahead of its last stage.
 
 The tree builder makes only the local trees below each gate copy and leaf
 driver, to a skew bound of zero. Groups of registers are then evened out at
-the slow corner. A group before the mean first gets its local buffers and
+the slow corner, towards a target 0.1 ns after their mean arrival. The
+strips' channel groups, the chain-port registers among them, come last by
+the trunk's structure and can't be hastened, so the others are brought up
+towards them. A group before the target first gets its local buffers and
 leaf driver one size smaller, as long as the loads stay within the slew aim
-and the group does not come more than 0.1 ns after the mean. A group still
-more than 0.1 ns early gets one clock delay cell ahead of its gate copy or
-leaf driver, sized to its distance from the mean (``clkdlybuf4s15``,
-``s25`` or ``s50``), or a ``clkbuf_1``, and again while it stays early. The
-SRAM clock pins are left early on purpose, because an early macro clock
-only lengthens the R1 to R2 half cycle. After routing, the ECO delays any
-gate whose registers come more than 0.15 ns before the mean, and gives the
-clock buffers of any group more than 0.15 ns after it one size more.
+and the group does not come more than 0.1 ns after the target. A group
+still more than 0.1 ns early gets one clock delay cell, sized to its
+distance from the target (``clkdlybuf4s15``, ``s25`` or ``s50``), or a
+``clkbuf_1``, and again while it stays early. A gated group takes the delay
+below its gate copy, where it switches only while the gate is open, and a
+leaf group ahead of its leaf driver. The SRAM clock pins are left early on
+purpose, because an early macro clock only lengthens the R1 to R2 half
+cycle. After routing, the ECO puts a ``clkbuf_1`` below any unit gate copy
+and ahead of any leaf driver whose registers come more than 0.07 ns
+before the mean, and gives the clock buffers of any group more than 0.15 ns
+after it one size more. The root gate's copies are left alone there,
+because each drives a whole branch.
 
 .. table:: Insertion budget by level at the clock tree stage (run 23, placement estimates)
 
@@ -462,9 +481,10 @@ the runs records.
 
 Placement times with ideal clocks, but it takes the budget's gate levels
 into account (``flow/clock_budget.tcl``). The clock pins of the root gate
-and its copies get a latency of -2.70 ns, which is the root buffer's 0.70 ns
-less the registers' 3.40 ns, and those of the unit gates -1.20 ns, from the
-taps' 2.20 ns. Their gated outputs are set back to 0, so the registers keep
+and its copies get a latency of -2.47 ns, and those of the unit gates
+-1.01 ns, the distances from each level to the registers on the tree built
+in run 78 (the unit gates' distance includes the balancing delays below
+them). Their gated outputs are set back to 0, so the registers keep
 the ideal edge. The clock gating checks on the gates' enables are then
 priced before the tree exists, and placement repairs them with the rest. On
 the first layout without this budget, the tree stage lost 1.06 ns, all of it

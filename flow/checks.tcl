@@ -200,3 +200,69 @@ proc check_route_report {report} {
   puts "check: $violations router violations"
   if {$violations} { error "$violations router violations are left, see $report" }
 }
+
+# Guide boxes of every net in a guide file
+proc read_guide_boxes {guide_file} {
+  set boxes [dict create]
+  set fh [open $guide_file]
+  set name ""
+  while {[gets $fh line] >= 0} {
+    if {[llength $line] == 1 && $line ne "(" && $line ne ")"} { set name $line; continue }
+    if {[llength $line] == 5} { dict lappend boxes $name [lrange $line 0 3] }
+  }
+  close $fh
+  return $boxes
+}
+
+# A net's guide length along the longer sides, its pins' half perimeter,
+# and its pins' box widened by 20 um
+proc branch_route {net guides} {
+  set length 0
+  foreach guide $guides {
+    lassign $guide x0 y0 x1 y1
+    incr length [expr {max($x1 - $x0, $y1 - $y0) - min($x1 - $x0, $y1 - $y0)}]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend xs $x; lappend ys $y }
+  }
+  set margin [ord::microns_to_dbu 20.0]
+  set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  list $length $span $box
+}
+
+# A branch is detoured when its guides exceed 1.5 times its pins' half
+# perimeter plus 200 um.
+proc branch_detoured {length span} {
+  expr {$length > 1.5 * $span + [ord::microns_to_dbu 200.0]}
+}
+
+# Clock branch nets on their global routes
+# The trunk's buffers sit far apart, and a branch that the router sends
+# round a crowded channel mouth clocks its whole region late: in run 76 the
+# west row 1 branch took 2.5 mm for 0.7 mm, and its groups came 0.4 to
+# 0.6 ns after the mean. The taps' nets reach a dozen loads or more, so
+# their trees are left out.
+proc check_trunk_routes {block guide_file report} {
+  set boxes [read_guide_boxes $guide_file]
+  set out [open $report w]
+  set count 0
+  set misses 0
+  dict for {name guides} $boxes {
+    if {![string match clock_branch_* $name]} continue
+    incr count
+    lassign [branch_route [$block findNet $name] $guides] length span
+    set detoured [branch_detoured $length $span]
+    incr misses $detoured
+    puts $out [format "%-40s guides %7.1f um, pins' half perimeter %7.1f um, %s" $name \
+      [ord::dbu_to_microns $length] [ord::dbu_to_microns $span] [expr {$detoured ? "over" : "ok"}]]
+  }
+  close $out
+  if {!$count} { error "trunk routes: no branch net in $guide_file" }
+  puts "check: $count clock branch nets routed, $misses over 1.5 times their span plus 200 um"
+  if {$misses} { error "trunk routes: $misses clock branch nets detour (see $report)" }
+}

@@ -5,8 +5,8 @@
 # insertion budget's distance between their level and the registers, and
 # the gating check on their enables loses that time once the tree is built.
 # The tree stage holds the built tree to these distances.
-# The distances are those of the tree as built in run 41 (2.59 and 0.79 ns).
-set clock_budget [dict create register 3.40 root_gate 0.81 unit_gate 2.61]
+# The distances are those of the tree as built in run 78 (2.47 and 1.01 ns).
+set clock_budget [dict create register 3.40 root_gate 0.93 unit_gate 2.39]
 
 proc gate_level {name} {
   expr {[string match u_root_gate.* $name] ? "root_gate" : "unit_gate"}

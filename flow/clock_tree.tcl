@@ -284,6 +284,32 @@ foreach iterm $gated_loads {
 puts "clock tree: [llength $taps] taps, $gate_count unit gates, $copy_count copies"
 lappend local_nets $free_net
 
+# Large leaf groups
+# The fail logger's staging registers put about 900 sinks on each of two
+# spine leaf drivers. The tree builder gives such a group a third level of
+# buffers where the others have two, and the routed tree clocked it 0.4 ns
+# after the mean (run 73), which balancing can't take back because it only
+# delays. A group over the limit therefore hangs from its branch, one trunk
+# level up, with its leaf driver at the group's centre. Groups of up to 170
+# sinks had two levels.
+set leaf_limit 250
+dict for {name leaf_net} $leaf_nets {
+  set loads [lmap iterm [$leaf_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] <= $leaf_limit} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [pin_center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set driver [[$leaf_net getFirstOutput] getInst]
+  $driver setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  set tap_input [[[[[$driver findITerm A] getNet] getFirstOutput] getInst] findITerm A]
+  move_load [$driver findITerm A] [$tap_input getNet]
+  puts "clock tree: leaf group $name of [llength $loads] sinks hangs from its branch"
+}
+
 # Parts of the trunk without sinks
 # Taps whose region has no free registers keep a leaf driver with no load,
 # and a tap or a whole branch can end up driving only that. They switched at
@@ -313,6 +339,38 @@ while {[llength $idle_nets]} {
   set idle_nets [lsort -unique $inputs]
 }
 puts "clock tree: $removed trunk cells without sinks removed"
+
+# Crowded strip taps
+# The strip taps stand at the ends of the longest branches, whose slow edge
+# makes them slow to drive their loads: a north tap with 18 to 21 loads took
+# 0.65 ns and an east tap with 12 took 0.70 ns, and their groups came last of
+# all (runs 75 to 78). A strip tap with more than 8 loads is split in halves
+# across its longer side, and the second buffer stands beside the first on
+# the same branch wire. The spine and row taps come early and are left whole.
+proc split_loads {loads} {
+  set xs [lmap iterm $loads { lindex [pin_center $iterm] 0 }]
+  set ys [lmap iterm $loads { lindex [pin_center $iterm] 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $loads { list [lindex [pin_center $iterm] $axis] $iterm }]]
+  set half [expr {[llength $sorted] / 2}]
+  list [lmap entry [lrange $sorted 0 $half-1] { lindex $entry 1 }] [lmap entry [lrange $sorted $half end] { lindex $entry 1 }]
+}
+set strip_tap_limit 8
+foreach name [dict keys $tap_nets] {
+  if {![regexp {^(north|south|east|west)_\d+$} $name]} continue
+  set tap_net [$block findNet clock_tap_${name}_net]
+  if {$tap_net eq "NULL"} continue
+  set loads [lmap iterm [$tap_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] <= $strip_tap_limit} continue
+  set driver [[$tap_net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set second [lindex [split_loads $loads] 1]
+  set second_net [add_clock_buffer clock_tap_${name}_1 $trunk_buffer [um $x] [um [expr {$y + [dbu 5.44]}]] [[$driver findITerm A] getNet]]
+  foreach iterm $second { move_load $iterm $second_net }
+  puts "clock tree: strip tap $name of [llength $loads] loads split in two"
+}
 
 # Link clock: a root buffer at its pin, which drives the receive FIFO's
 # entry gates and a leaf driver for the other registers. Left to the tree
@@ -355,6 +413,9 @@ lappend link_nets $link_leaf_net
 # delay ahead of its gate copy or leaf driver, as often as it stays early:
 # the longest clock delay cell that does not take it past the mean, or a
 # clkbuf_1. Chains of clkbuf_2 did this in run 33, 504 cells for 1.5 mW.
+# A gated group's delay goes below its gate, where it switches only while
+# the gate is open: ahead of the gates, 179 delay cells switched at the full
+# clock rate for 0.85 mW in run 77.
 set clock_delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_1 0.76
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.47
@@ -369,12 +430,12 @@ proc clock_delay_cell {early} {
 set smaller_buffer [dict create sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4]
 
-proc balance_groups {clock source leaf limit rounds slew_aim} {
+proc balance_groups {clock source leaf limit rounds slew_aim {offset 0.0}} {
   global block smaller_buffer
   set sized_out {}
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    if {$round == 1} { set mean [register_arrival $clock slow] }
+    if {$round == 1} { set mean [expr {[register_arrival $clock slow] + $offset}] }
     set delayed 0
     set resized {}
     foreach inst [$block getInsts] {
@@ -411,8 +472,14 @@ proc balance_groups {clock source leaf limit rounds slew_aim} {
         dict set resized $name [list $cell [lindex $pins 1] $changes]
       } elseif {$arrival < $mean - $limit} {
         lappend sized_out $name
-        insert_buffer -load_pins [get_pins $cell/[lindex $pins 0]] -buffer_cell [clock_delay_cell [expr {$mean - $arrival}]] \
-          -buffer_name ${clock}_balance -net_name ${clock}_balance_net
+        set delay_cell [clock_delay_cell [expr {$mean - $arrival}]]
+        if {$pins eq {A X}} {
+          insert_buffer -load_pins [get_pins $cell/A] -buffer_cell $delay_cell \
+            -buffer_name ${clock}_balance -net_name ${clock}_balance_net
+        } else {
+          insert_buffer -net [[$inst findITerm GCLK] getNet] getName] -buffer_cell $delay_cell \
+            -buffer_name ${clock}_balance -net_name ${clock}_balance_net
+        }
         incr delayed
       }
     }
@@ -434,7 +501,7 @@ proc balance_groups {clock source leaf limit rounds slew_aim} {
         }
       }
     }
-    puts [format "clock tree: %s balancing round %d, mean arrival %.3f ns at the slow corner, %d groups resized (%d sizes restored), %d groups delayed" \
+    puts [format "clock tree: %s balancing round %d, target arrival %.3f ns at the slow corner, %d groups resized (%d sizes restored), %d groups delayed" \
       $clock $round $mean [dict size $resized] $restored $delayed]
     if {!$delayed && ![dict size $resized]} break
   }

@@ -79,10 +79,14 @@ foreach inst [$block getInsts] {
 # Taps, SRAM leaf drivers and the free registers' chain of stages each get
 # the smallest clock buffer whose loads stay within the tree's slew aim.
 # Most SRAM drivers and the chain drive one or two pins, and some taps only
-# an SRAM driver.
+# an SRAM driver. The strip taps keep clkbuf_16: they take the slow edge at
+# the end of the longest branches, and an east tap made clkbuf_8 clocked its
+# groups last of all in run 79.
 set small_drivers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(tap_|sram_|free_(gate|branch|tap)$)} [$inst getName]]} { lappend small_drivers $inst }
+  set name [$inst getName]
+  if {[regexp {^clock_tap_(north|south|east|west)_} $name]} continue
+  if {[regexp {^clock_(tap_|sram_|free_(gate|branch|tap)$)} $name]} { lappend small_drivers $inst }
 }
 foreach size {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} {
   foreach inst $small_drivers { $inst swapMaster [[ord::get_db] findMaster $size] }
@@ -94,7 +98,12 @@ puts "cts: [llength $small_drivers] trunk drivers over the slew aim even as clkb
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
 read_constraints
-balance_groups clk_core clock_tap clock_(leaf|free_leaf) 0.1 12 0.18
+# The core clock's groups are balanced to 0.10 ns after the mean. The
+# strips' channel groups, the chain-port registers among them, sit at the
+# end of 2 mm trunk wires and came out 0.14 to 0.23 ns after the mean on the
+# routed wires of run 79, which only a faster trunk could hasten, so the
+# others are brought closer to them.
+balance_groups clk_core clock_tap clock_(leaf|free_leaf) 0.1 12 0.18 0.10
 balance_groups clk_link clock_link_root clock_link_leaf 0.1 8 0.18
 estimate_parasitics -placement
 report_clock_latency > $reports/cts_latency_before_repair.txt

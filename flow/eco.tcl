@@ -90,17 +90,24 @@ proc limit_misses {} {
 set before [snapshot]
 
 # The tree builder balances the gated branches coarsely, and on routed wires
-# whole channels come out early or late. A clock buffer ahead of each gate
+# whole channels come out early or late. A clock buffer below each gate
 # whose registers are clocked well before the mean arrival at the slow corner
-# brings them closer to it, which the chain ports' budgets count from. Only
-# gates over 0.15 ns early are delayed: every delay on a channel's scan-out
-# port registers costs hold on the chain inputs, and with 0.04 ns in run 16
-# 44 gates were delayed, among them the scan-out gates of seven channels.
+# brings them closer to it, which the chain ports' budgets count from, and
+# lifts the mean towards the strips' chain-port registers, which come last.
+# Gates over 0.07 ns early are delayed. Sign-off read the chain-port spread
+# as 0.186 ns with 0.15 ns (run 80), 0.173 ns with 0.10 ns (run 82) and
+# 0.162 ns with 0.07 ns (run 83). Every delay on a channel's scan-out port
+# registers costs hold on the chain inputs, which the rounds below repair.
 set slow_mean [register_arrival clk_core slow]
-set early_limit -0.15
+set early_limit -0.07
 set delayed 0
+# The root gate's copies are left alone. Each drives a whole branch, and the
+# registers that it reaches directly are the leaf groups, which the rule
+# below takes: in run 78 a delay below the spine's south copy, for its early
+# leaf group, clocked the branch's gated groups 0.2 ns late.
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+  if {[string match u_root_gate.* [$inst getName]]} continue
   set gate [get_full_name [get_cells [$inst getName]]]
   set sum 0.0
   set count 0
@@ -114,7 +121,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$inner_gate || !$count || $sum / $count > $early_limit} continue
-  insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+  insert_buffer -net [[$inst findITerm GCLK] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
     -buffer_name clock_delay -net_name clock_delay_net
   puts [format "eco: %s clocks %d registers %.3f ns early, delayed" $gate $count [expr {-$sum / $count}]]
   incr delayed

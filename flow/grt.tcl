@@ -21,7 +21,71 @@ set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.15
 
+# Clock branches
+# The branches run up to 2 mm from the spine centre through the row
+# channels' mouths, where the signal nets crowd met3 to 136% of what
+# detailed routing can fill. The router's congestion passes can then send a
+# branch round the macros: the west row 1 branch took 2.5 mm in run 76, and
+# the west strip's north branch 2.8 mm in run 78, which clocked their regions
+# up to 0.6 ns late. Such a branch is routed again in an incremental pass
+# together with the signal nets whose guides cross the box of its pins, and
+# the router takes clock nets first, so the branch finds its channel free.
+proc straighten_branches {} {
+  set block [ord::get_db_block]
+  set guide_file [file join $::env(LAYOUT_DIR) grt_branches.guide]
+  write_guides $guide_file
+  set boxes [read_guide_boxes $guide_file]
+  file delete $guide_file
+  set corridors {}
+  set branches {}
+  dict for {name guides} $boxes {
+    if {![string match clock_branch_* $name]} continue
+    set net [$block findNet $name]
+    lassign [branch_route $net $guides] length span box
+    if {![branch_detoured $length $span]} continue
+    lappend branches $net
+    lappend corridors $box
+  }
+  if {![llength $branches]} { return 0 }
+  set crossing {}
+  dict for {name guides} $boxes {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach guide $guides {
+      lassign $guide x0 y0 x1 y1
+      set hit 0
+      foreach corridor $corridors {
+        lassign $corridor cx0 cy0 cx1 cy1
+        if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} { set hit 1; break }
+      }
+      if {$hit} { lappend crossing $net; break }
+    }
+  }
+  global_route -start_incremental
+  foreach net [concat $branches $crossing] { touch_net $net }
+  global_route -end_incremental
+  puts "grt: [llength $branches] detoured branches routed again with [llength $crossing] signal nets across their boxes"
+  return [llength $branches]
+}
+
+# A net joins an incremental route once one of its pins is connected again,
+# which the kept spare cells allow only with their flag off.
+proc touch_net {net} {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} return
+  set inst [$iterm getInst]
+  set inst_kept [$inst isDoNotTouch]
+  set net_kept [$net isDoNotTouch]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $inst_kept
+  $net setDoNotTouch $net_kept
+}
+
 global_route -verbose
+straighten_branches
 
 # Antennas
 # The margin keeps the detailed route, whose wires differ from the global
@@ -56,7 +120,8 @@ global_route -end_incremental
 # 2.5 mm on met1 and met2 for a net that a full route and the detailed
 # route both take in 0.4 mm. The antennas are checked again on the routes
 # that the detailed route follows.
-global_route -congestion_report_file $reports/grt_congestion.rpt
+global_route
+straighten_branches
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 set antennas [check_antennas -report_file $reports/grt_antennas.txt]
 puts "grt: $antennas nets over the antenna limit after repair"
@@ -66,6 +131,7 @@ estimate_global_routes both $::env(LAYOUT_DIR)/5_grt
 write_db $::env(LAYOUT_DIR)/5_grt.odb
 write_def $::env(LAYOUT_DIR)/5_grt.def
 write_guides $::env(LAYOUT_DIR)/5_grt.guide
+check_trunk_routes [ord::get_db_block] $::env(LAYOUT_DIR)/5_grt.guide $reports/grt_trunk.txt
 
 # Reports
 set fh [open $reports/grt_timing.txt w]
