@@ -98,6 +98,18 @@ that decided something.
    72    placed to GDS   -0.027     -0.027    +0.045    n/a         0          444,797    resets_1.rst
    73    placed to GDS   +1.784     0         +0.037    n/a         0          444,807    resets_1.rst
    74    function only   n/a        n/a       n/a       n/a         n/a        n/a        resets_1.rst
+   75    placed to GDS   +1.768     0         +0.037    n/a         n/a        n/a        resets_2.rst
+   76    tree to GDS     +1.646     0         -0.020    n/a         n/a        n/a        resets_2.rst
+   77    placed to GDS   +1.824     0         +0.051    n/a         n/a        n/a        resets_2.rst
+   78    placed to GDS   +1.503     0         +0.039    n/a         n/a        n/a        resets_2.rst
+   79    tree to GDS     +1.962     0         +0.031    n/a         n/a        n/a        resets_2.rst
+   80    tree to GDS     +1.786     0         +0.013    n/a         n/a        n/a        resets_2.rst
+   81    tree to GDS     +1.845     0         +0.040    n/a         n/a        n/a        resets_2.rst
+   82    ECO to GDS      +1.718     0         +0.017    n/a         n/a        n/a        resets_2.rst
+   83    ECO to GDS      +1.682     0         +0.024    n/a         n/a        n/a        resets_2.rst
+   84    placed to GDS   +1.935     0         +0.060    n/a         0          446,571    resets_2.rst
+   85    FIFOs only      n/a        n/a       n/a       n/a         n/a        n/a        resets_2.rst
+   86    function only   n/a        n/a       n/a       n/a         n/a        n/a        resets_2.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -207,4 +219,14 @@ the sign-off command's figures; run 72's slack is its one failing path, in
 folder with a trial spare plan, judged by the own checks alone (its slack
 is the flow's). Run 73 is the layout of the present sources. Run 74 is the
 100 MHz configuration's function checks and planted faults on commit
-7636793 (``resets_1.rst``).
+7636793 (``resets_1.rst``). Runs 75 to 83 are layouts of the sources that
+close the link ports at a clock edge, built in the working folder while the
+clock tree was rebalanced, each judged by the sign-off command's timing,
+electrical and clock checks and ``make idle-power``. Runs 76 and 79 to 81
+started from an earlier run's placement, and runs 82 and 83 from run 80's
+routed layout. Run 84
+laid the present sources out from a clean clone of commit f03c36f with
+``make signoff SIGNOFF_FLAGS=--record``. Run 85 is ``make
+timed-fifo-check`` on the present FIFOs, and run 86 the function checks of
+both grades in CI on a clean clone with an empty home folder
+(``resets_2.rst``).
