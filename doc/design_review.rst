@@ -67,7 +67,7 @@ First review
        the entry has been written.
      - bench ``test=reset_sweep``, three ``test=random_start`` runs; timed
        gate-level sweeps of both FIFOs across the reset's edge
-       (``make timed-fifo-check``, run 68): pass (bench in run 69)
+       (``make timed-fifo-check``, run 85): pass (bench in run 84)
    * - 6
      - Buffer mode deadlocks on a pattern longer than 512 rows, or when a row
        bit that ends the pattern is missing.
@@ -132,24 +132,30 @@ Second review
      - serious
      - FIFO pointers have no asynchronous reset. A reset is a request. The
        other side closes its ports and stops reading pointers, and only then
-       are pointers cleared (flush handshake). The link side also has its own
-       synchronizer of ``rst_core_n``, which closes both link ports at once.
-     - bench ``test=resets``, ``test=port_close`` (both link ports sampled at
-       every ``clk_link`` edge while ``rst_core_n`` falls at offsets across
-       the link period, with traffic both ways), ``test=reset_sweep``: pass
-       (run 69)
+       are pointers cleared (flush handshake). A link reset closes both link
+       ports at once. A core reset closes them from their own registers at
+       the third ``clk_link`` edge after its fall, because the controller is
+       not reset with the core and must see every transfer as the bridge
+       does.
+     - bench ``test=resets``, ``test=reset_sweep``, ``test=port_close``
+       (both link ports sampled at every ``clk_link`` edge while
+       ``rst_core_n`` falls at offsets across the link period, with traffic
+       both ways, and the window before the close checked),
+       ``test=core_reset_edge``: pass (run 84)
    * - 13
      - After a core reset in mid-packet, the rest of the packet is decoded as
        a header.
      - serious
      - The link side tracks packet boundaries and discards the rest of the
-       interrupted packet. A NOTICE word tells the controller, and each
+       interrupted packet, which is the one in progress when the link ports
+       close, words taken before the close included. A NOTICE word tells
+       the controller, and each
        cause stays set until a NOTICE carrying it is taken. A link reset
        clears the tracker and the decoder's packet state.
      - bench ``test=resets`` (core reset after data word 5),
        ``test=notice_sweep`` (a second reset swept over the first one's
        handshake and past it, in four orders), ``test=port_close`` (a packet
-       in progress at the fall): pass (run 69)
+       in progress at the fall), ``test=core_reset_edge``: pass (run 84)
    * - 14
      - A link reset while the bridge is idle hangs, because the core's flush
        logic has no clock behind the root gate.

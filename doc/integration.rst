@@ -11,18 +11,21 @@ specification (sections Ports, Packets, Registers and Timing at the ports),
 and is not repeated here.
 
 Every figure below names the run it comes from. The delivered views are
-those of run 73, a new layout of the RTL that carries release 1.5's function
-and the repairs of the resets (the specification, Resets): either reset
-closes the link ports at once, ``rst_core_n`` has a synchronizer of its own
-in the link domain for this, and no reset can split a write into the
-transmit FIFO. Because the block was placed and routed again, its outline,
-pins, clock trees and spare cells differ from release 1.5's, and a figure of
-an earlier run holds for run 73 only where the text says so. Run 73's whole
-sign-off run passed every check but one goal: the die is 4.58 mm2 against
-the goal of at most 3.47 mm2, a listed miss whose cause the specification
-gives under Floorplan. The sign-off command therefore reports the block as
-open rather than signed off. Should the layout change again, the views and
-these figures are refreshed as described under Refreshing the figures.
+those of run 84, the layout of the present sources, which carry release
+1.5's function and the repairs of the resets (the specification, Resets).
+Because the block was placed and routed again, its outline, pins, clock
+trees and spare cells differ from release 1.5's, and a figure of an earlier
+run holds for run 84 only where the text says so. A top that was built
+against run 73's views should note three changes. The die is 12.42 um
+narrower, so the pins of the north and south edges have moved. The clock
+trees were rebalanced, so the insertion delays are new. A core reset now
+closes the link ports from registers at a ``clk_link`` edge (Resets).
+Run 84's whole sign-off run passed every check but one goal: the die is
+4.56 mm2 against the goal of at most 3.47 mm2, a listed miss whose cause
+the specification gives under Floorplan. The sign-off command therefore
+reports the block as open rather than signed off. Should the layout change
+again, the views and these figures are refreshed as described under
+Refreshing the figures.
 
 Hand-off views
 --------------
@@ -36,9 +39,9 @@ without the ports' driving cells, so that the top's own drivers are the only
 ones counted. The abstract and the six timing models are committed directly
 in ``views/`` of the repository (``make views-commit``). The views of
 releases 1.4 and 1.5 are those at their own commits (a172f41 and cdc99f1). The sign-off run checks
-that the committed copies equal a fresh build (run 73, 7 of 7 equal).
+that the committed copies equal a fresh build (run 84, 7 of 7 equal).
 
-.. table:: Views (run 73)
+.. table:: Views (run 84)
 
    ================================= ======================================= =====================
    view                              file                                    where
@@ -69,14 +72,14 @@ high). Both include the 5% on-chip variation derates. Each library has a
 name of its own (``sibuyan_scb__ss_100C_1v60`` and
 ``sibuyan_scb_shift__ss_100C_1v60``, for example), so the top can read both
 modes into one session. Both describe the same cell, ``sibuyan_scb``, with
-the same pins. They differ in the reset pins' setup arcs, because the
-resets reach every register in shift, and at the typical and fast corners
-in the minimum period of ``clk_core``, by at most 0.03 ns (run 73).
+the same pins. They differ only in the reset pins' setup arcs, because the
+resets reach every register in shift. Every other value agrees between the
+two modes to within 0.0002 ns (run 84).
 
 Outline and pins
 ----------------
 
-The outline is 2160.62 x 2121.60 um (run 73), a rectangle with the origin at
+The outline is 2148.20 x 2121.60 um (run 84), a rectangle with the origin at
 the south-west corner. Every signal pin is one shape on the die edge: on the
 north and south edges met2 shapes of 0.14 x 0.49 um, on the east and west
 edges met3 shapes of 0.80 x 0.30 um. The GDS draws each pin on its metal's
@@ -96,25 +99,25 @@ clockwise. The table gives each channel's span in um from the corner at
 which its edge starts, north-west for the north edge, north-east for the
 east edge and south-east for the south edge.
 
-.. table:: Channel pins (run 73)
+.. table:: Channel pins (run 84)
 
    ======= ====== ================ ===================== ==========
    channel edge   read from        span (um)             data pitch
    ======= ====== ================ ===================== ==========
-   0       north  west to east     12.65 to 437.23       3.29 um
-   1       north  west to east     440.45 to 865.03      3.29 um
-   2       north  west to east     868.25 to 1292.37     3.29 um
-   3       north  west to east     1295.59 to 1720.17    3.29 um
-   4       north  west to east     1723.39 to 2147.97    3.29 um
+   0       north  west to east     12.65 to 434.47       3.27 um
+   1       north  west to east     437.69 to 859.97      3.27 um
+   2       north  west to east     863.19 to 1285.01     3.27 um
+   3       north  west to east     1288.23 to 1710.51    3.27 um
+   4       north  west to east     1713.73 to 2135.55    3.27 um
    5       east   north to south   12.58 to 429.42       3.23 um
    6       east   north to south   432.14 to 848.98      3.23 um
    7       east   north to south   852.38 to 1269.22     3.23 um
    8       east   north to south   1272.62 to 1689.46    3.23 um
    9       east   north to south   1692.18 to 2109.02    3.23 um
-   10      south  east to west     13.11 to 543.49       4.11 um
-   11      south  east to west     547.63 to 1078.47     4.11 um
-   12      south  east to west     1082.15 to 1612.99    4.11 um
-   13      south  east to west     1617.13 to 2147.51    4.11 um
+   10      south  east to west     13.11 to 540.73       4.09 um
+   11      south  east to west     544.41 to 1072.03     4.09 um
+   12      south  east to west     1076.17 to 1603.79    4.09 um
+   13      south  east to west     1607.47 to 2135.09    4.09 um
    ======= ====== ================ ===================== ==========
 
 The pitch is the mean over a channel's ``si`` and ``so`` pins. Each pin
@@ -125,7 +128,7 @@ south edge. The top should take each pin's position from the abstract.
 The west edge carries the link, the clocks, the resets and the test ports,
 read from north to south. Buses run from bit 0 to their top bit.
 
-.. table:: West edge pins, um from the north-west corner (run 73)
+.. table:: West edge pins, um from the north-west corner (run 84)
 
    ======================== ===================== ==========
    pins                     position (um)         pitch
@@ -166,7 +169,7 @@ met1 rails, met4 stripes and met5 straps, and the met5 straps cross the
 SRAMs to reach their met4 rings. The supply pins are the met5 straps
 themselves, each 1.6 um wide and running the whole width of the block.
 
-.. table:: Supply pins (run 73)
+.. table:: Supply pins (run 84)
 
    ====== ======= ======= ============================= ==========
    pin    layer   straps  strap centres (y, um)          pitch
@@ -178,8 +181,8 @@ themselves, each 1.6 um wide and running the whole width of the block.
 The sign-off run fed the grid at both ends of every met5 strap, on the west
 and the east edge (154 points on each net), so the top should feed it the
 same way. With that feed the static drop at the workload's power was 0.170%
-on ``VDD`` (3.06 mV) and 0.166% on ``VSS`` (2.99 mV), both worst at clock
-branch buffers at the spine's centre, in run 73 (sign-off ir check). The
+on ``VDD`` (3.07 mV) and 0.167% on ``VSS`` (3.00 mV), both worst at clock
+branch buffers at the spine's centre, in run 84 (sign-off ir check). The
 block thus uses 5.7% of the specification's 3% per rail. Where the same
 limit holds from the pads, 2.83% (51 mV at 1.80 V) remains for the top's
 grid up to the strap ends.
@@ -206,32 +209,32 @@ The top must balance its clock trees against the block's insertion delay:
 the registers at the block's ports are clocked that much after the edge
 reaches the clock pin. The table gives the mean arrival at the registers'
 clock pins from a sharp edge at the port, as each timing model states it in
-its header, with release 1.5's figures beside run 73's for a top that was
+its header, with release 1.5's figures beside run 84's for a top that was
 balanced against them. The models' clock tree tables give the earliest and
 latest clock sink, the SRAMs included, against the transition at the port,
 which is what a timer reads. The sign-off run drove the clock ports with
 ``sky130_fd_sc_hd__buf_2`` and extracted the layout itself, and measured
-3.629 ns for ``clk_core`` at the slow corner (run 73, 3.551 ns on run 63).
+3.384 ns for ``clk_core`` at the slow corner (run 84, 3.551 ns on run 63).
 
 .. table:: Clock insertion delay, mean arrival at the registers from a sharp
    edge at the port (ns, the models' headers; run 63 is release 1.5)
 
    ============== ============ ============ ============ ============
    corner         ``clk_core`` ``clk_link`` ``clk_core`` ``clk_link``
-                  run 73       run 73       run 63       run 63
+                  run 84       run 84       run 63       run 63
    ============== ============ ============ ============ ============
-   ss, 1.60 V     3.445        2.293        3.351        2.325
-   tt, 1.80 V     1.888        1.269        1.834        1.293
-   ff, 1.95 V     1.248        0.829        1.211        0.843
+   ss, 1.60 V     3.212        2.216        3.351        2.325
+   tt, 1.80 V     1.754        1.228        1.834        1.293
+   ff, 1.95 V     1.158        0.805        1.211        0.843
    ============== ============ ============ ============ ============
 
-Run 73's models count 8,713 registers on ``clk_core`` and 647 on
+Run 84's models count 8,713 registers on ``clk_core`` and 647 on
 ``clk_link``. From a sharp edge at the slow corner, ``clk_core`` arrives at
-them from 3.258 to 3.852 ns and ``clk_link`` from 2.125 to 2.369 ns (run 73,
+them from 3.106 to 3.358 ns and ``clk_link`` from 2.022 to 2.314 ns (run 84,
 the slow models' headers). The registers at the channel ports lie within
-0.368 ns of the mean (``clk_core``, limit 0.5 ns) and those at the link
-ports within 0.215 ns (``clk_link``, limit 0.6 ns), both at the slow corner,
-and the clock slew at the registers is at most 128.3 ps (run 73, sign-off
+0.136 ns of the mean (``clk_core``, limit 0.5 ns) and those at the link
+ports within 0.221 ns (``clk_link``, limit 0.6 ns), both at the slow corner,
+and the clock slew at the registers is at most 129.2 ps (run 84, sign-off
 clocks check). The SRAM clock pins are clocked before
 the registers of their region on purpose, which the models' clock tree
 tables include.
@@ -243,9 +246,9 @@ Resets
 are synchronized inside the block, so the top need not synchronize them.
 ``rst_link_n`` has one synchronizer, in the link domain. ``rst_core_n`` has
 one in the core domain and a second of its own in the link domain, which
-closes ``link_in_ready`` and ``link_out_valid`` at once and reports the core
-reset to the link side. The specification (Resets) gives what each reset does
-and the handshake after it.
+only marks the core reset's NOTICE cause on the link side. The
+specification (Resets) gives what each reset does and the handshake after
+it.
 
 Either reset must be held low for four cycles of the slower clock of the
 mode, with both clocks running: 80 ns in ``func`` and 160 ns in ``shift``.
@@ -258,21 +261,24 @@ feeds (Exceptions in the timing models), so ``rst_core_n`` has arcs against
 both ``clk_core`` and ``clk_link``, and ``rst_link_n`` against ``clk_link``
 alone.
 
-The link ports close on the second stages of the link domain's two
-synchronizers, which a falling pin clears at once in either mode. Their
-fall at a reset thus passes through an asynchronous clear, for which
-neither model carries an arc, and the top must treat it as asynchronous to
-``clk_link``, as the interface specification (Resets) describes.
+At ``rst_link_n`` the link ports close on the second stage of the link
+domain's synchronizer, which a falling pin clears at once in either mode.
+That fall passes through an asynchronous clear, for which neither model
+carries an arc, so the top treats ``link_in_ready`` and ``link_out_valid``
+as asynchronous to ``clk_link`` at ``rst_link_n``. At ``rst_core_n`` both
+fall from their own registers through the handshake, at the third rising
+``clk_link`` edge after the pin falls (the interface specification, Resets),
+so they change only at ``clk_link`` edges like any other registered output.
 
 In test mode the reset pins bypass the synchronizers and reach every
 register's clear, under the same 12.5 ns bound. The gates that close the
-link ports still take the second stages and never the bypass, so no path
+link ports still take the second stage and never the bypass, so no path
 runs from a reset pin to a port in shift either. The views check fails on
 any arc from a reset pin to an output.
 
 At the 100 MHz speed grade the functional bound is one core period, 10 ns,
 and shift keeps 12.5 ns, because the test-mode reset reaches the channels'
-registers in about 11 ns at the slow corner (run 73, 1.93 ns of recovery
+registers in about 10.8 ns at the slow corner (run 84, 1.94 ns of recovery
 slack on the 12.5 ns bound in the sign-off's shift timing). The minimum
 reset lengths stay at 80 ns and 160 ns, since ``clk_link`` is the slower
 clock in both grades.
@@ -306,7 +312,7 @@ lockup latch, and no chain ends on the first stage of a synchronizer. The
 chains of the core groups (``chN_si`` and ``chN_so``) are the bridge's
 function, not its own test.
 
-.. table:: Bridge scan chains (run 73, ``make scan-sim`` on the routed netlist)
+.. table:: Bridge scan chains (run 84, ``make scan-sim`` on the routed netlist)
 
    ============================= ============ =====================
    chains                        clock        flip-flops per chain
@@ -345,9 +351,9 @@ pins too.
 
 ``dft_si[15]`` and ``dft_so[15]`` belong to ``clk_link`` and the other scan
 ports to ``clk_core``. The resets have no budget against a clock, only the
-12.5 ns bound inside the block. At the worst output, run 73 kept 2.293 ns
-of setup slack (``ch9_ce``, slow corner) and 0.184 ns of hold slack
-(``ch1_si[5]``, fast corner) beyond these budgets, in ``func`` (the
+12.5 ns bound inside the block. At the worst output, run 84 kept 2.403 ns
+of setup slack (``ch7_se``, slow corner) and 0.214 ns of hold slack
+(``ch1_si[26]``, fast corner) beyond these budgets, in ``func`` (the
 sign-off timing's output checks).
 
 Exceptions in the timing models
@@ -363,7 +369,7 @@ hold what fits on the arcs of its pins, so we checked what each exception
 leaves in the models. On run 21 we wrote the models again from constraints
 with the crossing exceptions or the reset exceptions taken out, and compared
 them, and we read the slow models under a one-instance top in OpenSTA. The
-exceptions have not changed since, and this was not repeated on run 73.
+exceptions have not changed since, and this was not repeated on run 84.
 
 .. table:: Exceptions and the timing models (run 21)
 
@@ -383,8 +389,8 @@ relations. On run 21 the slow models came out the same with and without the
 crossing exceptions, and OpenSTA found no path from one clock to the other
 through the model. The crossings were closed by the block's own sign-off,
 so the top adds nothing for them. The models' minimum periods are those of
-the routed block, 10.77 ns for ``clk_core`` and 10.38 ns for ``clk_link``
-at the slow corner in both modes (run 73's models).
+the routed block, 10.65 ns for ``clk_core`` and 9.55 ns for ``clk_link``
+at the slow corner in both modes (run 84's models).
 
 The reset bound has no form in Liberty. Each reset pin gets a setup arc
 instead against the clock of every synchronizer that it feeds
@@ -403,40 +409,42 @@ and the setup arc times it. Note that ``rst_core_n`` has an arc against
 release on ``clk_core`` against the link clock. A reset from a pad or the
 tester has no clock, and the model leaves it untimed. The top must then keep its route from the
 source to the pin within the block's slack on the bound, which heads each
-model for its mode and corner. At the slow corner of run 73 (the committed
+model for its mode and corner. At the slow corner of run 84 (the committed
 models' headers) that slack is:
 
-.. table:: Slack on the reset bound, slow corner (ns, run 73)
+.. table:: Slack on the reset bound, slow corner (ns, run 84)
 
    ============== ======== =========
    pin            ``func`` ``shift``
    ============== ======== =========
-   ``rst_core_n`` 9.605    1.895
-   ``rst_link_n`` 8.761    6.089
+   ``rst_core_n`` 10.226   2.027
+   ``rst_link_n`` 10.045   8.339
    ============== ======== =========
 
 The same layout signed off at the 100 MHz grade keeps its arrivals, so the
 functional slack shrinks by the 2.5 ns that the bound loses and shift's
-stays as it is. These figures follow from run 73's and were not read from
+stays as it is. These figures follow from run 84's and were not read from
 models of the grade:
 
 .. table:: Slack on the reset bound at the 100 MHz grade, slow corner (ns,
-   from run 73)
+   from run 84)
 
    ============== ================ ==================
    pin            ``func``, 10 ns  ``shift``, 12.5 ns
    ============== ================ ==================
-   ``rst_core_n`` 7.105            1.895
-   ``rst_link_n`` 6.261            6.089
+   ``rst_core_n`` 7.726            2.027
+   ``rst_link_n`` 7.545            8.339
    ============== ================ ==================
 
 In shift every path from a reset pin ends at a register. The longest from
-``rst_core_n`` reach the clears of channel 13's mask registers, 10.98 ns
-after the pin, and those from ``rst_link_n`` end in the link receiver after
-6.19 ns (run 73, timed on the views with the shift constraints and the
+``rst_core_n`` reach the clears of the fail logger's ``write_record`` and
+``read_record`` registers and of the control flags of channels 10 to 13,
+10.85 ns after the pin, and those from ``rst_link_n`` end in the link
+transmitter's output data register after 4.30 ns (run 84, timed on the
+routed layout with the sign-off's extraction, the shift constraints and the
 ``sky130_fd_sc_hd__buf_2`` drive at the slow corner). A top that releases
-``rst_core_n`` from a pad or the tester in shift therefore has a little
-under 2 ns for its route. The arrival at the pin can be read with
+``rst_core_n`` from a pad or the tester in shift therefore has about 2 ns
+for its route. The arrival at the pin can be read with
 ``report_checks -unconstrained`` from the reset source. Note that the
 block's ``set_max_delay 12.5 -ignore_clock_latency`` placed on the model's
 reset pin is no substitute, because the setup arc is taken off the bound. On
@@ -454,16 +462,16 @@ Spare cells
 The block carries 68 clusters of spare cells for metal-only fixes, each of
 18 cells (two inverters, two buffers, two NAND2, two NOR2, an AOI21, an
 OAI21, a 2:1 mux, an XOR2, an XNOR2, two delay cells, an asynchronous-reset
-flip-flop, a diode and a tie cell), 1,224 cells and 8,508 um2 in all, 1.95%
-of the cell area. They lie where the logic is, along the three channel
+flip-flop, a diode and a tie cell), 1,224 cells and 8,508 um2 in all, 1.94%
+of the cell area (run 84). They lie where the logic is, along the three channel
 edges, in the row channels, on the spine and in the west link strip, within
-200 um of every logic cell (182.8 um at worst on run 73, ``make
+200 um of every logic cell (181.1 um at worst on run 84, ``make
 spare-check``). The clusters' centres are listed in
 ``flow/spare_clusters.toml`` and their cells are named ``spare_cNN_MM``,
 with the tie cell ``spare_cNN_tie``. Their inputs are tied and their outputs
 open, and the flip-flops are held in reset with their clock tied low, so
 they draw leakage only and add nothing to the clock tree or the resets.
-Release 1.5's fix is part of the RTL now, so run 73 uses no spare and every
+Release 1.5's fix is part of the RTL now, so run 84 uses no spare and every
 cluster is complete.
 
 Spare cells are inside the block's abstract and do not change its pins, its
@@ -476,16 +484,16 @@ is a non-scan register to the test program.
 Power
 -----
 
-.. table:: Power (run 73)
+.. table:: Power (run 84)
 
    ================================== ========== ============================================
    figure                             value      source
    ================================== ========== ============================================
-   workload, whole block, tt          105.4 mW   sign-off power check, ``test=workload``
+   workload, whole block, tt          104.7 mW   sign-off power check, ``test=workload``
    of it, the nine SRAMs              79.5 mW    the same, from the SRAMs' stated power
-   standard cells, workload           28.228 mW  ``make idle-power``, first to last shift
-   standard cells, link idle          1.376 mW   ``make idle-power``, 6002 to 26002 ns
-   idle against workload              4.9%       limit 15% (the specification's)
+   standard cells, workload           27.507 mW  ``make idle-power``, first to last shift
+   standard cells, link idle          1.412 mW   ``make idle-power``, 6002 to 26002 ns
+   idle against workload              5.1%       limit 15% (the specification's)
    ================================== ========== ============================================
 
 The workload streams patterns at the full link rate with both clocks at
@@ -517,8 +525,8 @@ Refreshing the figures
 The figures come from the places below. All but the arrivals of the reset
 paths in shift are written by make targets on the routed layout, so a new
 run refreshes them without hand work beyond copying the numbers. Those
-arrivals are read with ``report_checks`` from each reset pin on the views,
-with the shift constraints loaded at the slow corner.
+arrivals are read with ``report_checks`` from each reset pin on the routed
+layout, with the shift constraints loaded at the slow corner.
 
 .. table:: Sources of the figures
 

@@ -347,8 +347,8 @@ groups, which does not shrink with the period, so at 100 MHz 2.7 ns remain
 inside the block from the mean clock arrival to a chain port, or from a chain
 port to its first register. The reset bound is one core period in
 functional mode. In shift both grades keep 12.5 ns, because the test-mode
-reset reaches the channels' clock gates through about 10.0 ns of buffers at
-the slow corner (run 73). The SRAM outputs change after the falling clock
+reset reaches the channels' clock gates through about 9.9 ns of buffers at
+the slow corner (run 84). The SRAM outputs change after the falling clock
 edge, so a read register has half a period less the macro's clock-to-output.
 
 ID reads 0x5CB0110E in both grades. The word names the function, which is
@@ -908,7 +908,7 @@ which no spare position can give.
 A cluster is 18 cells of 125.1 um2 in two or three neighbouring rows. The
 clusters are placed where the logic is, by a greedy cover of the logic cells
 of a layout (``scripts/spare_plan.py``, which writes
-``flow/spare_clusters.toml``). The present plan covers run 71's routed
+``flow/spare_clusters.toml``). The present plan covers run 75's routed
 layout, so the repair buffers and antenna diodes near the pins count too.
 The cover radius is 175 um, so that a layout whose placement differs by a
 few cells still meets the rule below.
@@ -920,16 +920,16 @@ few cells still meets the rule below.
    region                                   clusters
    ======================================== ========
    north edge channels (0 to 4)             13
-   east edge channels (5 to 9)              17
-   south edge channels (10 to 13)           8
-   spine (decoder, engine, pattern buffer,  23
+   east edge channels (5 to 9)              16
+   south edge channels (10 to 13)           10
+   spine (decoder, engine, pattern buffer,  24
    fail logger) and the row channels
-   west link (link FIFOs, handshakes,       7
+   west link (link FIFOs, handshakes,       5
    reset synchronizers, root gate)
    ======================================== ========
 
-The 68 clusters hold 1,224 cells and 8,508 um2, which is 1.95% of the cell
-area of run 73's layout without them (436,298 um2). The budget is 1% to 2%.
+The 68 clusters hold 1,224 cells and 8,508 um2, which is 1.94% of the cell
+area of run 84's layout without them (438,063 um2). The budget is 1% to 2%.
 
 The distance rule is that every logic cell's centre lies within 200 um of
 the centre of a complete cluster, one that still holds its whole mix with
@@ -1026,7 +1026,7 @@ so from release 1.4's commit. Its patches have since been applied to
 ``rtl/``, ``model/`` and ``tb/`` themselves, so the sources after release 1.5
 carry revision 1's function directly and the patches no longer apply to
 them. They stay under ``eco/`` as the record of release 1.5. The layout of
-the present sources (run 73) is a new layout of every mask, not a metal
+the present sources (run 84) is a new layout of every mask, not a metal
 change, and ID keeps metal revision 1, since the reset repairs change no
 register that software reads.
 

@@ -11,115 +11,112 @@ eight 512 x 32 pattern macros, one 256 x 32 fail macro and about 29,300
 standard cells as placed, the decoder, engine and fail logger on a spine
 between the two macro columns.
 
-![Routed layout, run 73](runs/final.png)
+![Routed layout, run 84](runs/final.png)
 
 **The design is not signed off.** The sources at the head of this branch
-carry release 1.5's function with three repairs of the reset handling at the
-link, and they are laid out as run 73. A clean clone of commit 7636793 ran
+carry release 1.5's function with repairs of the reset handling at the
+link, and they are laid out as run 84. A clean clone of commit f03c36f ran
 `make signoff SIGNOFF_FLAGS=--record`: the sign-off command ended SIGNOFF
 OPEN with all 30 checks passed, and the one open item is the die-area goal,
-as in every release before. The project's own checks passed except the
-capacitance part of the estimate correlation, as before. Three of the
-project's earlier targets are missed on this layout and listed as open: the
-clock insertion (as before), the clock skew with the chain-port register
-spread, and the workload power. No release has
-been cut from this layout.
+as in every release before. The clock skew, chain-port register spread,
+clock insertion and workload power meet their targets again. Two of the
+project's own checks fail on this layout and are listed as open: the
+estimate correlation (its capacitance part as before, and now its WNS part)
+and the clock tree stage's margin, both from a pessimistic global-route
+estimate after a clock branch is straightened. No release has been cut
+from this layout.
 
 ## The reset repairs
 
-Release 1.5 and the sources after it had three defects at the link
-([runs/resets_1.rst](runs/resets_1.rst) gives the cases, causes and runs):
+Release 1.5 and the sources after it had these defects at the link
+([runs/resets_1.rst](runs/resets_1.rst) and
+[runs/resets_2.rst](runs/resets_2.rst) give the cases, causes and runs):
 
 - A NOTICE cause was cleared when the word was handed on rather than when
   the controller took it, so a second reset that dropped the word lost the
   cause. Both causes now stay set on the link side until a NOTICE carrying
   them is taken on `link_out`.
-- `link_in_ready` and `link_out_valid` stayed open for up to three link
-  clocks after `rst_core_n` fell. A synchronizer of `rst_core_n` in the link
-  domain now closes both at once.
 - A reset falling just before an edge could advance a FIFO's write pointer
   without writing the entry, so the reader took an old word. Each FIFO now
   takes its entry write and pointer advance from registered terms that no
-  reset clears asynchronously. Timed gate-level sweeps of both FIFOs
-  (`make timed-fifo-check`, run 68) read stale words on the old RTL at every
-  corner and none on the new one.
+  reset clears asynchronously (`make timed-fifo-check`, run 85).
 
-The testbench gained `notice_sweep` and `port_close`, which fail on the old
-RTL, and a full-FIFO phase in `backpressure` that catches the one new
-surviving mutant. The specification, the interface specification, the
-reference model and the design review say what is true now. After a core
-reset alone, a fall a few nanoseconds before a link edge can leave the
-transfer at that edge seen differently by the controller and the link side,
-which the interface specification states with its remedy.
+A link reset closes `link_in_ready` and `link_out_valid` at once. A core
+reset closes them only from their own registers through the handshake, at
+the third link edge after `rst_core_n` falls (the fourth if the fall lands
+within the synchronizer's resolution time before the first edge). The
+controller is not reset with the core and samples both flags at its own
+link edges, so a port must not close between edges on a reset that the
+controller does not share. Words taken before the close count as taken and
+belong to the interrupted packet. The bench fails any change of either flag
+that no `clk_link` edge made, and `core_reset_edge` samples the flags as a
+controller's flops do.
 
-The corrected RTL was laid out anew rather than patched on metal, since the
-receive FIFO, the transmit FIFO and the reset synchronizers all change. Run
-70 was the first layout, whose own checks failed the spare distance rule, so
-the spare clusters were planned again (runs 71 and 72). Run 72's whole
-sign-off then missed 0.027 ns in shift mode on a combinational path from
-`rst_link_n` to `link_in_ready` through the synchronizer's test bypass, so
-the ports now close on the synchronizers' own stages, and two flow steps
-were added that run 73 needed (a scan-enable leaf split after the tree and a
-third ECO round for limit misses).
+The corrected RTL is laid out anew. The clock tree was rebalanced for its
+netlist and meets release 1.5's skew, chain-port spread and power again,
+and the global route stage checks and straightens the clock branches
+(the specification, Clock trees).
 
 ## Targets and results
 
-Figures are from run 73's whole sign-off run and the own checks that `make
+Figures are from run 84's whole sign-off run and the own checks that `make
 signoff` ran after it, in the same clean clone, unless another source is
 named.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns | +1.784 ns of slack | sign-off |
-| hold at ff | 0 ns or better | +0.037 ns of slack | sign-off |
+| core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns | +2.013 ns of slack | sign-off |
+| hold at ff | 0 ns or better | +0.060 ns of slack | sign-off |
 | link clock | 20 ns | met (same run) | sign-off |
-| scan shift mode | 40 ns | met, +1.927 ns setup | sign-off |
+| scan shift mode | 40 ns | met, +1.935 ns setup | sign-off |
 | uncertainty | 0.4 ns setup, 50 ps hold | in the constraints | sign-off sdc check |
 | port budgets | 8.0 ns link, 6.9 ns chain | met | sign-off |
 | buffer mode clocks per shift | at most 1.0 | 1.0 | bench `test=workload` |
 | stream mode clocks per shift | at most 7.0 | 7.0 | bench `test=workload` |
-| static IR drop | 3% per rail | 0.17% (3.06 mV) | sign-off |
-| idle power | at most 15% of the workload's | 4.9% | `make idle-power` |
-| utilization | 46% | 21.2% (miss) | floorplan check |
-| die area | at most 3,470,000 um2 | 4,583,971 um2 (miss) | sign-off goal |
-| aspect ratio | at most 1.2 | 1.018 (2160.62 x 2121.60 um) | floorplan |
-| placed cells | about 29,500 planned (the specification's Size section) | 29,321 logic cells before the clock tree, 36,508 routed with 1,224 spares | spare check, sign-off |
-| RC correlation, capacitance | 90% of nets over 200 um within 10% | 78.1% at ss, 78.2% at ff (miss) | `make rc-correlation` |
-| RC correlation, WNS | within 0.3 ns | 0.210 ns apart | `make rc-correlation` |
-| stage margins | 1.0, 0.6, 0.3 ns, each covering the next loss | -0.963, +0.573, -0.210 ns lost, all covered | `make stage-margins` |
+| static IR drop | 3% per rail | 0.17% (3.07 mV) | sign-off |
+| idle power | at most 15% of the workload's | 5.1% | `make idle-power` |
+| utilization | 46% | 21.5% (miss) | floorplan check |
+| die area | at most 3,470,000 um2 | 4,557,621 um2 (miss) | sign-off goal |
+| aspect ratio | at most 1.2 | 1.013 (2148.20 x 2121.60 um) | floorplan |
+| placed cells | about 29,500 planned (the specification's Size section) | 29,332 logic cells before the clock tree, 36,501 routed with 1,224 spares | spare check, sign-off |
+| RC correlation, capacitance | 90% of nets over 200 um within 10% | 77.2% at ss, 77.3% at ff (miss) | `make rc-correlation` |
+| RC correlation, WNS | within 0.3 ns | 0.625 ns apart (miss) | `make rc-correlation` |
+| stage margins | 1.0, 0.6, 0.3 ns, each covering the next loss | -0.573, +1.356, -0.625 ns lost, the tree stage's not covered (miss) | `make stage-margins` |
 | DRC, LVS | clean | no DRC marker, LVS pass | sign-off |
 | antenna | no violation | none | sign-off; `make antenna-check` |
 | slew and capacitance | Liberty's and the SDC's limits | no pin over | sign-off |
 | scan chains | 16, shift through every chain | 16 pass | `make scan-sim` |
 | no unknown control output after reset | none | none, RTL and routed netlist | `make xprop-sim` |
-| spare cells | 1% to 2% of the cell area | 1.95% (8,508 of 436,298 um2) | `make spare-check` |
-| spare distance | every logic cell within 200 um of a complete cluster | 178.6 um placed, 182.8 um routed | `make spare-check` |
+| spare cells | 1% to 2% of the cell area | 1.94% (8,508 of 438,063 um2) | `make spare-check` |
+| spare distance | every logic cell within 200 um of a complete cluster | 173.4 um placed, 181.1 um routed | `make spare-check` |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% of lines, 99.3% of branches; 29 of 30, 19 of 20 | sign-off |
 
-Run 73 against release 1.4's base (run 54) and release 1.5's patched layout
-(run 64):
+Run 84 against release 1.5's patched layout (run 64) and the first layout
+of the repaired sources (run 73):
 
-| figure | target | run 54 | run 64 | run 73 |
+| figure | target | run 64 | run 73 | run 84 |
 | --- | --- | --- | --- | --- |
-| setup at ss, func and shift | at least 1.5 ns | +2.010, +2.344 ns | +1.890, +2.344 ns | +1.784, +1.927 ns |
-| hold at ff | not negative | +0.049 ns | +0.049 ns | +0.037 ns |
-| clock skew, chain-port register spread at ss | at most 0.396, 0.180 ns | 0.360, 0.178 ns | 0.380, 0.178 ns | 0.648, 0.368 ns (miss) |
-| `clk_core` insertion at ss | at most 3.5 ns | 3.550 ns (miss) | 3.551 ns (miss) | 3.629 ns (miss) |
-| sign-off power (clock) | | 105.32 mW (10.30 mW) | 105.33 mW (10.31 mW) | 105.41 mW (10.48 mW) |
-| workload standard-cell power, clock power | at most 28.0 mW, 11.20 mW | 27.96, 11.18 mW | 27.982, 11.188 mW | 28.228, 11.407 mW (miss) |
-| idle against workload power | under 15% | 5.2% | 5.1% | 4.9% |
-| cells in the final netlist, spares | | 36,473; 1,116 in 62 clusters | 36,473 (15 spares used) | 36,508; 1,224 in 68 clusters |
-| die | | 2150.0 x 2121.6 um | the same | 2160.62 x 2121.60 um |
+| setup at ss, func and shift | at least 1.5 ns | +1.890, +2.344 ns | +1.784, +1.927 ns | +2.013, +1.935 ns |
+| hold at ff | not negative | +0.049 ns | +0.037 ns | +0.060 ns |
+| clock skew, chain-port register spread at ss | at most 0.396, 0.180 ns | 0.380, 0.178 ns | 0.648, 0.368 ns | 0.354, 0.136 ns |
+| `clk_core` insertion at ss | at most 3.5 ns | 3.551 ns | 3.629 ns | 3.384 ns |
+| sign-off power (clock) | | 105.33 mW (10.31 mW) | 105.41 mW (10.48 mW) | 104.65 mW (9.72 mW) |
+| workload standard-cell power, clock power | at most 28.0 mW, 11.20 mW | 27.982, 11.188 mW | 28.228, 11.407 mW | 27.507, 10.646 mW |
+| idle against workload power | under 15% | 5.1% | 4.9% | 5.1% |
+| cells in the final netlist, spares | | 36,473 (15 spares used) | 36,508; 1,224 in 68 clusters | 36,501; 1,224 in 68 clusters |
+| die | | 2150.0 x 2121.6 um | 2160.62 x 2121.60 um | 2148.20 x 2121.60 um |
 
 Closed: function (testbench, coverage, mutants with the two survivors shown
 equivalent in the test plan, gate-level runs, the planted faults),
 equivalence of the synthesized, placed and routed netlists, crossings,
 timing in both modes at all corners, antennas, electrical limits, power and
-IR drop, placement, routing, DRC, LVS, the WNS correlation, the stage
-margins and the spare cell rule and budget. Open, each with its figure and
-cause in [signoff/pending](signoff/pending): utilization and the die area,
-which the nine macros and the aspect limit rule out, and the capacitance
-correlation. So are the clock insertion, the clock skew and chain-port register spread, and the workload power, with their figures and causes there and in [runs/resets_1.rst](runs/resets_1.rst). The design is flat, so flat timing across a
+IR drop, placement, routing, DRC, LVS, the clock skew, chain-port register
+spread and insertion, the workload power, and the spare cell rule and
+budget. Open, each with its figure and cause in
+[signoff/pending](signoff/pending): utilization and the die area, which the
+nine macros and the aspect limit rule out, the estimate correlation
+(capacitance and WNS) and the clock tree stage's margin
+([runs/resets_2.rst](runs/resets_2.rst)). The design is flat, so flat timing across a
 hierarchy does not apply. The four-state, scan, idle power, correlation,
 stage margin, antenna, clock level, hold need and spare figures come from
 the project's own scripts (`make signoff` runs them after the sign-off
@@ -149,7 +146,7 @@ ID keeps metal revision 1 (the specification, Metal revisions).
 Releases 1.4 and 1.5 ended SIGNOFF OPEN with the die-area goal as the one
 open item, and SIGNOFF FAIL under the release bars on that goal alone. The
 metal-only change stage (`make metal-eco`, `make metal-eco-function`) was
-built and tried on release 1.4's layout and has not been run on run 73's.
+built and tried on release 1.4's layout and has not been run on run 84's.
 The patches under `eco/` name spares and nets of release 1.4's layout, run
 54: they run at commit a172f41, and
 release 1.5's patch (`eco/fail_seen*.diff`) with `make release-patch` at
@@ -168,7 +165,7 @@ repairs too: `constraints/func_100.sdc`, `design_100.json` (the bench at
 grade's findings G1 to G6 in the design review. Run 65 took the sources of
 that time through the clock tree stage at 10 ns and only measured
 ([runs/grade_100_trial.rst](runs/grade_100_trial.rst)). The function checks
-of the 100 MHz configuration pass on the present sources (run 74: coverage 99.7% of lines and 99.3% of branches, mutants 29 of 30 and 19 of 20, both planted faults caught, stream figure 8.667).
+of the 100 MHz configuration pass on the present sources (run 86: coverage 99.7% of lines and 99.3% of branches, mutants 29 of 30 and 19 of 20, stream figure 8.667; the planted faults were last run for that grade in run 74).
 Nothing of the grade is laid out or signed off.
 
 ## Documents
@@ -208,11 +205,11 @@ equivalence, and which one runs each step, are listed in
     make timed-fifo-check  # timed gate-level reset sweeps of both link FIFOs, old and present RTL
 
 `make signoff` runs every check even when one fails, and exits non-zero if
-any failed. On run 73 it exited non-zero for one known, listed miss: the own check `make rc-correlation`, whose capacitance correlation is 78.1% against 90% ([signoff/pending](signoff/pending)).
+any failed. On run 84 it exited non-zero for known, listed misses: the own checks `make rc-correlation` (capacitance 77.2% against 90%, WNS 0.625 ns apart against 0.3 ns) and `make stage-margins` ([signoff/pending](signoff/pending)).
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
 content of its inputs changes, not their dates.
 
 `.ci/run` (model tests, the function checks of both grades, synthesis,
 placement with its checks, equivalence and the early sign-off) passed on a
-clean clone of commit 10834fe with an empty HOME in 7 min 1 s.
+clean clone of commit f03c36f with an empty HOME in 6 min 14 s (run 86).
