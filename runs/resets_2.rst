@@ -148,11 +148,12 @@ Left open or unchecked
 * The estimate correlation's WNS part and the clock tree stage's margin
   fail: the global route read +1.407 ns where the routed extraction read
   +2.031 ns, and the tree stage's 0.6 ns margin did not cover the 1.356 ns
-  lost at global route. The first global route sent the west strip's north
-  branch round the macros again, and the incremental pass that straightened
-  it also routed the 5,704 signal nets across the branch's box, some of
-  them on long guides that the detailed route does not follow. A narrower
-  corridor for that pass was not tried. Both misses are listed in
+  lost at global route. The worst path at global route is an SRAM read
+  (``g_macro[2]`` to ``u_row_dist.row_field[83]``) whose net the global
+  route sends round the crowded mouth of the west row 1 channel by the
+  die's west edge, 2,263 um of guides and 0.41 pF, where the detailed route
+  takes 520 um. The same mouth sent two clock branches round in runs 76
+  and 78. The crowding there was not relieved. Both misses are listed in
   ``signoff/pending``, with the capacitance correlation (77.2% and 77.3%).
 * The branch check covers the sixteen branches alone. Tap nets and the root
   buffer's net are not checked for detours.

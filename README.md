@@ -22,8 +22,8 @@ as in every release before. The clock skew, chain-port register spread,
 clock insertion and workload power meet their targets again. Two of the
 project's own checks fail on this layout and are listed as open: the
 estimate correlation (its capacitance part as before, and now its WNS part)
-and the clock tree stage's margin, both from a pessimistic global-route
-estimate after a clock branch is straightened. No release has been cut
+and the clock tree stage's margin, both from global routes that go round a
+crowded channel mouth where the detailed route goes straight. No release has been cut
 from this layout.
 
 ## The reset repairs
