@@ -110,6 +110,7 @@ that decided something.
    84    placed to GDS   +1.935     0         +0.060    n/a         0          446,571    resets_2.rst
    85    FIFOs only      n/a        n/a       n/a       n/a         n/a        n/a        resets_2.rst
    86    function only   n/a        n/a       n/a       n/a         n/a        n/a        resets_2.rst
+   87    function only   n/a        n/a       n/a       n/a         n/a        n/a        resets_2.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -228,5 +229,6 @@ routed layout. Run 84
 laid the present sources out from a clean clone of commit f03c36f with
 ``make signoff SIGNOFF_FLAGS=--record``. Run 85 is ``make
 timed-fifo-check`` on the present FIFOs, and run 86 the function checks of
-both grades in CI on a clean clone with an empty home folder
+both grades in CI on a clean clone with an empty home folder. Run 87 is
+the 100 MHz configuration's planted faults on commit 645ded7
 (``resets_2.rst``).

@@ -163,6 +163,6 @@ Left open or unchecked
   so hold has little headroom at this corner.
 * The spare plan comes from run 75's routed layout. The spare rule passed
   on run 84 (181.1 um), but the plan was not drawn again from run 84.
-* The 100 MHz grade is not laid out, and its planted faults were last run
-  on run 74's sources.
+* The 100 MHz grade is not laid out. Its planted faults were caught on the
+  present sources in run 87 (the sign-off command's faults check alone).
 * ``make metal-eco`` has not been run on run 84's layout.

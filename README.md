@@ -165,7 +165,7 @@ repairs too: `constraints/func_100.sdc`, `design_100.json` (the bench at
 grade's findings G1 to G6 in the design review. Run 65 took the sources of
 that time through the clock tree stage at 10 ns and only measured
 ([runs/grade_100_trial.rst](runs/grade_100_trial.rst)). The function checks
-of the 100 MHz configuration pass on the present sources (run 86: coverage 99.7% of lines and 99.3% of branches, mutants 29 of 30 and 19 of 20, stream figure 8.667; the planted faults were last run for that grade in run 74).
+of the 100 MHz configuration pass on the present sources (run 86: coverage 99.7% of lines and 99.3% of branches, mutants 29 of 30 and 19 of 20, stream figure 8.667; both planted faults caught in run 87).
 Nothing of the grade is laid out or signed off.
 
 ## Documents
