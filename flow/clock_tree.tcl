@@ -51,6 +51,13 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$box xMax] < $center_x} { lappend west_column $box } elseif {[$box xMin] > $center_x} { lappend east_column $box }
 }
+# The fail macro closes the spine's south end.
+set spine_bottom 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < $center_x && [$box xMax] > $center_x} { set spine_bottom [expr {max($spine_bottom, [$box yMax])}] }
+}
 set west_inner [tcl::mathfunc::max {*}[lmap box $west_column { $box xMax }]]
 set west_outer [tcl::mathfunc::min {*}[lmap box $west_column { $box xMin }]]
 set east_inner [tcl::mathfunc::min {*}[lmap box $east_column { $box xMin }]]
@@ -75,10 +82,14 @@ set core_x0 [um [$core xMin]]
 set core_x1 [um [$core xMax]]
 set array_y0 [um $array_bottom]
 set array_y1 [um $array_top]
+set spine_y0 [um [expr {max($array_bottom, $spine_bottom)}]]
 
 # Taps: {name hub x y}. The strips along the north and south edges get four
 # taps, the east strip four and the west strip three, each row channel one a
-# column, and the spine four.
+# column, and the spine four, spread over the spine above the fail macro.
+# A spine tap laid over the fail macro was legalized to its north edge, and
+# the registers below the macro that it was nearest to were clocked round
+# the macro, 0.4 ns after the others.
 set taps {}
 set strip_taps 4
 for {set index 0} {$index < $strip_taps} {incr index} {
@@ -87,7 +98,8 @@ for {set index 0} {$index < $strip_taps} {incr index} {
 }
 for {set index 0} {$index < 4} {incr index} {
   set y [expr {$array_y0 + ($index + 0.5) * ($array_y1 - $array_y0) / 4}]
-  lappend taps [list east_$index east $east_x $y] [list spine_$index spine $spine_x $y]
+  set spine_y [expr {$spine_y0 + ($index + 0.5) * ($array_y1 - $spine_y0) / 4}]
+  lappend taps [list east_$index east $east_x $y] [list spine_$index spine $spine_x $spine_y]
 }
 for {set index 0} {$index < 3} {incr index} {
   set y [expr {$array_y0 + ($index + 0.5) * ($array_y1 - $array_y0) / 3}]
@@ -123,8 +135,9 @@ set gated_loads [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal
 # loaded its wire so much that the slow edge at its taps cost 0.2 ns.
 proc branch_of {tap} {
   lassign $tap name hub x y
-  global spine_x middle_y
+  global spine_x middle_y spine_y0 array_y1
   set half [expr {$y < $middle_y ? "south" : "north"}]
+  if {$hub eq "spine"} { set half [expr {$y < ($spine_y0 + $array_y1) / 2 ? "south" : "north"}] }
   switch -glob -- $name {
     north_* - south_* { return ${hub}_[expr {$x < $spine_x ? "west" : "east"}] }
     row_* { return $name }

@@ -387,15 +387,19 @@ foreach {x0 x1} [list $spine_x0 [expr {$spine_x0 + $fail_gap}] [expr {$spine_x1 
   lappend blocked [list $x0 [expr {$core_y0 + $south_depth}] $x1 $fail_top]
 }
 
-# The placer also draws the east channels' logic into the east ends of the
-# row channels, toward the row bits and the spine, although the east strip
-# has room for it. Their mouths then lack tracks for the routes that turn
-# into the strip there, so the channels are kept clear over the east half
-# of the east column.
-set mouth_x0 [expr {$spine_x1 + $pattern_width / 2.0}]
+# The row channels are kept clear of logic over their whole length in both
+# columns. The placer drew the link FIFOs and the decoder's FIFO side into
+# the west channels between their ports and the spine, up to 38% of a
+# channel's area, and the east channels' logic, the row registers and some
+# of the fail logger into the east channels toward the spine. The channels'
+# mouths then had no tracks left for the SRAM reads and the passage nets
+# that run along them or turn into the strips there, and the global route
+# sent such nets round the macros through the strips and the next channel,
+# up to 2.3 mm for 0.5 mm, where the detailed route took them straight.
+# The strips and the spine have room for that logic.
 for {set row 0} {$row < 3} {incr row} {
   lassign $channel_span($row) y0 y1
-  lappend blocked [list $mouth_x0 $y0 [expr {$spine_x1 + $pattern_width}] $y1]
+  lappend blocked [list $array_x0 $y0 $spine_x0 $y1] [list $spine_x1 $y0 [expr {$spine_x1 + $pattern_width}] $y1]
 }
 foreach box $blocked {
   lassign $box x0 y0 x1 y1
