@@ -671,6 +671,15 @@ trunk-routes-fault: $(LAYOUT_DIR)/5_grt.odb
 	TRUNK_LAYOUT=$(LAYOUT_DIR)/5_grt.odb TRUNK_GUIDES=$(LAYOUT_DIR)/5_grt.guide TRUNK_REPORT=$(TRUNK_FAULT_DIR)/clean.txt \
 	  $(LAYOUT_RUN) scripts/trunk_routes.tcl > $(TRUNK_FAULT_DIR)/clean.log 2>&1
 
+# Nets that the global route sends over its detour limit, against their
+# routed lengths: the global route's own detours
+.PHONY: route-detours
+route-detours: $(LAYOUT_DIR)/final.odb
+	DETOUR_LAYOUT=$(LAYOUT_DIR)/final.odb DETOUR_GUIDES=$(LAYOUT_DIR)/5_grt.guide DETOUR_REPORT=$(LAYOUT_DIR)/reports/route_detours.txt \
+	  $(LAYOUT_RUN) scripts/route_detours.tcl > $(LAYOUT_DIR)/route_detours.log 2>&1 || (tail -3 $(LAYOUT_DIR)/route_detours.log; exit 1)
+	grep '^route detours:' $(LAYOUT_DIR)/route_detours.log
+	cat $(LAYOUT_DIR)/reports/route_detours.txt
+
 # Each stage's setup margin against the slack lost at the next stage
 stage-margins:
 	python3 scripts/stage_margins.py $(CHECKED_LAYOUT)/reports

@@ -214,31 +214,45 @@ proc read_guide_boxes {guide_file} {
   return $boxes
 }
 
-# A net's guide length along the longer sides, its pins' half perimeter,
-# and its pins' box widened by 20 um
-proc branch_route {net guides} {
-  set length 0
-  foreach guide $guides {
-    lassign $guide x0 y0 x1 y1
-    incr length [expr {max($x1 - $x0, $y1 - $y0) - min($x1 - $x0, $y1 - $y0)}]
-  }
+# The detour limit: guides over 1.5 times the pins' half perimeter plus
+# 200 um
+proc route_detoured {length span} {
+  expr {$length > 1.5 * $span + [ord::microns_to_dbu 200.0]}
+}
+
+# Half perimeter of a net's pins and ports, and the box of its pins with a
+# 20 um margin; empty for a net of fewer than two pins
+proc net_span {net} {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
     if {$found} { lappend xs $x; lappend ys $y }
   }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] < 2} { return {} }
   set margin [ord::microns_to_dbu 20.0]
-  set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  list $length $span $box
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  list [expr {$x1 - $x0 + $y1 - $y0}] [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
 
-# A branch is detoured when its guides exceed 1.5 times its pins' half
-# perimeter plus 200 um.
-proc branch_detoured {length span} {
-  expr {$length > 1.5 * $span + [ord::microns_to_dbu 200.0]}
+# Length of a net's global-route guides along their long sides
+proc guide_length {guides} {
+  set length 0
+  foreach guide $guides {
+    lassign $guide x0 y0 x1 y1
+    incr length [expr {max($x1 - $x0, $y1 - $y0) - min($x1 - $x0, $y1 - $y0)}]
+  }
+  return $length
 }
 
 # Clock branch nets on their global routes
@@ -255,8 +269,9 @@ proc check_trunk_routes {block guide_file report} {
   dict for {name guides} $boxes {
     if {![string match clock_branch_* $name]} continue
     incr count
-    lassign [branch_route [$block findNet $name] $guides] length span
-    set detoured [branch_detoured $length $span]
+    set length [guide_length $guides]
+    set span [lindex [net_span [$block findNet $name]] 0]
+    set detoured [route_detoured $length $span]
     incr misses $detoured
     puts $out [format "%-40s guides %7.1f um, pins' half perimeter %7.1f um, %s" $name \
       [ord::dbu_to_microns $length] [ord::dbu_to_microns $span] [expr {$detoured ? "over" : "ok"}]]

@@ -21,36 +21,45 @@ set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.15
 
-# Clock branches
+# Detoured routes
 # The branches run up to 2 mm from the spine centre through the row
-# channels' mouths, where the signal nets crowd met3 to 136% of what
-# detailed routing can fill. The router's congestion passes can then send a
-# branch round the macros: the west row 1 branch took 2.5 mm in run 76, and
-# the west strip's north branch 2.8 mm in run 78, which clocked their regions
-# up to 0.6 ns late. Such a branch is routed again in an incremental pass
-# together with the signal nets whose guides cross the box of its pins, and
-# the router takes clock nets first, so the branch finds its channel free.
-proc straighten_branches {} {
+# channels' mouths, and long signal nets run along the strips, where the
+# global route's model of the tracks is the tightest. The router's
+# congestion passes can then send such a net round the macros while the
+# detailed route takes it straight: the west row 1 branch took 2.5 mm for
+# 0.7 mm in run 76, and an SRAM read net 2.3 mm for 0.5 mm in run 84. A
+# branch or signal net whose guides run over 1.5 times its pins' half
+# perimeter plus 200 um is routed again in an incremental pass, together
+# with the signal nets whose guides cross the box of its pins. The router
+# takes clock nets first, and signal nets with a length bound next, so the
+# detoured net finds its corridor free.
+proc straighten_routes {} {
   set block [ord::get_db_block]
-  set guide_file [file join $::env(LAYOUT_DIR) grt_branches.guide]
+  set guide_file [file join $::env(LAYOUT_DIR) grt_detours.guide]
   write_guides $guide_file
   set boxes [read_guide_boxes $guide_file]
   file delete $guide_file
   set corridors {}
   set branches {}
+  set signals {}
   dict for {name guides} $boxes {
-    if {![string match clock_branch_* $name]} continue
     set net [$block findNet $name]
-    lassign [branch_route $net $guides] length span box
-    if {![branch_detoured $length $span]} continue
-    lappend branches $net
+    if {$net eq "NULL"} continue
+    set branch [string match clock_branch_* $name]
+    if {!$branch && [$net getSigType] ne "SIGNAL"} continue
+    set measure [net_span $net]
+    if {![llength $measure]} continue
+    lassign $measure span box
+    if {![route_detoured [guide_length $guides] $span]} continue
+    if {$branch} { lappend branches $net } else { lappend signals [list $net $span] }
     lappend corridors $box
   }
-  if {![llength $branches]} { return 0 }
+  if {![llength $corridors]} { return 0 }
+  set detoured [concat $branches [lmap item $signals { lindex $item 0 }]]
   set crossing {}
   dict for {name guides} $boxes {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $detoured} continue
     foreach guide $guides {
       lassign $guide x0 y0 x1 y1
       set hit 0
@@ -62,10 +71,41 @@ proc straighten_branches {} {
     }
   }
   global_route -start_incremental
-  foreach net [concat $branches $crossing] { touch_net $net }
+  foreach item $signals {
+    lassign $item net span
+    set sta_net [get_nets -quiet [$net getName]]
+    if {![llength $sta_net]} { error "grt: no timing net for [$net getName]" }
+    set_net_routing -max_length [expr {1.5 * [ord::dbu_to_microns $span] + 200.0}] $sta_net
+  }
+  foreach net [concat $detoured $crossing] { touch_net $net }
   global_route -end_incremental
-  puts "grt: [llength $branches] detoured branches routed again with [llength $crossing] signal nets across their boxes"
-  return [llength $branches]
+  puts "grt: [llength $branches] detoured branches and [llength $signals] detoured signal nets routed again with [llength $crossing] signal nets across their boxes"
+  return [llength $corridors]
+}
+
+# The branches and signal nets still over the detour limit
+proc report_detours {report} {
+  set block [ord::get_db_block]
+  set guide_file [file join $::env(LAYOUT_DIR) grt_detours.guide]
+  write_guides $guide_file
+  set boxes [read_guide_boxes $guide_file]
+  file delete $guide_file
+  set out [open $report w]
+  set count 0
+  dict for {name guides} $boxes {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || (![string match clock_branch_* $name] && [$net getSigType] ne "SIGNAL")} continue
+    set measure [net_span $net]
+    if {![llength $measure]} continue
+    set length [guide_length $guides]
+    set span [lindex $measure 0]
+    if {![route_detoured $length $span]} continue
+    incr count
+    puts $out [format "%-40s guides %7.1f um, pins' half perimeter %7.1f um" $name \
+      [ord::dbu_to_microns $length] [ord::dbu_to_microns $span]]
+  }
+  close $out
+  puts "grt: $count nets over 1.5 times their span plus 200 um after the detour pass"
 }
 
 # A net joins an incremental route once one of its pins is connected again,
@@ -85,7 +125,7 @@ proc touch_net {net} {
 }
 
 global_route -verbose
-straighten_branches
+straighten_routes
 
 # Antennas
 # The margin keeps the detailed route, whose wires differ from the global
@@ -121,7 +161,8 @@ global_route -end_incremental
 # route both take in 0.4 mm. The antennas are checked again on the routes
 # that the detailed route follows.
 global_route
-straighten_branches
+straighten_routes
+report_detours $reports/grt_detours.txt
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 set antennas [check_antennas -report_file $reports/grt_antennas.txt]
 puts "grt: $antennas nets over the antenna limit after repair"
