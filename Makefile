@@ -267,7 +267,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_COMMITTED := sibuyan_scb.lef $(foreach corner,$(VIEW_CORNERS),sibuyan_scb__$(corner).lib sibuyan_scb_shift__$(corner).lib)
-HANDOFF_RUN ?= run 84
+HANDOFF_RUN ?= run 95
 .PHONY: views-commit views-check-fault flow-setup rc-parts estimate-fit
 
 # VIEWS_SOURCE names another layout folder, such as a patched layout's.
