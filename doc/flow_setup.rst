@@ -235,7 +235,15 @@ should set such a budget for its placement.
 The global-route stage is judged on its own estimate, the corrected
 forecast above. After its repairs it routes the whole design again,
 because the incremental route had sent one repaired net on a 2.5 mm
-detour that cost the estimate 2.1 ns of WNS. ``make flow-setup`` runs the
+detour that cost the estimate 2.1 ns of WNS. After each full route, any
+net whose guides run over 1.5 times its pins' half perimeter plus 200 um
+is routed again together with the nets across its path (the
+specification, Clock trees). Such detours of the global route alone, which
+the detailed route does not follow, make the estimate pessimistic: an SRAM
+read net sent 2.3 mm round a row channel's crowded mouth cost run 84
+0.6 ns of estimated WNS. ``make route-detours`` lists them on a routed
+layout. A block with macro channels should keep logic out of the channels
+that its long nets need. ``make flow-setup`` runs the
 check on the run's layout reports and stops if any report is missing.
 
 Constraints of a speed grade

@@ -395,8 +395,10 @@ that the slow edge at the taps cost 0.2 ns (runs record of the tree). The
 taps stand at
 fixed points of the floorplan, found from the macros' positions: four along
 each of the north, south and east strips, three along the west strip, four
-up the spine and one in each row channel on either side. Every sink belongs
-to its nearest tap. Every path from a root gate to a tap passes one branch
+up the spine above the fail macro, which closes the spine's south end, and
+one in each row channel on either side. Every sink belongs to its nearest
+tap. A spine tap laid over the fail macro would stand at the macro's north
+edge and clock the registers beneath the macro round it. Every path from a root gate to a tap passes one branch
 buffer, so the regions are balanced by the number of stages, and the trunk
 wires differ only in length.
 
@@ -423,12 +425,14 @@ eight loads is split into two ``clkbuf_16`` side by side on the branch
 wire, each driving the half of the loads on its side. Other taps, the SRAM
 leaf drivers and the free registers' stages take the smallest ``clkbuf``
 whose loads stay within the tree's slew aim of 0.18 ns at the slow corner.
-The root, branch and tap nets are routed at twice the minimum spacing. The
-global route takes the sixteen branches first, alone, and the other nets
-around them, because the row channels' mouths are the most crowded places
-on met3 and a branch routed with the rest could go round the macros. The
-stage fails if a branch's guides come out longer than 1.5 times its pins'
-half perimeter plus 200 um. Copies are made
+The root, branch and tap nets are routed at twice the minimum spacing.
+After each full global route, a branch or signal net whose guides run over
+1.5 times its pins' half perimeter plus 200 um is routed again in an
+incremental pass, together with the signal nets whose guides cross the box
+of its pins. The router takes clock nets first there and gives the signal
+nets a length bound. The stage fails if a branch's guides still come out
+over that limit, and lists the signal nets still over it in its
+``grt_detours.txt`` report. Copies are made
 in the layout only, and the routed netlist is proven equal to the
 synthesized one after a reset (``make equiv-final``). A copy's latch powers
 up on its own, so the two netlists can differ before the first clock edges
@@ -816,9 +820,11 @@ south strips carry the facing row's read nets, the passage share and half of
 the spine's nets to their edge, and each strip is at least as deep as its
 cells need at half density. The spine is the fail macro plus room on each
 side for the nets from the spine to the south channels and the fail macro's
-read nets. Soft blockages keep the east ends of the row channels free of
-cells, because the placer otherwise draws the east channels' logic into
-them and the routes that turn into the east strip find the mouths full.
+read nets. Soft blockages keep the row channels free of logic over their
+whole length in both columns; repair buffers may still stand there. The
+placer otherwise draws the link FIFOs, the east channels' logic and the row
+registers into them, and the SRAM reads and passage nets that run along a
+channel, or turn into a strip at its end, find the channel's mouth full.
 
 Every SRAM input pin has a buffer of its own beside it, placed before the
 clock tree, so that no long met4 wire ends on a pin that has no diffusion

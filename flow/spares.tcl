@@ -32,8 +32,8 @@ proc mark_occupied {box} {
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} { mark_occupied [$inst getBBox] }
 }
-# Soft blockages keep the placer's spreading out of the row channels' mouths,
-# whose cells still need spares within reach.
+# Soft blockages keep the placer's logic out of the row channels, whose
+# buffers still need spares within reach.
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} { mark_occupied [$blockage getBBox] }
 }
