@@ -111,6 +111,15 @@ that decided something.
    85    FIFOs only      n/a        n/a       n/a       n/a         n/a        n/a        resets_2.rst
    86    function only   n/a        n/a       n/a       n/a         n/a        n/a        resets_2.rst
    87    function only   n/a        n/a       n/a       n/a         n/a        n/a        resets_2.rst
+   88    placed to ECO   +2.509 rt  0         n/a       12,868      0          n/a        routing_3.rst
+   89    placed to GDS   +1.818     0         +0.062    11,719      0          n/a        routing_3.rst
+   90    global route    n/a        n/a       n/a       11,719      n/a        n/a        routing_3.rst
+   91    tree to GDS     +1.785     0         +0.065    10,239      0          n/a        routing_3.rst
+   92    routing to ECO  +2.461 rt  0         n/a       10,239      0          n/a        routing_3.rst
+   93    global route    n/a        n/a       n/a       10,239      n/a        n/a        routing_3.rst
+   94    placed to GDS   +2.005     0         +0.031    10,239      0          n/a        routing_3.rst
+   95    placed to GDS   +2.005     0         +0.031    10,239      0          443,175    routing_3.rst
+   96    function only   n/a        n/a       n/a       n/a         n/a        n/a        routing_3.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -231,4 +240,15 @@ laid the present sources out from a clean clone of commit f03c36f with
 timed-fifo-check`` on the present FIFOs, and run 86 the function checks of
 both grades in CI on a clean clone with an empty home folder. Run 87 is
 the 100 MHz configuration's planted faults on commit 645ded7
-(``resets_2.rst``).
+(``resets_2.rst``). Runs 88 to 94 are layouts in the working folder that clear the
+row channels of logic, move the spine's clock taps above the fail macro
+and route detoured nets again, each judged at global route and on the
+flow's routed extraction (``rt``, before the ECO, for runs 88 and 92), and
+runs 89, 91 and 94 also by the sign-off command's timing, electrical and
+clock checks. Their overflow is what the global route stage's first full
+route left over the adjusted capacity. Run 90 gave detoured nets a length
+bound alone, and run 93 repeated the detour pass three times; both were
+judged by the global route's detours alone. Run 95 laid the present
+sources out from a clean clone of commit 8a177c5 with ``make signoff
+SIGNOFF_FLAGS=--record``, and run 96 is CI on the same commit
+(``routing_3.rst``).

@@ -4,19 +4,19 @@ sibuyan_scb,bench_cycles,3866
 sibuyan_scb,bench_idle_end_ns,26002
 sibuyan_scb,bench_idle_start_ns,6002
 sibuyan_scb,bench_stream_clocks_per_shift,7
-sibuyan_scb,cell_area_um2,446571
+sibuyan_scb,cell_area_um2,443175
 sibuyan_scb,core_area_um2,4.46451e+06
 sibuyan_scb,die_area_um2,4.55762e+06
-sibuyan_scb,excepted_endpoints,5242
+sibuyan_scb,excepted_endpoints,5228
 sibuyan_scb,exceptions,10
-sibuyan_scb,hold_slack_ns,0.059758
+sibuyan_scb,hold_slack_ns,0.03056
 sibuyan_scb,max_delays_ns,12.5
 sibuyan_scb,period_ns,12.5
-sibuyan_scb,power_mw,104.651
-sibuyan_scb,setup_slack_ns,1.93529
+sibuyan_scb,power_mw,104.227
+sibuyan_scb,setup_slack_ns,2.00542
 sibuyan_scb,synth_cells,24812
-sibuyan_scb,timed_endpoints,45421
-sibuyan_scb,wire_length_um,3.27368e+06
+sibuyan_scb,timed_endpoints,45377
+sibuyan_scb,wire_length_um,3.24774e+06
 sibuyan_scb_credit,bench_buffer_clocks_per_shift,1
 sibuyan_scb_credit,bench_cycles,3856
 sibuyan_scb_credit,bench_idle_end_ns,25962
