@@ -11,16 +11,19 @@ specification (sections Ports, Packets, Registers and Timing at the ports),
 and is not repeated here.
 
 Every figure below names the run it comes from. The delivered views are
-those of run 84, the layout of the present sources, which carry release
+those of run 95, the layout of the present sources, which carry release
 1.5's function and the repairs of the resets (the specification, Resets).
 Because the block was placed and routed again, its outline, pins, clock
 trees and spare cells differ from release 1.5's, and a figure of an earlier
-run holds for run 84 only where the text says so. A top that was built
-against run 73's views should note three changes. The die is 12.42 um
-narrower, so the pins of the north and south edges have moved. The clock
-trees were rebalanced, so the insertion delays are new. A core reset now
-closes the link ports from registers at a ``clk_link`` edge (Resets).
-Run 84's whole sign-off run passed every check but one goal: the die is
+run holds for run 95 only where the text says so. A top that was built
+against run 84's views keeps its outline, pins and supply straps, which
+are unchanged, but the clock insertion delays are new: ``clk_link``'s mean
+is 0.26 ns earlier at the slow corner, since the link FIFOs now stand in
+the spine, and ``clk_core``'s 0.05 ns. Against run 73's views the die is
+also 12.42 um narrower, so the pins of the north and south edges have
+moved, and a core reset closes the link ports from registers at a
+``clk_link`` edge (Resets).
+Run 95's whole sign-off run passed every check but one goal: the die is
 4.56 mm2 against the goal of at most 3.47 mm2, a listed miss whose cause
 the specification gives under Floorplan. The sign-off command therefore
 reports the block as open rather than signed off. Should the layout change
@@ -39,9 +42,9 @@ without the ports' driving cells, so that the top's own drivers are the only
 ones counted. The abstract and the six timing models are committed directly
 in ``views/`` of the repository (``make views-commit``). The views of
 releases 1.4 and 1.5 are those at their own commits (a172f41 and cdc99f1). The sign-off run checks
-that the committed copies equal a fresh build (run 84, 7 of 7 equal).
+that the committed copies equal a fresh build (run 95, 7 of 7 equal).
 
-.. table:: Views (run 84)
+.. table:: Views (run 95)
 
    ================================= ======================================= =====================
    view                              file                                    where
@@ -73,13 +76,17 @@ name of its own (``sibuyan_scb__ss_100C_1v60`` and
 ``sibuyan_scb_shift__ss_100C_1v60``, for example), so the top can read both
 modes into one session. Both describe the same cell, ``sibuyan_scb``, with
 the same pins. They differ only in the reset pins' setup arcs, because the
-resets reach every register in shift. Every other value agrees between the
-two modes to within 0.0002 ns (run 84).
+resets reach every register in shift, and in ``link_out_ready``'s setup
+arcs, which the shift models give up to 0.163 ns more at the slow corner,
+and in ``clk_core``'s minimum period at the typical corner (5.64 ns in
+``func``, 5.55 ns in ``shift``). Every other value agrees between the two
+modes to within 0.0002 ns (run 95). In run 84's models only the reset arcs
+differed; the cause of the new differences was not examined.
 
 Outline and pins
 ----------------
 
-The outline is 2148.20 x 2121.60 um (run 84), a rectangle with the origin at
+The outline is 2148.20 x 2121.60 um (run 95, as run 84), a rectangle with the origin at
 the south-west corner. Every signal pin is one shape on the die edge: on the
 north and south edges met2 shapes of 0.14 x 0.49 um, on the east and west
 edges met3 shapes of 0.80 x 0.30 um. The GDS draws each pin on its metal's
@@ -99,7 +106,7 @@ clockwise. The table gives each channel's span in um from the corner at
 which its edge starts, north-west for the north edge, north-east for the
 east edge and south-east for the south edge.
 
-.. table:: Channel pins (run 84)
+.. table:: Channel pins (run 95)
 
    ======= ====== ================ ===================== ==========
    channel edge   read from        span (um)             data pitch
@@ -128,7 +135,7 @@ south edge. The top should take each pin's position from the abstract.
 The west edge carries the link, the clocks, the resets and the test ports,
 read from north to south. Buses run from bit 0 to their top bit.
 
-.. table:: West edge pins, um from the north-west corner (run 84)
+.. table:: West edge pins, um from the north-west corner (run 95)
 
    ======================== ===================== ==========
    pins                     position (um)         pitch
@@ -169,7 +176,7 @@ met1 rails, met4 stripes and met5 straps, and the met5 straps cross the
 SRAMs to reach their met4 rings. The supply pins are the met5 straps
 themselves, each 1.6 um wide and running the whole width of the block.
 
-.. table:: Supply pins (run 84)
+.. table:: Supply pins (run 95)
 
    ====== ======= ======= ============================= ==========
    pin    layer   straps  strap centres (y, um)          pitch
@@ -180,10 +187,10 @@ themselves, each 1.6 um wide and running the whole width of the block.
 
 The sign-off run fed the grid at both ends of every met5 strap, on the west
 and the east edge (154 points on each net), so the top should feed it the
-same way. With that feed the static drop at the workload's power was 0.170%
-on ``VDD`` (3.07 mV) and 0.167% on ``VSS`` (3.00 mV), both worst at clock
-branch buffers at the spine's centre, in run 84 (sign-off ir check). The
-block thus uses 5.7% of the specification's 3% per rail. Where the same
+same way. With that feed the static drop at the workload's power was 0.174%
+on ``VDD`` (3.13 mV) and 0.164% on ``VSS`` (2.95 mV), both worst at clock
+branch buffers at the spine's centre, in run 95 (sign-off ir check). The
+block thus uses 5.8% of the specification's 3% per rail. Where the same
 limit holds from the pads, 2.83% (51 mV at 1.80 V) remains for the top's
 grid up to the strap ends.
 
@@ -209,32 +216,33 @@ The top must balance its clock trees against the block's insertion delay:
 the registers at the block's ports are clocked that much after the edge
 reaches the clock pin. The table gives the mean arrival at the registers'
 clock pins from a sharp edge at the port, as each timing model states it in
-its header, with release 1.5's figures beside run 84's for a top that was
-balanced against them. The models' clock tree tables give the earliest and
+its header, with run 84's and release 1.5's figures beside run 95's for a
+top that was balanced against them. The models' clock tree tables give the earliest and
 latest clock sink, the SRAMs included, against the transition at the port,
 which is what a timer reads. The sign-off run drove the clock ports with
 ``sky130_fd_sc_hd__buf_2`` and extracted the layout itself, and measured
-3.384 ns for ``clk_core`` at the slow corner (run 84, 3.551 ns on run 63).
+3.368 ns for ``clk_core`` at the slow corner (run 95; 3.384 ns on run 84,
+3.551 ns on run 63).
 
 .. table:: Clock insertion delay, mean arrival at the registers from a sharp
    edge at the port (ns, the models' headers; run 63 is release 1.5)
 
-   ============== ============ ============ ============ ============
-   corner         ``clk_core`` ``clk_link`` ``clk_core`` ``clk_link``
-                  run 84       run 84       run 63       run 63
-   ============== ============ ============ ============ ============
-   ss, 1.60 V     3.212        2.216        3.351        2.325
-   tt, 1.80 V     1.754        1.228        1.834        1.293
-   ff, 1.95 V     1.158        0.805        1.211        0.843
-   ============== ============ ============ ============ ============
+   ============== ============ ============ ============ ============ ============ ============
+   corner         ``clk_core`` ``clk_link`` ``clk_core`` ``clk_link`` ``clk_core`` ``clk_link``
+                  run 95       run 95       run 84       run 84       run 63       run 63
+   ============== ============ ============ ============ ============ ============ ============
+   ss, 1.60 V     3.163        1.956        3.212        2.216        3.351        2.325
+   tt, 1.80 V     1.727        1.082        1.754        1.228        1.834        1.293
+   ff, 1.95 V     1.140        0.715        1.158        0.805        1.211        0.843
+   ============== ============ ============ ============ ============ ============ ============
 
-Run 84's models count 8,713 registers on ``clk_core`` and 647 on
+Run 95's models count 8,713 registers on ``clk_core`` and 647 on
 ``clk_link``. From a sharp edge at the slow corner, ``clk_core`` arrives at
-them from 3.106 to 3.358 ns and ``clk_link`` from 2.022 to 2.314 ns (run 84,
+them from 3.030 to 3.386 ns and ``clk_link`` from 1.855 to 2.047 ns (run 95,
 the slow models' headers). The registers at the channel ports lie within
-0.136 ns of the mean (``clk_core``, limit 0.5 ns) and those at the link
-ports within 0.221 ns (``clk_link``, limit 0.6 ns), both at the slow corner,
-and the clock slew at the registers is at most 129.2 ps (run 84, sign-off
+0.161 ns of the mean (``clk_core``, limit 0.5 ns) and those at the link
+ports within 0.104 ns (``clk_link``, limit 0.6 ns), both at the slow corner,
+and the clock slew at the registers is at most 129.9 ps (run 95, sign-off
 clocks check). The SRAM clock pins are clocked before
 the registers of their region on purpose, which the models' clock tree
 tables include.
@@ -278,7 +286,7 @@ any arc from a reset pin to an output.
 
 At the 100 MHz speed grade the functional bound is one core period, 10 ns,
 and shift keeps 12.5 ns, because the test-mode reset reaches the channels'
-registers in about 10.8 ns at the slow corner (run 84, 1.94 ns of recovery
+registers in about 10.6 ns at the slow corner (run 95, 2.06 ns of recovery
 slack on the 12.5 ns bound in the sign-off's shift timing). The minimum
 reset lengths stay at 80 ns and 160 ns, since ``clk_link`` is the slower
 clock in both grades.
@@ -312,7 +320,7 @@ lockup latch, and no chain ends on the first stage of a synchronizer. The
 chains of the core groups (``chN_si`` and ``chN_so``) are the bridge's
 function, not its own test.
 
-.. table:: Bridge scan chains (run 84, ``make scan-sim`` on the routed netlist)
+.. table:: Bridge scan chains (run 95, ``make scan-sim`` on the routed netlist)
 
    ============================= ============ =====================
    chains                        clock        flip-flops per chain
@@ -351,9 +359,9 @@ pins too.
 
 ``dft_si[15]`` and ``dft_so[15]`` belong to ``clk_link`` and the other scan
 ports to ``clk_core``. The resets have no budget against a clock, only the
-12.5 ns bound inside the block. At the worst output, run 84 kept 2.403 ns
-of setup slack (``ch7_se``, slow corner) and 0.214 ns of hold slack
-(``ch1_si[26]``, fast corner) beyond these budgets, in ``func`` (the
+12.5 ns bound inside the block. At the worst output, run 95 kept 2.344 ns
+of setup slack (``ch5_se``, slow corner) and 0.221 ns of hold slack
+(``ch10_si[63]``, fast corner) beyond these budgets, in ``func`` (the
 sign-off timing's output checks).
 
 Exceptions in the timing models
@@ -369,7 +377,7 @@ hold what fits on the arcs of its pins, so we checked what each exception
 leaves in the models. On run 21 we wrote the models again from constraints
 with the crossing exceptions or the reset exceptions taken out, and compared
 them, and we read the slow models under a one-instance top in OpenSTA. The
-exceptions have not changed since, and this was not repeated on run 84.
+exceptions have not changed since, and this was not repeated on run 95.
 
 .. table:: Exceptions and the timing models (run 21)
 
@@ -389,8 +397,8 @@ relations. On run 21 the slow models came out the same with and without the
 crossing exceptions, and OpenSTA found no path from one clock to the other
 through the model. The crossings were closed by the block's own sign-off,
 so the top adds nothing for them. The models' minimum periods are those of
-the routed block, 10.65 ns for ``clk_core`` and 9.55 ns for ``clk_link``
-at the slow corner in both modes (run 84's models).
+the routed block, 10.47 ns for ``clk_core`` and 10.03 ns for ``clk_link``
+at the slow corner in both modes (run 95's models).
 
 The reset bound has no form in Liberty. Each reset pin gets a setup arc
 instead against the clock of every synchronizer that it feeds
@@ -409,38 +417,37 @@ and the setup arc times it. Note that ``rst_core_n`` has an arc against
 release on ``clk_core`` against the link clock. A reset from a pad or the
 tester has no clock, and the model leaves it untimed. The top must then keep its route from the
 source to the pin within the block's slack on the bound, which heads each
-model for its mode and corner. At the slow corner of run 84 (the committed
+model for its mode and corner. At the slow corner of run 95 (the committed
 models' headers) that slack is:
 
-.. table:: Slack on the reset bound, slow corner (ns, run 84)
+.. table:: Slack on the reset bound, slow corner (ns, run 95)
 
    ============== ======== =========
    pin            ``func`` ``shift``
    ============== ======== =========
-   ``rst_core_n`` 10.226   2.027
-   ``rst_link_n`` 10.045   8.339
+   ``rst_core_n`` 10.520   2.155
+   ``rst_link_n`` 9.596    7.776
    ============== ======== =========
 
 The same layout signed off at the 100 MHz grade keeps its arrivals, so the
 functional slack shrinks by the 2.5 ns that the bound loses and shift's
-stays as it is. These figures follow from run 84's and were not read from
+stays as it is. These figures follow from run 95's and were not read from
 models of the grade:
 
 .. table:: Slack on the reset bound at the 100 MHz grade, slow corner (ns,
-   from run 84)
+   from run 95)
 
    ============== ================ ==================
    pin            ``func``, 10 ns  ``shift``, 12.5 ns
    ============== ================ ==================
-   ``rst_core_n`` 7.726            2.027
-   ``rst_link_n`` 7.545            8.339
+   ``rst_core_n`` 8.020            2.155
+   ``rst_link_n`` 7.096            7.776
    ============== ================ ==================
 
 In shift every path from a reset pin ends at a register. The longest from
-``rst_core_n`` reach the clears of the fail logger's ``write_record`` and
-``read_record`` registers and of the control flags of channels 10 to 13,
-10.85 ns after the pin, and those from ``rst_link_n`` end in the link
-transmitter's output data register after 4.30 ns (run 84, timed on the
+``rst_core_n`` reach the clears of channel 13's input registers 10.62 ns
+after the pin, and those from ``rst_link_n`` end in the link transmitter's
+output data register after 4.93 ns (run 95, timed on the
 routed layout with the sign-off's extraction, the shift constraints and the
 ``sky130_fd_sc_hd__buf_2`` drive at the slow corner). A top that releases
 ``rst_core_n`` from a pad or the tester in shift therefore has about 2 ns
@@ -462,16 +469,15 @@ Spare cells
 The block carries 68 clusters of spare cells for metal-only fixes, each of
 18 cells (two inverters, two buffers, two NAND2, two NOR2, an AOI21, an
 OAI21, a 2:1 mux, an XOR2, an XNOR2, two delay cells, an asynchronous-reset
-flip-flop, a diode and a tie cell), 1,224 cells and 8,508 um2 in all, 1.94%
-of the cell area (run 84). They lie where the logic is, along the three channel
-edges, in the row channels, on the spine and in the west link strip, within
-200 um of every logic cell (181.1 um at worst on run 84, ``make
-spare-check``). The clusters' centres are listed in
+flip-flop, a diode and a tie cell), 1,224 cells and 8,508 um2 in all, 1.96%
+of the cell area (run 95). They lie along the three channel edges, in the
+row channels, on the spine and in the west strip, within 200 um of every
+logic cell (180.6 um at worst on run 95, ``make spare-check``). The clusters' centres are listed in
 ``flow/spare_clusters.toml`` and their cells are named ``spare_cNN_MM``,
 with the tie cell ``spare_cNN_tie``. Their inputs are tied and their outputs
 open, and the flip-flops are held in reset with their clock tied low, so
 they draw leakage only and add nothing to the clock tree or the resets.
-Release 1.5's fix is part of the RTL now, so run 84 uses no spare and every
+Release 1.5's fix is part of the RTL now, so run 95 uses no spare and every
 cluster is complete.
 
 Spare cells are inside the block's abstract and do not change its pins, its
@@ -484,16 +490,16 @@ is a non-scan register to the test program.
 Power
 -----
 
-.. table:: Power (run 84)
+.. table:: Power (run 95)
 
    ================================== ========== ============================================
    figure                             value      source
    ================================== ========== ============================================
-   workload, whole block, tt          104.7 mW   sign-off power check, ``test=workload``
+   workload, whole block, tt          104.2 mW   sign-off power check, ``test=workload``
    of it, the nine SRAMs              79.5 mW    the same, from the SRAMs' stated power
-   standard cells, workload           27.507 mW  ``make idle-power``, first to last shift
-   standard cells, link idle          1.412 mW   ``make idle-power``, 6002 to 26002 ns
-   idle against workload              5.1%       limit 15% (the specification's)
+   standard cells, workload           26.986 mW  ``make idle-power``, first to last shift
+   standard cells, link idle          1.522 mW   ``make idle-power``, 6002 to 26002 ns
+   idle against workload              5.6%       limit 15% (the specification's)
    ================================== ========== ============================================
 
 The workload streams patterns at the full link rate with both clocks at

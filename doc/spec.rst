@@ -347,8 +347,8 @@ groups, which does not shrink with the period, so at 100 MHz 2.7 ns remain
 inside the block from the mean clock arrival to a chain port, or from a chain
 port to its first register. The reset bound is one core period in
 functional mode. In shift both grades keep 12.5 ns, because the test-mode
-reset reaches the channels' clock gates through about 9.9 ns of buffers at
-the slow corner (run 84). The SRAM outputs change after the falling clock
+reset reaches the channels' clock gates through about 9.8 ns of buffers at
+the slow corner (run 95). The SRAM outputs change after the falling clock
 edge, so a read register has half a period less the macro's clock-to-output.
 
 ID reads 0x5CB0110E in both grades. The word names the function, which is
@@ -920,7 +920,7 @@ The cover radius is 175 um, so that a layout whose placement differs by a
 few cells still meets the rule below.
 
 .. table:: Clusters by region (the unit that most of the cells within reach
-   belong to)
+   belong to, in run 75's layout)
 
    ======================================== ========
    region                                   clusters
@@ -934,8 +934,8 @@ few cells still meets the rule below.
    reset synchronizers, root gate)
    ======================================== ========
 
-The 68 clusters hold 1,224 cells and 8,508 um2, which is 1.94% of the cell
-area of run 84's layout without them (438,063 um2). The budget is 1% to 2%.
+The 68 clusters hold 1,224 cells and 8,508 um2, which is 1.96% of the cell
+area of run 95's layout without them (434,667 um2). The budget is 1% to 2%.
 
 The distance rule is that every logic cell's centre lies within 200 um of
 the centre of a complete cluster, one that still holds its whole mix with
@@ -1032,7 +1032,7 @@ so from release 1.4's commit. Its patches have since been applied to
 ``rtl/``, ``model/`` and ``tb/`` themselves, so the sources after release 1.5
 carry revision 1's function directly and the patches no longer apply to
 them. They stay under ``eco/`` as the record of release 1.5. The layout of
-the present sources (run 84) is a new layout of every mask, not a metal
+the present sources (run 95) is a new layout of every mask, not a metal
 change, and ID keeps metal revision 1, since the reset repairs change no
 register that software reads.
 

@@ -11,20 +11,19 @@ eight 512 x 32 pattern macros, one 256 x 32 fail macro and about 29,300
 standard cells as placed, the decoder, engine and fail logger on a spine
 between the two macro columns.
 
-![Routed layout, run 84](runs/final.png)
+![Routed layout, run 95](runs/final.png)
 
 **The design is not signed off.** The sources at the head of this branch
 carry release 1.5's function with repairs of the reset handling at the
-link, and they are laid out as run 84. A clean clone of commit f03c36f ran
+link, and they are laid out as run 95. A clean clone of commit 8a177c5 ran
 `make signoff SIGNOFF_FLAGS=--record`: the sign-off command ended SIGNOFF
 OPEN with all 30 checks passed, and the one open item is the die-area goal,
-as in every release before. The clock skew, chain-port register spread,
-clock insertion and workload power meet their targets again. Two of the
-project's own checks fail on this layout and are listed as open: the
-estimate correlation (its capacitance part as before, and now its WNS part)
-and the clock tree stage's margin, both from global routes that go round a
-crowded channel mouth where the detailed route goes straight. No release has been cut
-from this layout.
+as in every release before. The row channels are kept free of logic, so
+the global route no longer sends nets round their crowded mouths, and the
+estimate correlation's WNS part and the stage margins are met again. Of
+the project's own checks, only the estimate correlation's capacitance part
+fails, as on every layout before. No release has been cut from this
+layout.
 
 ## The reset repairs
 
@@ -53,58 +52,69 @@ that no `clk_link` edge made, and `core_reset_edge` samples the flags as a
 controller's flops do.
 
 The corrected RTL is laid out anew. The clock tree was rebalanced for its
-netlist and meets release 1.5's skew, chain-port spread and power again,
-and the global route stage checks and straightens the clock branches
-(the specification, Clock trees).
+netlist and meets release 1.5's skew, chain-port spread and power again.
+Soft blockages keep every row channel free of logic, the spine's clock taps
+stand above the fail macro, and the global route stage routes any branch or
+signal net that it sends on a detour again with the nets across its path
+(the specification, Floorplan and Clock trees;
+[runs/routing_3.rst](runs/routing_3.rst)).
 
 ## Targets and results
 
-Figures are from run 84's whole sign-off run and the own checks that `make
+Figures are from run 95's whole sign-off run and the own checks that `make
 signoff` ran after it, in the same clean clone, unless another source is
 named.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns | +2.013 ns of slack | sign-off |
-| hold at ff | 0 ns or better | +0.060 ns of slack | sign-off |
+| core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns | +2.005 ns of slack | sign-off |
+| hold at ff | 0 ns or better | +0.031 ns of slack | sign-off |
 | link clock | 20 ns | met (same run) | sign-off |
-| scan shift mode | 40 ns | met, +1.935 ns setup | sign-off |
+| scan shift mode | 40 ns | met, +2.063 ns setup | sign-off |
 | uncertainty | 0.4 ns setup, 50 ps hold | in the constraints | sign-off sdc check |
 | port budgets | 8.0 ns link, 6.9 ns chain | met | sign-off |
 | buffer mode clocks per shift | at most 1.0 | 1.0 | bench `test=workload` |
 | stream mode clocks per shift | at most 7.0 | 7.0 | bench `test=workload` |
-| static IR drop | 3% per rail | 0.17% (3.07 mV) | sign-off |
-| idle power | at most 15% of the workload's | 5.1% | `make idle-power` |
-| utilization | 46% | 21.5% (miss) | floorplan check |
+| static IR drop | 3% per rail | 0.17% (3.13 mV) | sign-off |
+| idle power | at most 15% of the workload's | 5.6% | `make idle-power` |
+| utilization | 46% | 21.6% (miss) | floorplan check |
 | die area | at most 3,470,000 um2 | 4,557,621 um2 (miss) | sign-off goal |
 | aspect ratio | at most 1.2 | 1.013 (2148.20 x 2121.60 um) | floorplan |
-| placed cells | about 29,500 planned (the specification's Size section) | 29,332 logic cells before the clock tree, 36,501 routed with 1,224 spares | spare check, sign-off |
-| RC correlation, capacitance | 90% of nets over 200 um within 10% | 77.2% at ss, 77.3% at ff (miss) | `make rc-correlation` |
-| RC correlation, WNS | within 0.3 ns | 0.625 ns apart (miss) | `make rc-correlation` |
-| stage margins | 1.0, 0.6, 0.3 ns, each covering the next loss | -0.573, +1.356, -0.625 ns lost, the tree stage's not covered (miss) | `make stage-margins` |
+| placed cells | about 29,500 planned (the specification's Size section) | 29,436 logic cells before the clock tree, 36,363 routed with 1,224 spares | spare check, sign-off |
+| RC correlation, capacitance | 90% of nets over 200 um within 10% | 78.7% at ss, 79.0% at ff (miss) | `make rc-correlation` |
+| RC correlation, WNS | within 0.3 ns | 0.058 ns apart (+2.519 and +2.462 ns) | `make rc-correlation` |
+| stage margins | 1.0, 0.6, 0.3 ns, each covering the next loss | +0.358, +0.390, +0.109 ns lost, each covered | `make stage-margins` |
 | DRC, LVS | clean | no DRC marker, LVS pass | sign-off |
 | antenna | no violation | none | sign-off; `make antenna-check` |
 | slew and capacitance | Liberty's and the SDC's limits | no pin over | sign-off |
 | scan chains | 16, shift through every chain | 16 pass | `make scan-sim` |
 | no unknown control output after reset | none | none, RTL and routed netlist | `make xprop-sim` |
-| spare cells | 1% to 2% of the cell area | 1.94% (8,508 of 438,063 um2) | `make spare-check` |
-| spare distance | every logic cell within 200 um of a complete cluster | 173.4 um placed, 181.1 um routed | `make spare-check` |
+| spare cells | 1% to 2% of the cell area | 1.96% (8,508 of 434,667 um2) | `make spare-check` |
+| spare distance | every logic cell within 200 um of a complete cluster | 184.2 um placed, 180.6 um routed | `make spare-check` |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% of lines, 99.3% of branches; 29 of 30, 19 of 20 | sign-off |
 
-Run 84 against release 1.5's patched layout (run 64) and the first layout
-of the repaired sources (run 73):
+Run 95 against release 1.5's patched layout (run 64) and the previous
+layout of the present function (run 84):
 
-| figure | target | run 64 | run 73 | run 84 |
+| figure | target | run 64 | run 84 | run 95 |
 | --- | --- | --- | --- | --- |
-| setup at ss, func and shift | at least 1.5 ns | +1.890, +2.344 ns | +1.784, +1.927 ns | +2.013, +1.935 ns |
-| hold at ff | not negative | +0.049 ns | +0.037 ns | +0.060 ns |
-| clock skew, chain-port register spread at ss | at most 0.396, 0.180 ns | 0.380, 0.178 ns | 0.648, 0.368 ns | 0.354, 0.136 ns |
-| `clk_core` insertion at ss | at most 3.5 ns | 3.551 ns | 3.629 ns | 3.384 ns |
-| sign-off power (clock) | | 105.33 mW (10.31 mW) | 105.41 mW (10.48 mW) | 104.65 mW (9.72 mW) |
-| workload standard-cell power, clock power | at most 28.0 mW, 11.20 mW | 27.982, 11.188 mW | 28.228, 11.407 mW | 27.507, 10.646 mW |
-| idle against workload power | under 15% | 5.1% | 4.9% | 5.1% |
-| cells in the final netlist, spares | | 36,473 (15 spares used) | 36,508; 1,224 in 68 clusters | 36,501; 1,224 in 68 clusters |
-| die | | 2150.0 x 2121.6 um | 2160.62 x 2121.60 um | 2148.20 x 2121.60 um |
+| setup at ss, func and shift | at least 1.5 ns | +1.890, +2.344 ns | +2.013, +1.935 ns | +2.005, +2.063 ns |
+| hold at ff | not negative | +0.049 ns | +0.060 ns | +0.031 ns |
+| clock skew, chain-port register spread at ss | at most 0.396, 0.180 ns | 0.380, 0.178 ns | 0.354, 0.136 ns | 0.386, 0.161 ns |
+| `clk_core` insertion at ss | at most 3.5 ns | 3.551 ns | 3.384 ns | 3.368 ns |
+| global-route WNS against the routed extraction | within 0.3 ns | n/a | +1.407, +2.031 ns | +2.519, +2.462 ns |
+| nets that the global route alone sends round | | n/a | 7 of 43 over the detour limit | 1 of 4 |
+| sign-off power (clock) | | 105.33 mW (10.31 mW) | 104.65 mW (9.72 mW) | 104.23 mW (9.44 mW) |
+| workload standard-cell power, clock power | at most 28.0 mW, 11.20 mW | 27.982, 11.188 mW | 27.507, 10.646 mW | 26.986, 10.351 mW |
+| idle against workload power | under 15% | 5.1% | 5.1% | 5.6% |
+| cells in the final netlist, spares | | 36,473 (15 spares used) | 36,501; 1,224 in 68 clusters | 36,363; 1,224 in 68 clusters |
+| die | | 2150.0 x 2121.6 um | 2148.20 x 2121.60 um | 2148.20 x 2121.60 um |
+
+The detour figures are `make route-detours` on each routed layout: nets
+whose global-route guides run over 1.5 times their pins' half perimeter
+plus 200 um, and of them those that the detailed route takes within 1.3
+times plus 100 um. Hold at ff has less headroom than on run 84; the worst
+path and the rest that is open are in [runs/routing_3.rst](runs/routing_3.rst).
 
 Closed: function (testbench, coverage, mutants with the two survivors shown
 equivalent in the test plan, gate-level runs, the planted faults),
@@ -112,11 +122,11 @@ equivalence of the synthesized, placed and routed netlists, crossings,
 timing in both modes at all corners, antennas, electrical limits, power and
 IR drop, placement, routing, DRC, LVS, the clock skew, chain-port register
 spread and insertion, the workload power, and the spare cell rule and
-budget. Open, each with its figure and cause in
-[signoff/pending](signoff/pending): utilization and the die area, which the
-nine macros and the aspect limit rule out, the estimate correlation
-(capacitance and WNS) and the clock tree stage's margin
-([runs/resets_2.rst](runs/resets_2.rst)). The design is flat, so flat timing across a
+budget, the estimate correlation's WNS part and the stage margins. Open,
+each with its figure and cause in [signoff/pending](signoff/pending):
+utilization and the die area, which the nine macros and the aspect limit
+rule out, and the estimate correlation's capacitance part
+([runs/routing_3.rst](runs/routing_3.rst)). The design is flat, so flat timing across a
 hierarchy does not apply. The four-state, scan, idle power, correlation,
 stage margin, antenna, clock level, hold need and spare figures come from
 the project's own scripts (`make signoff` runs them after the sign-off
@@ -146,7 +156,7 @@ ID keeps metal revision 1 (the specification, Metal revisions).
 Releases 1.4 and 1.5 ended SIGNOFF OPEN with the die-area goal as the one
 open item, and SIGNOFF FAIL under the release bars on that goal alone. The
 metal-only change stage (`make metal-eco`, `make metal-eco-function`) was
-built and tried on release 1.4's layout and has not been run on run 84's.
+built and tried on release 1.4's layout and has not been run on run 95's.
 The patches under `eco/` name spares and nets of release 1.4's layout, run
 54: they run at commit a172f41, and
 release 1.5's patch (`eco/fail_seen*.diff`) with `make release-patch` at
@@ -165,7 +175,7 @@ repairs too: `constraints/func_100.sdc`, `design_100.json` (the bench at
 grade's findings G1 to G6 in the design review. Run 65 took the sources of
 that time through the clock tree stage at 10 ns and only measured
 ([runs/grade_100_trial.rst](runs/grade_100_trial.rst)). The function checks
-of the 100 MHz configuration pass on the present sources (run 86: coverage 99.7% of lines and 99.3% of branches, mutants 29 of 30 and 19 of 20, stream figure 8.667; both planted faults caught in run 87).
+of the 100 MHz configuration pass on the present sources (run 96: coverage 99.7% of lines and 99.3% of branches, mutants 29 of 30 and 19 of 20, stream figure 8.667; both planted faults caught in run 87).
 Nothing of the grade is laid out or signed off.
 
 ## Documents
@@ -203,13 +213,16 @@ equivalence, and which one runs each step, are listed in
     make signoff           # every stage to GDS, the whole sign-off run and the own checks
     make function          # the sign-off command's function checks of both grades
     make timed-fifo-check  # timed gate-level reset sweeps of both link FIFOs, old and present RTL
+    make route-detours     # nets that the global route sends round, against their routed lengths
 
 `make signoff` runs every check even when one fails, and exits non-zero if
-any failed. On run 84 it exited non-zero for known, listed misses: the own checks `make rc-correlation` (capacitance 77.2% against 90%, WNS 0.625 ns apart against 0.3 ns) and `make stage-margins` ([signoff/pending](signoff/pending)).
+any failed. On run 95 it exited non-zero for one known, listed miss: the
+own check `make rc-correlation` (capacitance 78.7% and 79.0% against 90%;
+[signoff/pending](signoff/pending)).
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
 content of its inputs changes, not their dates.
 
 `.ci/run` (model tests, the function checks of both grades, synthesis,
 placement with its checks, equivalence and the early sign-off) passed on a
-clean clone of commit f03c36f with an empty HOME in 6 min 14 s (run 86).
+clean clone of commit 8a177c5 with an empty HOME in 6 min 37 s (run 96).
