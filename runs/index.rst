@@ -120,6 +120,7 @@ that decided something.
    94    placed to GDS   +2.005     0         +0.031    10,239      0          n/a        routing_3.rst
    95    placed to GDS   +2.005     0         +0.031    10,239      0          443,175    routing_3.rst
    96    function only   n/a        n/a       n/a       n/a         n/a        n/a        routing_3.rst
+   97    function only   n/a        n/a       n/a       n/a         n/a        n/a        routing_3.rst
    ===== =============== ========== ========= ========= =========== ========== ========== ===================
 
 Hold is at the fast corner (ff, 1.95 V, -40 C, minimum RC) and is first
@@ -250,5 +251,5 @@ route left over the adjusted capacity. Run 90 gave detoured nets a length
 bound alone, and run 93 repeated the detour pass three times; both were
 judged by the global route's detours alone. Run 95 laid the present
 sources out from a clean clone of commit 8a177c5 with ``make signoff
-SIGNOFF_FLAGS=--record``, and run 96 is CI on the same commit
-(``routing_3.rst``).
+SIGNOFF_FLAGS=--record``, run 96 is CI on the same commit, and run 97
+CI on commit 629f1fd (``routing_3.rst``).

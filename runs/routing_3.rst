@@ -163,6 +163,8 @@ Run 96 is CI on a clean clone of the same commit with an empty home
 folder: it passed in 6 min 37 s, with the function checks of both grades
 (coverage 99.7% of lines and 99.3% of branches, mutants 29 of 30 and 19 of
 20 at each grade, stream figures 7.0 and 8.667 clocks a shift).
+Run 97 is CI on commit 629f1fd, which adds this record and the
+documents: it passed in 6 min 43 s.
 
 Left open or unchecked
 ----------------------

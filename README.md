@@ -225,4 +225,6 @@ content of its inputs changes, not their dates.
 
 `.ci/run` (model tests, the function checks of both grades, synthesis,
 placement with its checks, equivalence and the early sign-off) passed on a
-clean clone of commit 8a177c5 with an empty HOME in 6 min 37 s (run 96).
+clean clone of commit 8a177c5 with an empty HOME in 6 min 37 s (run 96),
+and again on commit 629f1fd, which adds the run records and documents, in
+6 min 43 s (run 97).
